@@ -121,15 +121,15 @@ Until scan insertion, ``scan_out`` is driven low.
 Address map
 -----------
 
-========== ==========================================================
-Bits       Use
-========== ==========================================================
-``[6:0]``  byte in the 128-byte line; ``[6:5]`` is the fill beat and
-           ``[4]`` the 16-byte half of that beat
-``[8:7]``  bank
-``[14:9]`` set (64 sets)
+=========== ==========================================================
+Bits        Use
+=========== ==========================================================
+``[6:0]``   byte in the 128-byte line; ``[6:5]`` is the fill beat and
+            ``[4]`` the 16-byte half of that beat
+``[8:7]``   bank
+``[14:9]``  set (64 sets)
 ``[39:15]`` tag (25 bits)
-========== ==========================================================
+=========== ==========================================================
 
 Each bank holds 4 ways of 64 sets, 32 KB. A line is returned on the fill bus
 as four 256-bit beats and moves over the memory port as eight 128-bit beats.
@@ -188,19 +188,19 @@ Latency is counted in clock edges from the edge at which a request's
 first fill beat's ``valid`` is sampled high. An uncontended load hit has a
 latency of exactly 8 cycles, in every bank.
 
-=== ========= =================================================================
-Edge Stage    Work
-=== ========= =================================================================
-1   ingress   request written into the core's ingress buffer
-2   grant     the bank's arbiter registers a grant
-3   crossbar  granted entry registered beside the bank's pins
-4   command   bank command register written (queue entry, or bypass when empty)
-5   lookup    four tag rows and beat 0 of all four ways read together
-6   select    tag compare, hit way, raw beat registered
-7   correct   corrected beat in the bank's fill register
-8   egress    beat registered at the north and south fill ports
-9   —         first beat sampled by the core
-=== ========= =================================================================
+==== ========= =================================================================
+Edge Stage     Work
+==== ========= =================================================================
+1    ingress   request written into the core's ingress buffer
+2    grant     the bank's arbiter registers a grant
+3    crossbar  granted entry registered beside the bank's pins
+4    command   bank command register written (queue entry, or bypass when empty)
+5    lookup    four tag rows and beat 0 of all four ways read together
+6    select    tag compare, hit way, raw beat registered
+7    correct   corrected beat in the bank's fill register
+8    egress    beat registered at the north and south fill ports
+9    —         first beat sampled by the core
+==== ========= =================================================================
 
 Beats 1 to 3 follow on the next three cycles. A bank returns at most one line
 every four cycles.
@@ -217,8 +217,10 @@ that meet on one address or resource is as follows.
 =================================== ===================================================
 Case                                Outcome
 =================================== ===================================================
-Two requests of one core to         Granted, executed and answered in the order the
-one bank                            core sent them.
+Two requests of one core to         Granted in the order the core sent them. For one
+one bank                            line they are also executed and answered in that
+                                    order; for different lines a younger hit can be
+                                    answered while an older miss waits.
 Requests of one core to different   Order is free: a younger request can be granted
 banks                               and answered before an older one.
 Load, store and flush to one line   Executed in grant order. A load granted after a
@@ -301,17 +303,17 @@ first edge at which it is sampled high again. The reset reaches the port
 registers one stage ahead of the logic behind them, so no handshake completes
 on the edge that clears a buffer.
 
-===================================== ===========================================
-Port                                  Timing
-===================================== ===========================================
-``coreN_req_ready``, ``mem_rf_ready``, last possible transfer at edge ``L+2``;
-``reg_ack``                           low from edge ``L+3`` until the tag clear ends
-``fill_*_valid``, ``mem_req_valid``,  may still be high at edges ``L+1`` and ``L+2``
-``mem_wb_valid``                      (traffic from before the reset); low from edge
-                                      ``L+3`` until the tag clear ends
-first transfer after reset            ``coreN_req_ready``, ``mem_rf_ready`` high and
-                                      a register access possible from edge ``R+71``
-===================================== ===========================================
+========================================= ============================================
+Ports                                     Timing
+========================================= ============================================
+``coreN_req_ready``, ``mem_rf_ready``,    last possible transfer at edge ``L+2``, low
+``reg_ack``                               from edge ``L+3`` until the tag clear ends
+``fill_*_valid``, ``mem_req_valid``,      may still be high at edges ``L+1`` and
+``mem_wb_valid``                          ``L+2`` (traffic from before the reset), low
+                                          from edge ``L+3`` until the tag clear ends
+first transfer after reset                at edge ``R+71``, on the core ports,
+                                          ``mem_rf_`` and the register port
+========================================= ============================================
 
 A request held valid through the reset is accepted at edge ``R+71``. Between
 ``R`` and ``R+71`` each bank writes all 64 sets of its four tag SRAMs invalid

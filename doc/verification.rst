@@ -1,0 +1,156 @@
+Verification Plan
+=================
+
+Skate-L2C is verified at its ports. A self-checking testbench drives all
+eight core ports and the register port, plays the coherent fabric behind the
+memory port, and checks every response against a reference model. The model
+and the bench are written from the Specification and the Interface
+document, not from the RTL, so that a misreading of the specification shows
+up as a mismatch instead of being copied into both.
+
+Nothing in this plan has run yet. Each run's result will be recorded in the
+run records when it lands.
+
+Reference model
+---------------
+
+The model holds the contents of each line as the cores and the fabric see
+them, and predicts each response from the Interface document. It follows
+each core's requests to one bank in order, and where the Interface document
+leaves an order free it accepts any outcome that the document allows. A
+load's data must match the line as it stood at some point between the
+request's acceptance and its first beat, taking each line's stores in the
+order of their acknowledgements. The model also checks ``dest``, ``tag``,
+``beat``, ``ack`` and ``err`` on each beat, the beat order of each load, and
+that each accepted request gets one response and no more.
+
+The bench's fabric keeps a copy of memory. It checks the block's side of the
+memory port as given in the Interface document, section *Memory port* (a
+writeback before a later read of the same line, beats in order, ids that are
+not reused while outstanding), returns refills
+after random delays with beats of different ids interleaved, and stalls
+``mem_req_ready`` and ``mem_wb_ready`` at random. It is reset together with
+the block.
+
+Testbench runs
+--------------
+
+Each run is one set of plusargs. The runs are kept short, because
+sign-off repeats them on netlists and for each mutant.
+
+======================== =================================================================
+Run                      Covers
+======================== =================================================================
+``test=workload``        An evenly spread load-hit stream from all eight cores, each
+                         request's bank drawn at random, after the lines have been
+                         filled. It measures the throughput and gives the activity for
+                         power.
+``test=latency``         One uncontended load hit per bank, then more uncontended loads
+                         to one bank than the queue depth, so that the credits must
+                         come back from bypassed commands.
+``test=stores``          Stores with all kinds of mask, including an empty one, stores
+                         to both halves of one beat back to back, and loads from other
+                         cores after them.
+``test=misses``          Misses with clean and dirty victims, store misses, two misses
+                         to one set on consecutive cycles, hits that pass a waiting
+                         miss, and a read that follows the eviction of the same line.
+``test=errors``          Single and double errors injected into data, partial stores
+                         over them, eviction of a poisoned dirty line and its refill
+                         with ``mem_rf_err``, and tag parity errors on clean and dirty
+                         lines, with the counters and logs read back.
+``test=waydisable``      Way disable while misses into that way are outstanding, the
+                         sweep of dirty lines under traffic, clearing a bit during its
+                         sweep, and a refused write of all four ways.
+``test=flush``           Flushes of dirty, clean and absent lines while the fabric stalls
+                         ``mem_wb_ready``, with the acknowledgement checked against the
+                         last writeback beat and a read of the line after it.
+``test=regs``            Each register's reset value, access type and clearing, and a
+                         refill beat with an id that has no outstanding read.
+``test=reset``           Reset while idle and in mid-traffic with refills and a writeback
+                         burst in flight, ``valid`` held high on all inputs through the
+                         reset, and an access in the first cycle after the tag clear.
+``test=random +seed=N``  A random mix of all requests from all cores, on a few sets of
+                         each bank to force collisions, with register writes and random
+                         fabric delays. It runs with up to three seeds, so that the bench
+                         stays within twelve runs.
+======================== =================================================================
+
+Each counterexample that the Murphi models find becomes a directed case in
+one of these runs.
+
+Figures
+-------
+
+The bench prints these figures, which sign-off reads with the prefix
+``bench_``.
+
+=============================================== =================== ======================
+Figure                                          Run                 Target
+=============================================== =================== ======================
+``hit_lines_per_cycle``                         ``test=workload``   at least 0.9
+``hit_latency_bank0`` to ``hit_latency_bank3``  ``test=latency``    at most 9, all equal
+=============================================== =================== ======================
+
+The latency is counted as defined in the Interface document, section
+*Latency*, from the handshake edge to the edge at which the first beat is
+sampled.
+
+Throughput at other queue depths
+--------------------------------
+
+The throughput must not depend on ``REQ_QUEUE_DEPTH`` over its range. A
+script builds the bench with the depth set to 2, 4 and 8, runs
+``test=workload`` on each, and fails unless each depth reaches 0.9 lines per
+cycle. It runs outside sign-off, because the sign-off bench is built with the
+design as it stands.
+
+Protocol models
+---------------
+
+The ordering rules of the memory port and of the bank pipeline are checked by
+two Murphi models, one of the messages and one of the pipeline, before the
+RTL of those units is written. ``make model`` runs them outside CI. What they
+cover, what they leave out and what they found are in the Protocol Models
+document.
+
+Sign-off checks
+---------------
+
+The installed ``signoff`` command runs the bench on the RTL and on the
+netlists, and checks coverage, mutants, equivalence, timing, layout and the
+power grid. Its mutant check applies from the first landing whose bench
+passes, and its coverage check from RTL freeze. A surviving mutant is
+answered with a better test, not an exclusion. CI runs the lock, design and
+bench checks on each landing, the flow of the bank through global
+placement, the early check of both levels and the floorplan check below.
+
+Our own checks
+--------------
+
+These scripts cover what the sign-off command does not measure.
+
+=========================== ===================================================== ==============
+Script                      Check                                                 Status
+=========================== ===================================================== ==============
+scan shift simulation       a pattern through every chain of each level, with the not run yet
+                            inversion at every cell
+four-state reset simulation Icarus with unknown initial state: no ``ready``,      not run yet
+                            ``valid`` or ``ack`` output is unknown once the reset
+                            has taken effect
+flat timing                 both levels read as netlists with their parasitics,   not run yet
+                            linked and timed as one design in both modes
+floorplan check             utilization, channel width, keep-outs, pin sides,     not run yet
+                            macro orientation, scan chains, routing layers and
+                            SLVT share, on the placed design and the flow's
+                            settings
+throughput at three depths  as above                                              not run yet
+=========================== ===================================================== ==============
+
+A check that cannot run, for a missing file or an unread report, fails.
+
+Status
+------
+
+No RTL has been checked against the bench yet, the Murphi models have not
+run, and none of the scripts above has run. Until the design is signed off,
+each miss is listed with its figure among the pending items of sign-off.
