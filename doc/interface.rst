@@ -144,9 +144,9 @@ Handshake
 A request transfers on the edge at which ``coreN_req_valid`` and
 ``coreN_req_ready`` are both high. ``ready`` is driven from a register and
 does not depend on ``valid`` in the same cycle. Each core port buffers two
-requests. ``ready`` is high whenever a buffer entry will be free on the next
-edge, so a core that is not stalled by a busy bank can send one request every
-cycle.
+requests. ``ready`` is high when an entry will be free after the edge, and an
+entry becomes free on the second edge after its grant. A core whose banks are
+not busy can therefore send two requests in every three cycles.
 
 Responses
 ~~~~~~~~~
