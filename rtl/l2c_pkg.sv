@@ -2,7 +2,7 @@
 
 package l2c_pkg;
 
-  localparam int REQ_QUEUE_DEPTH = 4;
+  localparam int REQ_QUEUE_DEPTH = 8;
 
   localparam int CORES = 8;
   localparam int BANKS = 4;
