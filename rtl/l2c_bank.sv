@@ -135,6 +135,9 @@ module l2c_bank #(
     logic                     row_issue;
     logic                     rows_active;
     logic                     mreq_write_busy;
+    logic                     write_accepted_q;
+    logic                     wb_pending_q;
+    logic                     writeback_open;
     logic                     hold_writes;
     logic                     pipeline_idle;
     logic                     refill_block;
@@ -171,6 +174,22 @@ module l2c_bank #(
         reset_out_n <= rst_n;
         reset_n <= reset_out_n;
     end
+
+    // wb_pending is registered because it arrives late from the spine. The
+    // write accepted on the previous edge covers the cycle in which the
+    // registered copy still shows the old value, so a flush can never be
+    // acknowledged ahead of a writeback buffered before it.
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            write_accepted_q <= 1'b0;
+            wb_pending_q <= 1'b0;
+        end else begin
+            write_accepted_q <= mreq_valid && mreq_ready && mreq_write;
+            wb_pending_q <= wb_pending;
+        end
+    end
+
+    assign writeback_open = wb_pending_q || write_accepted_q;
 
     l2c_bank_queue #(
         .DEPTH (REQ_QUEUE_DEPTH),
@@ -225,7 +244,7 @@ module l2c_bank #(
         .wb_valid             (wb_valid),
         .wb_err               (wb_err),
         .wb_ready             (wb_ready),
-        .wb_pending           (wb_pending),
+        .wb_pending           (writeback_open),
         .alloc                (alloc),
         .alloc_index          (alloc_index),
         .alloc_store          (alloc_store),

@@ -5,7 +5,7 @@ set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/rtl_bank}
-rtl="$root/rtl/l2c_bank.sv $root/rtl/l2c_bank_queue.sv $root/rtl/l2c_bank_pipeline.sv
+rtl="$root/rtl/l2c_pkg.sv $root/rtl/l2c_bank.sv $root/rtl/l2c_bank_queue.sv $root/rtl/l2c_bank_pipeline.sv
      $root/rtl/l2c_bank_miss.sv $root/rtl/l2c_bank_registers.sv $root/rtl/l2c_bank_plru.sv
      $root/rtl/l2c_ecc_encode.sv $root/rtl/l2c_ecc_decode.sv
      $root/rtl/l2c_sram_data.sv $root/rtl/l2c_sram_ecc.sv $root/rtl/l2c_sram_tag.sv"
