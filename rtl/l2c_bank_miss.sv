@@ -116,21 +116,21 @@ module l2c_bank_miss (
     localparam logic [1:0] REFILL_WRITE = 2'd3;
 
     // Miss registers
-    logic         entry_valid [2];
-    logic         entry_store [2];
-    logic [2:0]   entry_core [2];
-    logic [5:0]   entry_tag [2];
-    logic [30:0]  entry_line [2];
-    logic [1:0]   entry_beat [2];
-    logic         entry_half [2];
-    logic [127:0] entry_data [2];
-    logic [15:0]  entry_mask [2];
-    logic [1:0]   entry_way [2];
-    logic [24:0]  entry_victim_tag [2];
-    logic [1:0]   entry_victim [2];
-    logic [1:0]   entry_read [2];
-    logic         entry_refilled [2];
-    logic         entry_replaying [2];
+    logic [1:0] entry_valid;
+    logic [1:0] entry_store;
+    logic [1:0][2:0]   entry_core;
+    logic [1:0][5:0]   entry_tag;
+    logic [1:0][30:0]  entry_line;
+    logic [1:0][1:0]   entry_beat;
+    logic [1:0] entry_half;
+    logic [1:0][127:0] entry_data;
+    logic [1:0][15:0]  entry_mask;
+    logic [1:0][1:0]   entry_way;
+    logic [1:0][24:0]  entry_victim_tag;
+    logic [1:0][1:0]   entry_victim;
+    logic [1:0][1:0]   entry_read;
+    logic [1:0] entry_refilled;
+    logic [1:0] entry_replaying;
 
     // Writeback engine
     logic [1:0]   engine_state;

@@ -244,7 +244,7 @@ module l2c_bank_pipeline (
     logic [127:0] select_data;
     logic [15:0]  select_mask;
     logic [3:0]   select_hit;
-    logic [27:0]  select_row [4];
+    logic [3:0][27:0]  select_row;
     logic [255:0] select_raw_data;
     logic [31:0]  select_raw_check;
     logic         select_guard;
@@ -254,11 +254,11 @@ module l2c_bank_pipeline (
     logic [255:0] corrected;
     logic [3:0]   single;
     logic [3:0]   uncorrectable;
-    logic [7:0]   syndrome [4];
+    logic [3:0][7:0]   syndrome;
     logic [3:0]   row_valid;
     logic [3:0]   row_dirty;
     logic [3:0]   row_bad;
-    logic [24:0]  row_tag [4];
+    logic [3:0][24:0]  row_tag;
     logic         any_hit;
     logic [1:0]   hit_way;
     logic         parity_error;

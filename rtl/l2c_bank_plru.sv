@@ -13,7 +13,7 @@ module l2c_bank_plru (
 
     // Bit 0 points to the pair of the next victim (1: ways 2 and 3),
     // bit 1 within ways 0 and 1, bit 2 within ways 2 and 3.
-    logic [2:0] state [64];
+    logic [63:0][2:0] state;
     logic [2:0] current;
     logic [3:0] free;
     logic       left_usable;

@@ -15,7 +15,7 @@ module l2c_bank_queue #(
     localparam int POINTER_WIDTH = DEPTH > 4 ? 3 : (DEPTH > 2 ? 2 : 1);
     localparam logic [POINTER_WIDTH-1:0] LAST = POINTER_WIDTH'(DEPTH - 1);
 
-    logic [WIDTH-1:0]         entry [DEPTH];
+    logic [DEPTH-1:0][WIDTH-1:0]         entry;
     logic [POINTER_WIDTH-1:0] read_pointer;
     logic [POINTER_WIDTH-1:0] write_pointer;
     logic [3:0]               count;

@@ -45,7 +45,7 @@ module l2c_mem_request
 
   logic [BANKS-1:0] offer_q;
   logic [1:0]       last_bank_q;
-  queue_entry_t     queue_q [DEPTH];
+  queue_entry_t [DEPTH-1:0] queue_q;
   logic [2:0]       head_q;
   logic [2:0]       tail_q;
   logic [3:0]       count_q;

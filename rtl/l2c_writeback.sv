@@ -52,7 +52,7 @@ module l2c_writeback
   logic [127:0]                stage_data_q;
   logic                        stage_err_q;
 
-  logic [2:0]                  send_queue_q [LINES];
+  logic [LINES-1:0][2:0]                  send_queue_q;
   logic [2:0]                  send_head_q;
   logic [2:0]                  send_tail_q;
   logic [3:0]                  send_count_q;
