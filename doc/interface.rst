@@ -166,9 +166,10 @@ store        one beat with ``ack`` set, once the bytes are written into the bank
              fully overwritten (the word stays marked uncorrectable), or on a tag
              parity error.
 flush        one beat with ``ack`` set, once the line is invalid in the bank and every
-             writeback of that bank that was buffered before the acknowledgement has had
-             its last beat accepted on ``mem_wb_``. ``err`` is set on a tag parity error,
-             or when the written-back line held an uncorrectable word.
+             writeback that the bank started before the acknowledgement (of an evicted,
+             flushed or swept line, whether or not its request has reached the top) has
+             had its last beat accepted on ``mem_wb_``. ``err`` is set on a tag parity
+             error, or when the written-back line held an uncorrectable word.
 reserved     one beat with ``ack`` and ``err`` set; no state changes.
 ============ =============================================================================
 
@@ -483,7 +484,9 @@ writes the row's half 0 and half 1 as memory beats ``2r`` and ``2r+1`` and
 raises ``wb_ready`` in the cycle it writes half 1. The bank holds the row until
 then. A bank has at most one writeback open at a time. ``wb_pending`` is high
 from the edge that accepts the ``mreq_write`` until the last beat of every
-writeback line of that bank has been accepted on ``mem_wb_``.
+writeback line of that bank has been accepted on ``mem_wb_``. A flush is
+acknowledged only when ``wb_pending`` is low and the bank holds no writeback
+request still waiting for ``mreq_ready``.
 
 Refill lines
 ~~~~~~~~~~~~
