@@ -36,6 +36,7 @@ module l2c_ingress
   logic [1:0]            stay;
   logic                  accept;
   logic [1:0]            write;
+  logic [1:0]            load;
   logic [1:0]            valid_next;
   logic [BANKS-1:0]      in_bank;
   request_t              in_request;
@@ -56,6 +57,8 @@ module l2c_ingress
   assign write[0] = accept & ~stay[0];
   assign write[1] = accept & stay[0];
   assign valid_next = stay | write;
+  assign load[0] = ~stay[0];
+  assign load[1] = stay[0] & ~stay[1];
 
   always_ff @(posedge clk) begin
     if (!inner_rst_n) begin
@@ -79,8 +82,11 @@ module l2c_ingress
       end
     end
 
+    // A free slot takes the port's fields on every edge, valid or not, so the
+    // late valid from the pin drives only the valid bits and not the enables
+    // of the whole entry.
     always_ff @(posedge clk) begin
-      if (write[index]) begin
+      if (load[index]) begin
         entry_q[index] <= in_request;
         bank_q[index] <= in_bank;
       end
