@@ -141,7 +141,7 @@ First review
        that was done.
      - minor
      - The field is left unchanged and a sticky status bit is set.
-     - ``test=regs``. Not run yet.
+     - ``test=registers``. Not run yet.
    * - R14
      - With ``scan_en`` held constant in both modes, its own network and the
        capture paths are not timed.
@@ -197,7 +197,7 @@ in the way-disable sweep and the flush.
      - serious
      - The sweep of a way starts only when no miss register holds that way,
        and lookups keep using the way until its sweep ends.
-     - ``test=waydisable``, and the bank pipeline model of the Protocol
+     - ``test=way_disable``, and the bank pipeline model of the Protocol
        Models document. Not run yet.
    * - S2
      - A flush is acknowledged while the dirty line is still in the
@@ -207,5 +207,5 @@ in the way-disable sweep and the flush.
      - The acknowledgement waits until every writeback of that bank buffered
        before it has had its last beat accepted on ``mem_wb_``. The fabric
        must order later reads of the line after that beat.
-     - ``test=flush``, and the message model of the Protocol Models
+     - ``test=writeback``, and the message model of the Protocol Models
        document. Not run yet.

@@ -245,7 +245,7 @@ Fabric keeps a read across reset
 
 Flush acknowledged before its own writeback is accepted
   Constant ``FLUSH_WAITS_OWN_WRITEBACK`` of the memory port model. Error:
-  flush acknowledged before memory holds the line. Run ``test=flush``.
+  flush acknowledged before memory holds the line. Run ``test=writeback``.
 
   1. A store to line A misses, is refilled and makes A dirty.
   2. A flush of A hits. The bank invalidates A and asks the top for a
@@ -262,7 +262,7 @@ Flush acknowledged before its own writeback is accepted
 
 Sweep passes an outstanding refill
   Constant ``SWEEP_WAITS_FOR_MISS`` of the bank pipeline model. Error: a
-  swept way holds a valid line. Run ``test=waydisable``.
+  swept way holds a valid line. Run ``test=way_disable``.
 
   1. A store to line X misses and is given way 1. Its refill is held back
      by the fabric.
@@ -282,7 +282,7 @@ Sweep passes an outstanding refill
 Flush acknowledged while an evicted line waits
   Constant ``FLUSH_MISS_WAITS_FOR_WRITEBACK`` of the bank pipeline model,
   which lets a flush that misses be acknowledged at once. Error: flush
-  acknowledged before memory holds the line. Run ``test=flush``.
+  acknowledged before memory holds the line. Run ``test=writeback``.
 
   1. Only one way of the set is enabled. A store to A misses, is refilled
      and makes A dirty.
@@ -299,7 +299,7 @@ Flush acknowledged while an evicted line waits
 
 Way disabled between lookup and select
   Constant ``VICTIM_FROM_LOOKUP`` of the bank pipeline model. Error: miss
-  without a victim way. Run ``test=waydisable``.
+  without a victim way. Run ``test=way_disable``.
 
   1. A load of A misses and holds way 0 while its refill is held back.
   2. A load of B in the same set is looked up while way 1 is still enabled.

@@ -58,13 +58,13 @@ Run                      Covers
                          over them, eviction of a poisoned dirty line and its refill
                          with ``mem_rf_err``, and tag parity errors on clean and dirty
                          lines, with the counters and logs read back.
-``test=waydisable``      Way disable while misses into that way are outstanding, the
+``test=way_disable``     Way disable while misses into that way are outstanding, the
                          sweep of dirty lines under traffic, clearing a bit during its
                          sweep, and a refused write of all four ways.
-``test=flush``           Flushes of dirty, clean and absent lines while the fabric stalls
+``test=writeback``       Flushes of dirty, clean and absent lines while the fabric stalls
                          ``mem_wb_ready``, with the acknowledgement checked against the
                          last writeback beat and a read of the line after it.
-``test=regs``            Each register's reset value, access type and clearing, and a
+``test=registers``       Each register's reset value, access type and clearing, and a
                          refill beat with an id that has no outstanding read.
 ``test=reset``           Reset while idle and in mid-traffic with refills and a writeback
                          burst in flight, ``valid`` held high on all inputs through the
