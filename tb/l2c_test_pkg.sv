@@ -394,7 +394,8 @@ package l2c_test_pkg;
       for (int bank = 0; bank < BANKS; bank++)
         for (int set = 0; set < sets_per_bank; set++)
           for (int index = 0; index < lines_per_set; index++)
-            pool.push_back(line_address(bank, 2 * set + 1, 'h40 + index));
+            // Random upper tag bits so that every address bit toggles
+            pool.push_back(line_address(bank, 2 * set + 1, ('h40 + index) | (int'($urandom) & 'h1ff_ff00)));
       pool.push_back(40'h1000);
     endfunction
 
