@@ -1,0 +1,26 @@
+# Continuous integration, run by .ci/run as `make ci`
+
+CI_OUT := build/signoff
+
+.PHONY: ci ci-function ci-bank ci-top ci-checks
+
+ci: ci-function ci-bank ci-top ci-checks
+	@echo "ci: 4 passed, 0 failed"
+
+# Lock, design, bench and mutants on the whole RTL
+ci-function:
+	signoff lock
+	signoff run signoff/l2c.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/ci_l2c
+	signoff run signoff/l2c_bank.toml --only lock,design -j $(THREADS) --out $(CI_OUT)/ci_l2c_bank
+
+# The bank through placement, with its constraints and taps judged early
+ci-bank: $(BANK)/place.odb
+	signoff run signoff/l2c_bank.toml --early $(BANK)/place.odb -j $(THREADS) --out $(CI_OUT)/ci_l2c_bank_early
+
+# The top's synthesized netlist, with its constraints judged early
+ci-top: $(TOP)/synth.v $(BANK_VIEWS)
+	signoff run signoff/l2c.toml --early $(TOP)/synth.v -j $(THREADS) --out $(CI_OUT)/ci_l2c_early
+
+# Floorplan and scan targets of the placed bank, and the check's own failure case
+ci-checks: $(BANK)/place.odb
+	$(MAKE) check-floorplan-bank check-floorplan-fails

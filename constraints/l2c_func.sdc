@@ -1,0 +1,57 @@
+# l2c, functional mode
+
+# Clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Scan shift is off in this mode
+set_case_analysis 0 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# The buffer SRAMs have only a typical view, so they get 10% instead of 5%.
+set srams [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early -cell_delay 0.90 $srams
+set_timing_derate -late -cell_delay 1.10 $srams
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Core request ports, north and south edges
+set_input_delay {*}$outside -max 650 [get_ports -filter "direction == input" core*]
+set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" core*]
+set_output_delay {*}$outside -max 650 [get_ports core*_req_ready]
+set_output_delay {*}$outside -min 0 [get_ports core*_req_ready]
+
+# Fill buses, north and south edges
+set_output_delay {*}$outside -max 650 [get_ports fill*]
+set_output_delay {*}$outside -min 0 [get_ports fill*]
+
+# Memory port, east edge
+set_input_delay {*}$outside -max 450 [get_ports -filter "direction == input" mem_*]
+set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" mem_*]
+set_output_delay {*}$outside -max 450 [get_ports -filter "direction == output" mem_*]
+set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" mem_*]
+
+# Register port and reset, west edge
+set_input_delay {*}$outside -max 500 [get_ports {reg_req reg_write reg_addr* reg_wdata* rst_n}]
+set_input_delay {*}$outside -min 0 [get_ports {reg_req reg_write reg_addr* reg_wdata* rst_n}]
+set_output_delay {*}$outside -max 500 [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$outside -min 0 [get_ports {reg_ack reg_rdata*}]
+
+# Scan chain ends carry no functional data, so they get half the cycle.
+set_input_delay {*}$outside -max 500 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,0 +1,16 @@
+# Timing view of the placed bank at one corner, and its abstract LEF
+source $::env(FLOW_DIR)/common.tcl
+load_design $out/place.odb
+
+# The view leaves out the clock port's driver, which write_timing_model would
+# count into every arc, and the derates, which the top applies to the whole
+# bank instance.
+set ::timing_view 1
+read_sdc $::env(SDC_FUNC)
+unset_timing_derate
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $out/$design.lef
+}

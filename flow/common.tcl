@@ -1,0 +1,53 @@
+# Libraries, parasitics and threads shared by every OpenROAD stage
+
+set design $::env(DESIGN)
+set out $::env(OUT_DIR)
+set platform $::env(PLATFORM_DIR)
+set libdir $platform/lib/NLDM
+suppress_message STA 1212
+set_thread_count $::env(THREADS)
+
+# Physical views
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $::env(VT_LIST) {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $::env(MACROS) {
+  read_lef $platform/lef/$macro.lef
+}
+foreach block $::env(BLOCKS) {
+  read_lef $::env(BLOCK_DIR_$block)/$block.lef
+}
+
+# Timing views, one corner per session (SS unless CORNER says otherwise)
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set vt_name {L LVT R RVT SL SLVT}
+foreach vt $::env(VT_LIST) {
+  set name [dict get $vt_name $vt]
+  foreach lib [glob $libdir/asap7sc7p5t_*_${name}_${corner}_nldm_2*.lib*] {
+    read_liberty $lib
+  }
+}
+foreach macro $::env(MACROS) {
+  read_liberty $libdir/$macro.lib
+}
+foreach block $::env(BLOCKS) {
+  read_liberty $::env(BLOCK_DIR_$block)/${block}_$corner.lib
+}
+
+proc load_design {checkpoint} {
+  read_db $checkpoint
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  # The platform gives M8 and M9 no resistance, which stops power analysis.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  # Clock nets are routed on M5 and above, not at the platform's mixed estimate.
+  set_wire_rc -clock -layer M5
+}
+
+# Cells kept from the resizer: the platform's thin cells, the Q flop without a
+# scan twin, and scan flops and clock gates that only the scan stage and
+# synthesis place.
+proc set_flow_dont_use {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICG* SDFL* DFFASRHQN* DHL* DLL*}
+}

@@ -1,0 +1,111 @@
+# Bank partition floorplan
+source $::env(FLOW_DIR)/common.tcl
+load_design $out/scan.odb
+set block [ord::get_db_block]
+
+# Outline
+# The width follows from the way slices below (four of 70.2 um), on the
+# 0.432 um grid common to the sites and the M5 tracks, so that mirrored
+# copies keep their pins on track. The height follows from the area: the
+# first synthesis gave 1,757 um2 of cells, 2,532 um2 once placed with scan
+# flops, taps and repair buffers, and with the SRAMs' 12,991 um2 that fills
+# 53% of 386 rows (104.22 um), leaving a point for the clock tree. One more
+# row above and below keeps the outer rails inside the die.
+set width 280.8
+set height 104.76
+set core_top [expr {$height - 0.27}]
+initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0.27 $width $core_top" \
+  -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+proc snap {value grid} {
+  return [expr {round(floor($value / $grid + 1e-6) * $grid * 1000) / 1000.0}]
+}
+
+proc instances_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# The first index in an SRAM's instance name: the way of an ECC or tag SRAM,
+# and 2 * way + half of a data SRAM.
+proc index_of {name} {
+  if {![regexp {\[(\d+)\\?\]} $name -> index]} {
+    error "floorplan: no index in $name"
+  }
+  return $index
+}
+
+# Way slices
+# Each of the four slices, side by side along the outer (north) edge, holds a
+# pair of data SRAMs whose pin edges face a shared channel, and beside them
+# the way's ECC and tag SRAMs, mirrored so that their pins face the pair. The
+# logic band takes the 20 um under the SRAMs along the inner (south) edge.
+# Data and tag rows of all four ways are read together, so every slice has
+# the same distance to the band.
+set data_width 16.72
+set data_height 84.0
+set column_width 14.63
+set column_gap 4.5
+set slice_width [expr {$width / 4}]
+set channel [expr {$slice_width - $column_width - $column_gap - 2 * $data_width - 1.0}]
+set macro_bottom [snap [expr {$core_top - $data_height}] 0.048]
+puts "floorplan: slice [format %.2f $slice_width] um, data channel [format %.2f $channel] um"
+
+set data_rams [instances_of fakeram_256x128]
+set ecc_rams [instances_of fakeram7_256x32]
+set tag_rams [instances_of fakeram7_64x28]
+if {[llength $data_rams] != 8 || [llength $ecc_rams] != 4 || [llength $tag_rams] != 4} {
+  error "floorplan: expected 8 data, 4 ECC and 4 tag SRAMs"
+}
+
+foreach name $tag_rams {
+  set way [index_of $name]
+  set x [snap [expr {$way * $slice_width}] 0.054]
+  place_macro -macro_name $name -location "$x $macro_bottom" -orientation MY
+}
+
+foreach name $ecc_rams {
+  set way [index_of $name]
+  set x [snap [expr {$way * $slice_width + $column_width - 8.36}] 0.054]
+  set y [snap [expr {$core_top - 42.0}] 0.048]
+  place_macro -macro_name $name -location "$x $y" -orientation MY
+}
+
+foreach name $data_rams {
+  set data([index_of $name]) $name
+}
+foreach way {0 1 2 3} {
+  set lower $data([expr {2 * $way}])
+  set upper $data([expr {2 * $way + 1}])
+  set x [snap [expr {$way * $slice_width + $column_width + $column_gap}] 0.054]
+  place_macro -macro_name $lower -location "$x $macro_bottom" -orientation MY
+  set x [snap [expr {$x + $data_width + $channel}] 0.054]
+  place_macro -macro_name $upper -location "$x $macro_bottom" -orientation R0
+
+  # The channel carries both SRAMs' nets down to the band on M3 and M5, so
+  # the global placer is kept out of it; repair may still put buffers there.
+  set left [expr {$x - $channel}]
+  create_blockage -region "$left $macro_bottom $x $core_top" -soft
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Rows, keep-outs and taps
+# Rows are cut 1 um around every SRAM, and row pieces narrower than 14 um
+# beside a macro are removed, because they would hold too few cells to
+# be worth a tap.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 1.0 -halo_width_y 1.0 -row_min_width 14
+
+report_design_area
+write_db $out/floorplan.odb

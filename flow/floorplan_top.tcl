@@ -1,0 +1,152 @@
+# Top-level floorplan
+source $::env(FLOW_DIR)/common.tcl
+load_design $out/scan.odb
+set block [ord::get_db_block]
+
+proc snap {value grid} {
+  return [expr {round(floor($value / $grid + 1e-6) * $grid * 1000) / 1000.0}]
+}
+
+# Outline
+# Two bank rows around a horizontal spine, with a strip for the port
+# registers along each long edge and a channel between west and east banks.
+# The strips are 38 rows deep and the spine 112 rows, and the channel is kept
+# under 14 um so that it holds no rows, only wires. With banks of 280.8 x
+# 104.76 um this gives a die of 583.5 x 260.3 um (2.24:1).
+set bank_master [[ord::get_db] findMaster l2c_bank]
+set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
+set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
+set strip 10.26
+set spine 30.24
+set channel 11.52
+set margin 5.184
+set width [expr {2 * $margin + 2 * $bank_width + $channel}]
+set height [expr {2 * $strip + 2 * $bank_height + $spine}]
+initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0.27 $width [expr {$height - 0.27}]" \
+  -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+puts "floorplan: die [format %.2f $width] x [format %.2f $height] um"
+
+# Banks
+# Banks 0 and 1 sit north of the spine and 2 and 3 south of it, mirrored so
+# that every bank's pin cluster faces the spine next to its centre. Bank pins
+# lie on the M5 grid of 0.048 um from the bank's own origin, so a bank that
+# is mirrored about the vertical axis is offset by half a pitch to keep them
+# on the top's tracks.
+set west [snap $margin 0.048]
+set east [expr {[snap [expr {$margin + $bank_width + $channel}] 0.048] + 0.024}]
+set south $strip
+set north [expr {$strip + $bank_height + $spine}]
+set bank_places {
+  0 {west north R0}
+  1 {east north MY}
+  2 {west south MX}
+  3 {east south R180}
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "l2c_bank"} continue
+  regexp {(\d+)$} [$inst getName] -> bank
+  lassign [dict get $bank_places $bank] column row orientation
+  place_macro -macro_name [$inst getName] -location "[set $column] [set $row]" -orientation $orientation
+}
+
+# Buffer SRAMs
+# The writeback and refill buffers stand in a row near the east end of the
+# spine, pins facing west toward the memory-port logic, with a 4 um gap behind
+# each one for the pins of the next. The 20 um between them and the east edge
+# hold the memory port's registers.
+set spine_bottom [expr {$strip + $bank_height}]
+set sram_y [snap [expr {$spine_bottom + ($spine - 28.0) / 2}] 0.048]
+set buffers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    lappend buffers [$inst getName]
+  }
+}
+set x [expr {$width - $margin - 20.0 - 8.36}]
+foreach name [lsort -dictionary $buffers] {
+  place_macro -macro_name $name -location "[snap $x 0.054] $sram_y" -orientation R0
+  set x [expr {$x - 8.36 - 4.0}]
+}
+
+# Port registers
+# The registers behind each port, and the gates between them and the pin,
+# are fenced into the strip or the spine end at that port's edge, because a
+# 650 ps budget leaves about 320 ps from pin to register. Their other side
+# (the arbiters, the bank pins) has more slack than that. Each cell records
+# its port, so that placement can start it beside that port's pin.
+proc port_cone {port depth} {
+  set term [[ord::get_db_block] findBTerm $port]
+  set found {}
+  set nets [list [$term getNet]]
+  set input [expr {[$term getIoType] eq "INPUT"}]
+  for {set level 0} {$level < $depth && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {$input != [$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [dict exists $found $inst]} continue
+        dict set found $inst 1
+        if {[$master isSequential]} continue
+        foreach other [$inst getITerms] {
+          if {$input ? [$other isOutputSignal] : [$other isInputSignal]} {
+            if {[$other getNet] ne "NULL"} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [dict keys $found]
+}
+
+proc fence {name box patterns} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach term [$block getBTerms] {
+    set port [$term getName]
+    if {[$term getSigType] in {POWER GROUND} || [$term getNet] eq "NULL"} continue
+    foreach pattern $patterns {
+      if {![string match $pattern $port]} continue
+      foreach inst [port_cone $port 6] {
+        if {[$inst getGroup] eq "NULL"} {
+          $group addInst $inst
+          odb::dbStringProperty_create $inst port $port
+          incr count
+        }
+      }
+    }
+  }
+  puts "floorplan: $count cells fenced in $name"
+}
+
+set north_edge [expr {$north + $bank_height + 1.0}]
+set south_edge [expr {$south - 1.0}]
+set spine_top [expr {$spine_bottom + $spine}]
+fence north_strip "0 $north_edge $width $height" {core0_* core1_* core2_* core3_* fill_n*}
+fence south_strip "0 0 $width $south_edge" {core4_* core5_* core6_* core7_* fill_s*}
+fence memory_port "[expr {$width - $margin - 19.0}] $spine_bottom $width $spine_top" {mem_*}
+fence register_port "0 $spine_bottom 20.0 $spine_top" {reg_* rst_n}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Rows, keep-outs and taps
+# Rows are cut 1 um around every bank and SRAM, and pieces narrower than 14 um
+# (the bank channel among them) are removed.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 1.0 -halo_width_y 1.0 -row_min_width 14
+
+report_design_area
+write_db $out/floorplan.odb

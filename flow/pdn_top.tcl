@@ -1,0 +1,44 @@
+# Top-level power grid
+source $::env(FLOW_DIR)/common.tcl
+load_design $out/floorplan.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and straps
+# M5 reaches the cells in the strips and the spine, and the M6 and M7 straps
+# cross the banks to feed them and to join the M8 and M9 mesh. The cut pitches
+# keep the stacked vias of the upper layers at the deck's spacing.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Banks
+# Their supply pins are the M5 straps of their own grid, which the top's M6
+# straps cross.
+define_pdn_grid -name bank -voltage_domains CORE -macro -cells l2c_bank -halo {0 0 0 0}
+add_pdn_connect -grid bank -layers {M5 M6}
+
+# Buffer SRAMs
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_64x64 \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+write_db $out/pdn.odb

@@ -1,0 +1,105 @@
+include = "signoff/l2c_bank.limits.toml"
+design = "designs/l2c_bank.json"
+
+[files]
+synth = "build/l2c_bank/synth.v"
+odb = "build/l2c_bank/final.odb"
+gds = "build/l2c_bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/l2c_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/l2c_bank_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sram/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sram/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sram/fakeram7_64x28.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and their chains stitched after synthesis"
+
+# Drivers and loads of every port, clock included
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# Port budgets from the top floorplan (constraints/l2c_bank_budget.tcl)
+[[timing.port]]
+name = "cmd_credit"
+modes = ["func"]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["func"]
+input_ns = [0.0, 0.15]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.15]
+
+[[timing.port]]
+name = "fill_*"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "wb_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "mreq_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "rf_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "csr_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "init_done"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# Every port in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
