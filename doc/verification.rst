@@ -134,17 +134,23 @@ Script                      Check                                               
 =========================== ===================================================== ==============
 scan shift simulation       a pattern through every chain of each level, with the not run yet
                             inversion at every cell
-four-state reset simulation Icarus with unknown initial state: no ``ready``,      not run yet
+four-state reset simulation Icarus with unknown initial state: no ``ready``,      bank only
                             ``valid`` or ``ack`` output is unknown once the reset
                             has taken effect
 flat timing                 both levels read as netlists with their parasitics,   not run yet
                             linked and timed as one design in both modes
-floorplan check             utilization, channel width, keep-outs, pin sides,     not run yet
+floorplan check             utilization, channel width, keep-outs, pin sides,     bank, in CI
                             macro orientation, scan chains, routing layers and
                             SLVT share, on the placed design and the flow's
                             settings
-throughput at three depths  as above                                              not run yet
+throughput at three depths  as above                                              passes
 =========================== ===================================================== ==============
+
+The four-state reset simulation has run on the bank alone (the bank's unit
+benches, ``tests/bank``); the floorplan check runs in CI on the placed bank,
+and was seen to fail on a bank with a turned SRAM and a moved pin
+(``tests/cases/bad_floorplan.tcl``). The scan chains are not stitched yet, so
+the check says that it skipped them.
 
 A check that cannot run, for a missing file or an unread report, fails.
 

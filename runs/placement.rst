@@ -1,0 +1,111 @@
+Placement of both levels
+========================
+
+Both levels are placed from the make flow (``make bank``, ``make top``):
+synthesis, scan flop replacement, floorplan with pins and macros, power grid,
+global placement (timing driven), ``repair_design``, setup repair against
+ideal clocks, and detailed placement. Timing is OpenSTA at SS with 5%
+derates, 30 ps setup uncertainty and placement parasitics, with scan flops
+and clock gates in the netlist and the clock still ideal.
+
+Bank partition
+--------------
+
+The bank is 280.8 x 104.76 um: four way slices of 70.2 um stand along the
+outer long edge, and the logic band with every pin runs along the inner edge.
+
+.. image:: l2c_bank_place.png
+
+The first placements (runs B1 to B4) missed by 150 to 260 ps. In B4 the worst
+path ran from the ``wb_pending`` input through the flush acknowledgement and
+the issue choice to an SRAM address pin::
+
+    from inputs  -154.3 ps (wb_pending to g_data[4].u_sram.u_macro/addr_in[7])
+
+``wb_pending`` comes from the writeback buffer at the east end of the spine,
+so its budget leaves the bank only part of the cycle. The bank now registers
+it (commit 655c641). A write request accepted on the previous edge holds the
+flush for the one cycle in which the registered copy is still old, so the
+ordering rule of the Interface document (section Core requests) still holds.
+The bench and the bank's unit benches pass with the change.
+
+============================== ========== ==========
+Figure                         B4         B6
+============================== ========== ==========
+Worst setup slack (ps)         -154.3     -11.1
+Total negative slack (ps)      -15,725    -27.2
+Worst hold slack (ps)          0.4        0.2
+Standard cells, taps left out  about 17k  17,372
+Utilization                    54.5%      54.4%
+SLVT share of cells            —          11.2%
+============================== ========== ==========
+
+B6 is within the placement target (about -50 ps). Its worst paths run from the
+replay and queue-pointer registers through the issue choice to the SRAM
+enable and address pins (-11.1 ps, five endpoints). The SRAM read to select
+register path has 32 ps of slack. B6 was rebuilt from a clean copy of the
+repository with the same figures.
+
+Not checked at this stage: hold (the clock is ideal), routing congestion
+(no global route yet), and the scan chains, which are not stitched.
+
+Top level
+---------
+
+The top is 583.5 x 260.3 um (2.24:1): banks 0 and 1 north of a 30.24 um
+spine and banks 2 and 3 south of it, mirrored so that each bank's pins face
+the spine's center, an 11.52 um channel between west and east banks, and
+port strips of 10.26 um along both long edges. The buffer SRAMs sit at the
+east end of the spine. (The picture shows the top's own cells and SRAMs; the
+four banks fill the empty quadrants.)
+
+.. image:: l2c_place.png
+
+============================== ========== ========== ==========
+Figure                         T1         T2         T3
+============================== ========== ========== ==========
+Worst setup slack (ps)         -225       -282       -230
+Total negative slack (ps)      -23,752    -22,166    -809
+Worst hold slack (ps)          0.6        0.4        0.5
+Ingress to grant, slack (ps)   —          —          +402
+Standard cells, taps left out  34,189     —          35,123
+SLVT share of cells            6.5%       —          6.7%
+============================== ========== ========== ==========
+
+The ingress-to-grant paths, the plan's main timing risk, have 402 ps of slack
+in T3 against the 1,000 ps cycle (about 570 ps of path against the 800 ps
+budget). The margin holds because core ``ready`` is computed from registered
+state only (commit ef04930). Counting the entry granted in the same cycle
+would have run the grant from the spine center back to the edge strip in the
+same cycle; without it, one core sends at most two requests in three cycles,
+which the Interface document now states.
+
+T3's failures are all at the core ports::
+
+    from inputs  -230.1 ps (core4_req_valid to core4_req_ready$_SDFF_PN0_/D)
+
+The input budget leaves 320 ps from the pin to a register. In T3 the path
+crosses about 180 ps of wire twice, because the ready logic was placed
+between the pin and the two 190-bit entries whose enables it drove. Commit
+67d6fb4 loads a free slot on every edge, so that ``valid`` drives only the
+valid bits and ready, and the flow's floorplan now puts the port registers in
+the edge strips. That run (T4) did not finish: with the port cells moved to
+the strips after global placement, ``repair_design`` stayed at its first
+iteration on 37,538 nets for ten minutes and was stopped. The top's placed
+slack is therefore open; T3 was placed with the flow scripts of the working
+tree before commit 3699851, and ``make top`` at that commit has not yet
+completed a top placement.
+
+Placed cells
+------------
+
+============================= ========== ==============
+Level                         Cells      Plan
+============================= ========== ==============
+``l2c_bank`` (B6), each       17,372     about 22,000
+``l2c`` own logic (T3)        35,123     about 17,000
+Total, four banks and top     104,611    about 105,000
+============================= ========== ==============
+
+The top's own count grew from 25,856 at synthesis to 35,123 placed, mostly
+buffers on the long wires between the strips, the spine and the banks.
