@@ -54,7 +54,7 @@ foreach inst [$block getInsts] {
 # The writeback and refill buffers stand in a row near the east end of the
 # spine, pins facing west toward the memory-port logic, with a 4 um gap behind
 # each one for the pins of the next. The 20 um between them and the east edge
-# hold the memory port's registers.
+# are left for the memory port's registers.
 set spine_bottom [expr {$strip + $bank_height}]
 set sram_y [snap [expr {$spine_bottom + ($spine - 28.0) / 2}] 0.048]
 set buffers {}
@@ -68,73 +68,6 @@ foreach name [lsort -dictionary $buffers] {
   place_macro -macro_name $name -location "[snap $x 0.054] $sram_y" -orientation R0
   set x [expr {$x - 8.36 - 4.0}]
 }
-
-# Port registers
-# The registers behind each port, and the gates between them and the pin,
-# are fenced into the strip or the spine end at that port's edge, because a
-# 650 ps budget leaves about 320 ps from pin to register. Their other side
-# (the arbiters, the bank pins) has more slack than that. Each cell records
-# its port, so that placement can start it beside that port's pin.
-proc port_cone {port depth} {
-  set term [[ord::get_db_block] findBTerm $port]
-  set found {}
-  set nets [list [$term getNet]]
-  set input [expr {[$term getIoType] eq "INPUT"}]
-  for {set level 0} {$level < $depth && [llength $nets]} {incr level} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {$input != [$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock] || [dict exists $found $inst]} continue
-        dict set found $inst 1
-        if {[$master isSequential]} continue
-        foreach other [$inst getITerms] {
-          if {$input ? [$other isOutputSignal] : [$other isInputSignal]} {
-            if {[$other getNet] ne "NULL"} {
-              lappend next [$other getNet]
-            }
-          }
-        }
-      }
-    }
-    set nets $next
-  }
-  return [dict keys $found]
-}
-
-proc fence {name box patterns} {
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach term [$block getBTerms] {
-    set port [$term getName]
-    if {[$term getSigType] in {POWER GROUND} || [$term getNet] eq "NULL"} continue
-    foreach pattern $patterns {
-      if {![string match $pattern $port]} continue
-      foreach inst [port_cone $port 6] {
-        if {[$inst getGroup] eq "NULL"} {
-          $group addInst $inst
-          odb::dbStringProperty_create $inst port $port
-          incr count
-        }
-      }
-    }
-  }
-  puts "floorplan: $count cells fenced in $name"
-}
-
-set north_edge [expr {$north + $bank_height + 1.0}]
-set south_edge [expr {$south - 1.0}]
-set spine_top [expr {$spine_bottom + $spine}]
-fence north_strip "0 $north_edge $width $height" {core0_* core1_* core2_* core3_* fill_n*}
-fence south_strip "0 0 $width $south_edge" {core4_* core5_* core6_* core7_* fill_s*}
-fence memory_port "[expr {$width - $margin - 19.0}] $spine_bottom $width $spine_top" {mem_*}
-fence register_port "0 $spine_bottom 20.0 $spine_top" {reg_* rst_n}
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

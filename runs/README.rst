@@ -20,7 +20,8 @@ B6  l2c_bank   placed    c4963cc -11.1     -27.2       0.2    —         —   
 T1  l2c        placed    ef04930 -225      -23,752     0.6    —         —     151,551      core input to ingress age bit worst
 T2  l2c        placed    2531f6d -282      -22,166     0.4    —         —     151,551      ingress to grant 564 ps
 T3  l2c        placed    c4963cc -230      -809        0.5    —         —     151,551      core valid to ready worst
-T4  l2c        repair    67d6fb4 —         —           —      —         —     151,551      stopped: repair_design did not converge
+T4  l2c        repair    67d6fb4 —         —           —      —         —     151,551      port fences: repair_design stalled
+T5  l2c        placed    67d6fb4 -164      -20,018     0.5    —         —     151,551      fences removed; data pins to entries
 === ========== ========= ======= ========= =========== ====== ========= ===== ============ ======================================
 
 Area is the core area of the level; the bank's cells, taps and macros fill

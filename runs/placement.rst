@@ -56,8 +56,7 @@ The top is 583.5 x 260.3 um (2.24:1): banks 0 and 1 north of a 30.24 um
 spine and banks 2 and 3 south of it, mirrored so that each bank's pins face
 the spine's center, an 11.52 um channel between west and east banks, and
 port strips of 10.26 um along both long edges. The buffer SRAMs sit at the
-east end of the spine. (The picture shows the top's own cells and SRAMs; the
-four banks fill the empty quadrants.)
+east end of the spine. The picture is run T5.
 
 .. image:: l2c_place.png
 
@@ -88,13 +87,37 @@ The input budget leaves 320 ps from the pin to a register. In T3 the path
 crosses about 180 ps of wire twice, because the ready logic was placed
 between the pin and the two 190-bit entries whose enables it drove. Commit
 67d6fb4 loads a free slot on every edge, so that ``valid`` drives only the
-valid bits and ready, and the flow's floorplan now puts the port registers in
-the edge strips. That run (T4) did not finish: with the port cells moved to
-the strips after global placement, ``repair_design`` stayed at its first
-iteration on 37,538 nets for ten minutes and was stopped. The top's placed
-slack is therefore open; T3 was placed with the flow scripts of the working
-tree before commit 3699851, and ``make top`` at that commit has not yet
-completed a top placement.
+valid bits and ready.
+
+Run T4 then held the port registers in fences along the edge strips. The
+global placer would not settle with the fences in place, so the fenced cells
+were moved beside their pins after global placement instead; ``repair_design``
+then stayed at its first iteration on 37,538 nets for ten minutes and the run
+was stopped. T5 (commit of this record) removes the fences again:
+
+============================== ========== ==========
+Figure                         T3         T5
+============================== ========== ==========
+Worst setup slack (ps)         -230.1     -164.3
+Total negative slack (ps)      -809       -20,018
+Worst hold slack (ps)          0.5        0.5
+Ingress to grant, slack (ps)   +402       +602
+Core ready output, slack (ps)  +95        -44
+Standard cells, taps left out  35,123     34,270
+SLVT share of cells            6.7%       7.1%
+============================== ========== ==========
+
+The valid-to-ready path is gone from the top of the list, but without
+fences the placer pulls the 380 entry flops of each core toward the spine,
+and the data and mask inputs now miss by up to 164 ps::
+
+    from inputs  -164.3 ps (core4_req_mask[11] to entry[1685]$_DFFE_PP_/D)
+    to outputs    -43.9 ps (core4_req_ready$_SDFF_PN0_/QN to core4_req_ready)
+
+The fix that follows from this is a placement one: the ingress entries and
+the ready flops must sit in the strip beside their pins, which the fences of
+T4 tried to do. Holding them there without stalling the placer and repair is
+the open work for the top; its placed slack is listed in the pending file.
 
 Placed cells
 ------------
@@ -103,9 +126,9 @@ Placed cells
 Level                         Cells      Plan
 ============================= ========== ==============
 ``l2c_bank`` (B6), each       17,372     about 22,000
-``l2c`` own logic (T3)        35,123     about 17,000
-Total, four banks and top     104,611    about 105,000
+``l2c`` own logic (T5)        34,270     about 17,000
+Total, four banks and top     103,758    about 105,000
 ============================= ========== ==============
 
-The top's own count grew from 25,856 at synthesis to 35,123 placed, mostly
+The top's own count grew from 25,856 at synthesis to 34,270 placed, mostly
 buffers on the long wires between the strips, the spine and the banks.

@@ -26,23 +26,22 @@ Figures are from the commit named in *Status* below; the run records in
 | Throughput at queue depth 2, 4, 8 | at least 0.9 at each | 0.922, 0.935, 0.948 | `scripts/throughput_depths.sh` |
 | Bank cells (synthesis, depth 8) | about 22,000 | 16,932 (23% under; depth 8 is the nearest) | `runs/synthesis.rst` |
 | Top's own cells (synthesis) | about 17,000 | 25,856 | `runs/synthesis.rst` |
-| Placed cells, 4 banks and top | about 105,000 | 104,611 (17,372 per bank, 35,123 top) | `runs/placement.rst`, B6 and T3 |
+| Placed cells, 4 banks and top | about 105,000 | 103,758 (17,372 per bank, 34,270 top) | `runs/placement.rst`, B6 and T5 |
 | SRAMs | 68 | 68 (64 in banks, 4 at the top) | synthesis |
 | Channel between partitions | at most 12 um | 11.52 um | floorplan |
 | Outline | about twice as wide as tall, fixed at RTL freeze | 583.5 x 260.3 um (2.24:1), not frozen | floorplan |
 | Bank utilization | 54% | 54.4% | B6 |
-| SLVT share | at most 35% of cells | bank 11.2%, top 6.7% | B6, T3 |
+| SLVT share | at most 35% of cells | bank 11.2%, top 7.1% | B6, T5 |
 | Placed setup slack at SS, bank (OCV 5%, 30 ps uncertainty, ideal clock) | about -50 ps or better | -11.1 ps | B6 |
-| Placed setup slack at SS, top | about -50 ps or better | -230 ps (core valid to ready) | T3, earlier flow scripts |
-| Ingress to grant, placed | 800 ps budget | +402 ps slack in the 1,000 ps cycle | T3 |
+| Placed setup slack at SS, top | about -50 ps or better | -164 ps (core data pins to ingress entries) | T5 |
+| Ingress to grant, placed | 800 ps budget | +602 ps slack in the 1,000 ps cycle | T5 |
 | Setup and hold at SS and FF, both modes, routed | no negative slack | not run yet | — |
 | Static IR drop | 3% (2% top, 1% bank) | not run yet | — |
 | Sign-off | SIGNOFF PASS at every level | not run yet | — |
 
 ## Status
 
-Figures above are from commit 3699851, except the top's placement (run
-T3), which was made with earlier flow scripts on the RTL of commit c4963cc.
+Figures above are from the commit that adds run T5 to `runs/`.
 `signoff/pending` lists each miss with its figure.
 
 Closed:
@@ -60,9 +59,10 @@ Closed:
 - CI (`make ci`), which passed in a clean copy in about 16 minutes.
 
 Open:
-- The top's placed setup slack: -230 ps on the core valid to ready paths in
-  T3, and `make top` with the current scripts stalls in `repair_design` (T4).
-  See `runs/placement.rst`.
+- The top's placed setup slack: -164 ps on the core data and mask inputs
+  to the ingress entries in T5, because the placer pulls the entries toward
+  the spine. Fences that held them in the edge strips stalled the placer
+  (T4). See `runs/placement.rst`.
 - The bank is 23% under the planned cell count and the top 50% over it
   (`runs/synthesis.rst`). Nothing is padded or cut.
 - Mutants: `l2c_bank_pipeline` is kept out of the mutant draw, because with
@@ -71,7 +71,6 @@ Open:
   reading of them, written back to Verilog, pass every run. The cause is not
   found. Seven survivors of the last draw have no better test yet
   (`runs/function.rst`).
-- The layout picture of the top does not draw the bank abstracts.
 - Scan stitching, clock trees, routing, GDS, flat timing, coverage, the
   four-state reset simulation of the whole design, the scan shift simulation
   and the full sign-off run are the next stage. The outline is not frozen.
