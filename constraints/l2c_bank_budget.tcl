@@ -9,7 +9,7 @@
 # the spine) to the register on the other side:
 #
 #   crossbar and reset registers beside the pins     at most  40 um
-#   credit counters at the arbiters, spine centre    at most 150 um
+#   credit counters at the arbiters, spine center    at most 150 um
 #   egress registers in the far edge strip           at most 330 um
 #   memory-port logic at the east end of the spine   at most 330 um
 #   register block at the west end of the spine      at most 330 um

@@ -4,6 +4,7 @@ set design $::env(DESIGN)
 set out $::env(OUT_DIR)
 set platform $::env(PLATFORM_DIR)
 set libdir $platform/lib/NLDM
+# The kit's Liberty puts timing groups on output pins, which every read reports.
 suppress_message STA 1212
 set_thread_count $::env(THREADS)
 

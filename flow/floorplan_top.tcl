@@ -29,7 +29,7 @@ puts "floorplan: die [format %.2f $width] x [format %.2f $height] um"
 
 # Banks
 # Banks 0 and 1 sit north of the spine and 2 and 3 south of it, mirrored so
-# that every bank's pin cluster faces the spine next to its centre. Bank pins
+# that every bank's pin cluster faces the spine next to its center. Bank pins
 # lie on the M5 grid of 0.048 um from the bank's own origin, so a bank that
 # is mirrored about the vertical axis is offset by half a pitch to keep them
 # on the top's tracks.
@@ -80,6 +80,36 @@ foreach inst [$block getInsts] {
 # (the bank channel among them) are removed.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 1.0 -halo_width_y 1.0 -row_min_width 14
+
+# The row cutter leaves a row piece against the top edge of bank 3 where the
+# keep-outs of the bank and of a buffer SRAM meet, so any piece inside a
+# keep-out is removed here with its taps.
+set halo [ord::microns_to_dbu 1.0]
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+proc overlaps {box left bottom right top} {
+  return [expr {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top}]
+}
+foreach row [$block getRows] {
+  set area [$row getBBox]
+  foreach keepout $keepouts {
+    if {![overlaps $area {*}$keepout]} continue
+    foreach inst [$block getInsts] {
+      if {[string match TAPCELL* [[$inst getMaster] getName]] && [overlaps [$inst getBBox] \
+          [$area xMin] [$area yMin] [$area xMax] [$area yMax]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    odb::dbRow_destroy $row
+    break
+  }
+}
 
 report_design_area
 write_db $out/floorplan.odb

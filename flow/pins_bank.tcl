@@ -1,5 +1,5 @@
 # Bank pins
-# Every pin is on the inner long edge, at the end nearest the die centre, on
+# Every pin is on the inner long edge, at the end nearest the die center, on
 # M5 so that the top reaches them from M6 and M7.
 set block [ord::get_db_block]
 set width [ord::dbu_to_microns [[$block getDieArea] xMax]]

@@ -22,6 +22,7 @@ T2  l2c        placed    2531f6d -282      -22,166     0.4    —         —   
 T3  l2c        placed    c4963cc -230      -809        0.5    —         —     151,551      core valid to ready worst
 T4  l2c        repair    67d6fb4 —         —           —      —         —     151,551      port fences: repair_design stalled
 T5  l2c        placed    67d6fb4 -164      -20,018     0.5    —         —     151,551      fences removed; data pins to entries
+T6  l2c        placed    67d6fb4 -165.6    -20,674     0.5    —         —     151,551      row pieces in keep-outs removed
 === ========== ========= ======= ========= =========== ====== ========= ===== ============ ======================================
 
 Area is the core area of the level; the bank's cells, taps and macros fill

@@ -114,6 +114,11 @@ and the data and mask inputs now miss by up to 164 ps::
     from inputs  -164.3 ps (core4_req_mask[11] to entry[1685]$_DFFE_PP_/D)
     to outputs    -43.9 ps (core4_req_ready$_SDFF_PN0_/QN to core4_req_ready)
 
+Run T6 differs from T5 only in the floorplan, which now removes a row piece
+that the row cutter left inside the keep-out of bank 3 and a buffer SRAM. It
+gives -165.6 ps (total -20,674 ps, 34,296 cells, 7.2% SLVT) with the same
+worst paths, and ``make top`` at the commit that adds it reproduces it.
+
 The fix that follows from this is a placement one: the ingress entries and
 the ready flops must sit in the strip beside their pins, which the fences of
 T4 tried to do. Holding them there without stalling the placer and repair is

@@ -192,12 +192,12 @@ foreach term [$block getBTerms] {
   }
 }
 if {$level eq "l2c"} {
-  set centres {}
+  set centers {}
   foreach core {0 1 2 3 4 5 6 7} {
     set xs [dict get $core_x $core]
-    lappend centres [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    lappend centers [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   }
-  if {$centres ne [concat [lsort -real [lrange $centres 0 3]] [lsort -real [lrange $centres 4 7]]]} {
+  if {$centers ne [concat [lsort -real [lrange $centers 0 3]] [lsort -real [lrange $centers 4 7]]]} {
     miss "core pin groups not in core order along their edges"
   }
 

@@ -33,7 +33,7 @@ Figures are from the commit named in *Status* below; the run records in
 | Bank utilization | 54% | 54.4% | B6 |
 | SLVT share | at most 35% of cells | bank 11.2%, top 7.1% | B6, T5 |
 | Placed setup slack at SS, bank (OCV 5%, 30 ps uncertainty, ideal clock) | about -50 ps or better | -11.1 ps | B6 |
-| Placed setup slack at SS, top | about -50 ps or better | -164 ps (core data pins to ingress entries) | T5 |
+| Placed setup slack at SS, top | about -50 ps or better | -165.6 ps (core pins to ingress registers) | T6 |
 | Ingress to grant, placed | 800 ps budget | +602 ps slack in the 1,000 ps cycle | T5 |
 | Setup and hold at SS and FF, both modes, routed | no negative slack | not run yet | — |
 | Static IR drop | 3% (2% top, 1% bank) | not run yet | — |
@@ -41,7 +41,7 @@ Figures are from the commit named in *Status* below; the run records in
 
 ## Status
 
-Figures above are from the commit that adds run T5 to `runs/`.
+Figures above are from the commit that adds run T6 to `runs/`; the placed cell counts are from B6 and T5 (T6 has 34,296 top cells).
 `signoff/pending` lists each miss with its figure.
 
 Closed:
@@ -59,8 +59,8 @@ Closed:
 - CI (`make ci`), which passed in a clean copy in about 16 minutes.
 
 Open:
-- The top's placed setup slack: -164 ps on the core data and mask inputs
-  to the ingress entries in T5, because the placer pulls the entries toward
+- The top's placed setup slack: -165.6 ps on the core inputs to the
+  ingress registers in T6, because the placer pulls the entries toward
   the spine. Fences that held them in the edge strips stalled the placer
   (T4). See `runs/placement.rst`.
 - The bank is 23% under the planned cell count and the top 50% over it
