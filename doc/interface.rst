@@ -143,10 +143,12 @@ Handshake
 
 A request transfers on the edge at which ``coreN_req_valid`` and
 ``coreN_req_ready`` are both high. ``ready`` is driven from a register and
-does not depend on ``valid`` in the same cycle. Each core port buffers two
-requests. ``ready`` is high when an entry will be free after the edge, and an
-entry becomes free on the second edge after its grant. A core whose banks are
-not busy can therefore send two requests in every three cycles.
+does not depend on ``valid`` in the same cycle. Each core port holds up to
+three requests: one in its port register and two in its ingress buffer.
+``ready`` is high when at most two of the three places will be taken after
+the edge, and an ingress entry becomes free on the second edge after its
+grant. A core whose banks are not busy can therefore send three requests in
+every four cycles.
 
 Responses
 ~~~~~~~~~
@@ -187,20 +189,21 @@ Latency
 Latency is counted in clock edges from the edge at which a request's
 ``valid`` and ``ready`` are sampled high to the first edge at which its
 first fill beat's ``valid`` is sampled high. An uncontended load hit has a
-latency of exactly 8 cycles, in every bank.
+latency of exactly 9 cycles, in every bank.
 
 ==== ========= =================================================================
 Edge Stage     Work
 ==== ========= =================================================================
-1    ingress   request written into the core's ingress buffer
-2    grant     the bank's arbiter registers a grant
-3    crossbar  granted entry registered beside the bank's pins
-4    command   bank command register written (queue entry, or bypass when empty)
-5    lookup    four tag rows and beat 0 of all four ways read together
-6    select    tag compare, hit way, raw beat registered
-7    correct   corrected beat in the bank's fill register
-8    egress    beat registered at the north and south fill ports
-9    —         first beat sampled by the core
+1    port      request written into the core's port register
+2    ingress   request written into the core's ingress buffer
+3    grant     the bank's arbiter registers a grant
+4    crossbar  granted entry registered beside the bank's pins
+5    command   bank command register written (queue entry, or bypass when empty)
+6    lookup    four tag rows and beat 0 of all four ways read together
+7    select    tag compare, hit way, raw beat registered
+8    correct   corrected beat in the bank's fill register
+9    egress    beat registered at the north and south fill ports
+10   —         first beat sampled by the core
 ==== ========= =================================================================
 
 Beats 1 to 3 follow on the next three cycles. A bank returns at most one line

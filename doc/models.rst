@@ -94,8 +94,8 @@ Bank pipeline model
 ``clock`` is one clock edge, and every register is updated from the values
 it had before that edge. The crossbar register feeds a two-entry command
 queue. A command written into the empty queue can be looked up on the next
-edge, which is the bypass of the latency table (command on edge 4, lookup on
-edge 5). Counting steps from the lookup edge, a command makes these tag and
+edge, which is the bypass of the latency table (command on edge 5, lookup on
+edge 6). Counting steps from the lookup edge, a command makes these tag and
 data accesses:
 
 =============== ======================== ===================== ===================== =============

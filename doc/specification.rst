@@ -130,9 +130,11 @@ placed follows from the floorplan.
 =========== ====================== ==================================================
 Stage       Placed in              Reason
 =========== ====================== ==================================================
-ingress     edge strip             The 650 ps port budgets leave about 320 ps from
-                                   the pin to a flop, so the ingress buffer must sit
-                                   at the edge.
+port        edge strip             The 650 ps port budgets leave about 320 ps from
+                                   the pin to a flop, so the port register sits
+                                   beside the core's pins.
+ingress     between strip and      The two-entry buffer takes the request from the
+            spine                  port register and bids to the arbiters.
 grant       spine center           The arbiters sit halfway between the two long
                                    edges, which keeps the longest request wire to
                                    about 330 um.
@@ -152,12 +154,20 @@ egress      both edge strips       The beat crosses about 270 um to the far edge
                                    and is registered at the pins of both copies.
 =========== ====================== ==================================================
 
-The plan uses 8 of the 9 cycles that the requirements allow. The spare cycle
-is kept for a path that placement shows cannot close. If it is needed, we
-add one register stage to that path in all four banks at once and update the
-latency in the Interface document. The likely places are a second register
-on the request wires between the edge strip and the arbiter, or a register
-on the SRAM outputs ahead of the tag compare.
+The plan used 8 of the 9 cycles that the requirements allow and kept the
+spare cycle for a path that placement would show could not close. The
+placed top (runs T3 to T6 in the run records) showed that path: the core's
+data and mask pins missed the ingress entries by up to 165 ps, because each
+entry also drives the arbiters and the crossbar at the spine and the placer
+pulls its 190 flops toward them. We spent the spare cycle there. A port
+register beside the pins now takes every accepted request, and the request
+moves into a free ingress entry on the next edge. The stage is the same for
+every bank, so the latency is 9 cycles for all four.
+
+The port register is also a third place to hold a request. When both entries
+stay, the request waits in the port register, and ``ready`` counts all three
+places. A core can therefore send three requests in every four cycles, where
+the two-entry buffer alone allowed two in every three.
 
 Beats 1 to 3 are read from the hit way alone on the next three cycles, and
 the next lookup can follow on the cycle after beat 3. A bank therefore
@@ -180,7 +190,7 @@ bid.
 Arbitration
 -----------
 
-Each core's ingress buffer holds two requests, and both of them bid, each to
+Each core's ingress buffer holds two requests behind its port register, and both of them bid, each to
 the arbiter of its own bank. Where both entries are for one bank, only the
 older one bids. An entry granted in the previous cycle does not bid again.
 For example, if core 3 holds a load to bank 0, which is busy, and a younger

@@ -1,4 +1,10 @@
 // Ingress buffer of one core port.
+// The port register, in the edge strip beside the core's pins, takes each
+// accepted request on its handshake edge; the request moves into a free entry
+// of the buffer on the next edge, or waits there while both entries stay. The
+// port register uses the spare cycle of the latency (Specification, section
+// Pipeline), because the 650 ps input budget leaves too little of the cycle
+// for the wire from the pins to an entry that bids to the spine.
 // Each of the two entries bids to the arbiter of its own bank. When both
 // entries are for one bank, the younger one waits until the older one has
 // been granted, so requests of a core to one bank keep their order. An entry
@@ -28,6 +34,9 @@ module l2c_ingress
 );
 
   logic                  ready_q;
+  logic                  port_valid_q;
+  request_t              port_request_q;
+  logic [1:0]            port_addr_bank_q;
   logic [1:0]            valid_q;
   logic [1:0]            wait_older_q;
   logic [1:0][BANKS-1:0] bank_q;
@@ -35,27 +44,50 @@ module l2c_ingress
 
   logic [1:0]            stay;
   logic                  accept;
+  logic                  move;
+  logic                  port_valid_next;
   logic [1:0]            write;
   logic [1:0]            load;
   logic [1:0]            valid_next;
   logic [BANKS-1:0]      in_bank;
   request_t              in_request;
 
-  // Incoming request
-  assign in_bank = BANKS'(1) << req_addr[8:7];
-  assign in_request.op = req_op;
-  assign in_request.tag = req_tag;
-  assign in_request.line = req_addr[39:9];
-  assign in_request.beat = req_addr[6:5];
-  assign in_request.half = req_addr[4];
-  assign in_request.data = req_data;
-  assign in_request.mask = req_mask;
-
-  // Slot choice
-  assign stay = valid_q & ~granted;
+  // Port register: loaded only on a handshake, so that valid drives only its
+  // clock gate, its valid bit and ready, all next to the pins.
   assign accept = req_valid & ready_q;
-  assign write[0] = accept & ~stay[0];
-  assign write[1] = accept & stay[0];
+
+  always_ff @(posedge clk) begin
+    if (!inner_rst_n) begin
+      port_valid_q <= 1'b0;
+    end else begin
+      port_valid_q <= port_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      port_request_q.op <= req_op;
+      port_request_q.tag <= req_tag;
+      port_request_q.line <= req_addr[39:9];
+      port_request_q.beat <= req_addr[6:5];
+      port_request_q.half <= req_addr[4];
+      port_request_q.data <= req_data;
+      port_request_q.mask <= req_mask;
+      port_addr_bank_q <= req_addr[8:7];
+    end
+  end
+
+  // Request from the port register
+  assign in_bank = BANKS'(1) << port_addr_bank_q;
+  assign in_request = port_request_q;
+
+  // Slot choice: the port register moves into a free entry, the first one
+  // when both are free.
+  assign stay = valid_q & ~granted;
+  assign move = port_valid_q & ~&stay;
+  assign write[0] = move & ~stay[0];
+  assign write[1] = move & stay[0];
+  assign port_valid_next = accept | (port_valid_q & ~move);
   assign valid_next = stay | write;
   assign load[0] = ~stay[0];
   assign load[1] = stay[0] & ~stay[1];
@@ -82,9 +114,8 @@ module l2c_ingress
       end
     end
 
-    // A free slot takes the port's fields on every edge, valid or not, so the
-    // late valid from the pin drives only the valid bits and not the enables
-    // of the whole entry.
+    // A free slot takes the port register on every edge, valid or not, so
+    // that only the valid bits depend on port_valid_q.
     always_ff @(posedge clk) begin
       if (load[index]) begin
         entry_q[index] <= in_request;
@@ -98,14 +129,20 @@ module l2c_ingress
     assign bid[index] = bank_q[index] & {BANKS{bidding}};
   end
 
-  // Ready comes from registered state only, so the arbiters' grant path does
-  // not run back to the edge strip. An entry is free on the second edge after
-  // its grant, which limits a core to two requests in three cycles.
+  // Ready is a register. The two entries and the port register hold at most
+  // three requests. Ready is set for the next edge when they hold at most two
+  // after this edge, so that a request accepted on the next edge finds the
+  // port register empty or moving into an entry that its grant has freed. An
+  // entry is free on the second edge after its grant, which allows a core
+  // three requests in every four cycles.
+  logic [1:0] held_next;
+  assign held_next = 2'(valid_next[0]) + 2'(valid_next[1]) + 2'(port_valid_next);
+
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= init_q & ~&valid_next;
+      ready_q <= init_q & (held_next != 2'd3);
     end
   end
 

@@ -620,7 +620,7 @@ package l2c_test_pkg;
       end
       wait_idle();
 
-      // One core sends two requests in every three cycles while no bank is busy
+      // One core sends three requests in every four cycles while no bank is busy
       for (int set = 20; set < 28; set++)
         void'(send(set % CORES, OP_LOAD, line_address(0, set, 'h420)));
       for (int index = 0; index < 8; index++)
@@ -630,7 +630,7 @@ package l2c_test_pkg;
         sent.push_back(send(5, OP_LOAD, line_address(index % BANKS, 20 + index / BANKS, 'h420)));
       wait_idle();
       for (int index = 1; index < 8; index++)
-        if (results[sent[index]].accept_cycle != results[sent[0]].accept_cycle + index + index / 2)
+        if (results[sent[index]].accept_cycle != results[sent[0]].accept_cycle + index + index / 3)
           fail($sformatf("core 5: back-to-back load %0d accepted at edge %0d, the first at edge %0d", index,
                          results[sent[index]].accept_cycle, results[sent[0]].accept_cycle));
 

@@ -418,7 +418,7 @@ module top_tb;
     check(ack_edge == release_edge + 71, $sformatf("reg_ack first sampled at R+%0d", ack_edge - release_edge));
     check(rdata == 32'd0, "MEM_STATUS not zero after reset");
     await_load(hold_core, 6'd33, hold_bank, hold_line, first_edge);
-    check(first_edge - accept_edge == 8, $sformatf("held load latency %0d", first_edge - accept_edge));
+    check(first_edge - accept_edge == 9, $sformatf("held load latency %0d", first_edge - accept_edge));
     $display("reset release: ready, mem_rf_ready and reg_ack from R+%0d, held load latency %0d",
              ready_edge - release_edge, first_edge - accept_edge);
   endtask
@@ -441,19 +441,19 @@ module top_tb;
       send(bank + 1, address(31'h100 + 31'(bank), bank, 2'd0), 2'd0, 6'(bank), accept_edge);
       await_load(bank + 1, 6'(bank), bank, 31'h100 + 31'(bank), first_edge);
       latency[bank] = first_edge - accept_edge;
-      check(latency[bank] == 8, $sformatf("bank %0d load latency %0d", bank, latency[bank]));
+      check(latency[bank] == 9, $sformatf("bank %0d load latency %0d", bank, latency[bank]));
     end
     $display("load latency by bank: %0d %0d %0d %0d", latency[0], latency[1], latency[2], latency[3]);
 
-    // One core over the four banks, twice: two requests in every three cycles
+    // One core over the four banks, twice: three requests in every four cycles
     begin
       int accepts [8];
       for (int index = 0; index < 8; index++) begin
         send(5, address(31'h200 + 31'(index), index % 4, 2'd0), 2'd0, 6'(16 + index), accepts[index]);
       end
       for (int index = 1; index < 8; index++) begin
-        check(accepts[index] == accepts[index-1] + ((index % 2 == 1) ? 1 : 2),
-              "core 5 could not send two requests in three cycles");
+        check(accepts[index] == accepts[index-1] + ((index % 3 == 0) ? 2 : 1),
+              "core 5 could not send three requests in four cycles");
       end
       for (int index = 0; index < 8; index++) begin
         await_load(5, 6'(16 + index), index % 4, 31'h200 + 31'(index), first_edge);
@@ -616,7 +616,7 @@ module top_tb;
       fills.delete();
       send(4, address(31'h600, 2, 2'd0), 2'd0, 6'd50, accept_edge);
       await_load(4, 6'd50, 2, 31'h600, first_edge);
-      check(first_edge - accept_edge == 8, "load after a one-cycle reset pulse");
+      check(first_edge - accept_edge == 9, "load after a one-cycle reset pulse");
       $display("one-cycle reset pulse: first ready at R+%0d", first_ready - pulse_edge - 1);
     end
 
