@@ -116,7 +116,9 @@ Port           Dir    Width Meaning
 ``scan_out``   out    24    chain outputs, numbered as ``scan_in``
 ============== ====== ===== ================================================================
 
-Until scan insertion, ``scan_out`` is driven low.
+Each chain inverts at every scan flop, because the ASAP7 scan flop has only
+an inverted output. The chains are stitched by location in the flow, and the
+integration notes give their lengths.
 
 Address map
 -----------
@@ -356,6 +358,11 @@ Address  Name             Access Fields
                                  outstanding read (saturating), ``[10:8]`` id of the last
                                  one; any write clears it.
 ======== ================ ====== =======================================================
+
+Unlike the bank registers, ``MEM_STATUS`` is cleared on the first edge of a
+write access, one edge before ``reg_ack``. A beat dropped on that edge or
+later is counted from zero, so the register reads 1 after a write whose first
+edge drops a beat.
 
 Errors
 ~~~~~~

@@ -8,8 +8,8 @@ and the bench are written from the Specification and the Interface
 document, not from the RTL, so that a misreading of the specification shows
 up as a mismatch instead of being copied into both.
 
-Nothing in this plan has run yet. Each run's result will be recorded in the
-run records when it lands.
+The results of the bench, coverage and mutant checks are in the run record
+*Bench, mutants and models*.
 
 Reference model
 ---------------
@@ -22,7 +22,9 @@ load's data must match the line as it stood at some point between the
 request's acceptance and its first beat, taking each line's stores in the
 order of their acknowledgements. The model also checks ``dest``, ``tag``,
 ``beat``, ``ack`` and ``err`` on each beat, the beat order of each load, and
-that each accepted request gets one response and no more.
+that each accepted request gets one response and no more. The north and south
+copies of a fill bus are compared in every cycle, idle ones included, and
+their data from the bus's first beat on.
 
 The bench's fabric keeps a copy of memory. It checks the block's side of the
 memory port as given in the Interface document, section *Memory port* (a
@@ -30,7 +32,9 @@ writeback before a later read of the same line, beats in order, ids that are
 not reused while outstanding), returns refills
 after random delays with beats of different ids interleaved, and stalls
 ``mem_req_ready`` and ``mem_wb_ready`` at random. It is reset together with
-the block.
+the block. A flush acknowledgement must come after the last beat of every
+writeback of its bank that has already reached the memory port, because the
+bank started each of those before the acknowledgement.
 
 Testbench runs
 --------------
@@ -57,13 +61,19 @@ Run                      Covers
 ``test=errors``          Single and double errors injected into data, partial stores
                          over them, eviction of a poisoned dirty line and its refill
                          with ``mem_rf_err``, and tag parity errors on clean and dirty
-                         lines, with the counters and logs read back.
+                         lines, with the counters and logs read back. A sweep then
+                         meets a dirty line with a tag parity error, which must be
+                         dropped, counted and logged. Last, about 12,500 loads drive
+                         both error counters to saturation, so this run is the
+                         longest (about 54,000 cycles).
 ``test=way_disable``     Way disable while misses into that way are outstanding, the
                          sweep of dirty lines under traffic, clearing a bit during its
                          sweep, and a refused write of all four ways.
 ``test=writeback``       Flushes of dirty, clean and absent lines while the fabric stalls
                          ``mem_wb_ready``, with the acknowledgement checked against the
-                         last writeback beat and a read of the line after it.
+                         last writeback beat and a read of the line after it. Each bank
+                         in turn then gets the last free line of the writeback buffer
+                         while ``mem_wb_ready`` is held low, and its flush must wait.
 ``test=registers``       Each register's reset value, access type and clearing, and a
                          refill beat with an id that has no outstanding read.
 ``test=reset``           Reset while idle and in mid-traffic with refills and a writeback
@@ -120,9 +130,14 @@ The installed ``signoff`` command runs the bench on the RTL and on the
 netlists, and checks coverage, mutants, equivalence, timing, layout and the
 power grid. Its mutant check applies from the first landing whose bench
 passes, and its coverage check from RTL freeze. A surviving mutant is
-answered with a better test, not an exclusion. CI runs the lock, design and
-bench checks on each landing, the flow of the bank through global
-placement, the early check of both levels and the floorplan check below.
+answered with a better test, not an exclusion. A mutant that changes only
+what the Interface document leaves free (an order between banks, a cycle of
+miss latency) or nothing at the ports stays listed in the run record with
+its reason. Coverage has one exclusion, the default arm of the bank's
+register read select, which no address reaches through the top's decode. CI
+runs the lock, design and bench checks on each landing, the flow of the bank
+through global placement, the early check of both levels and the floorplan
+check below.
 
 Our own checks
 --------------
@@ -157,6 +172,13 @@ A check that cannot run, for a missing file or an unread report, fails.
 Status
 ------
 
-No RTL has been checked against the bench yet, the Murphi models have not
-run, and none of the scripts above has run. Until the design is signed off,
-each miss is listed with its figure among the pending items of sign-off.
+The bench passes all eleven runs on the RTL. Coverage is 100% of lines at
+both levels, and 99.8% (top) and 100% (bank) of branches. The mutant check
+catches 28 of 30 mutants over all modules and 17 of 20 in control logic,
+with ``l2c_bank_pipeline`` kept out of the draw, because Verilator misreads
+the form that Yosys writes of its injection select (see the run record). The
+bank's own configuration cannot build its bench yet, because it does not
+name the model of ``fakeregfile_64x64``. The Murphi models have run, and the
+table above gives the state of our own scripts. Until the design is signed
+off, each miss is listed with its figure among the pending items of
+sign-off.

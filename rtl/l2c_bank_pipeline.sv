@@ -611,13 +611,15 @@ module l2c_bank_pipeline (
         .check (codes[15:8])
     );
 
-    always_comb begin
-        codes_marked[7:0] = codes[7:0] ^ (poison_words[0] ? POISON : 8'h00);
-        codes_marked[15:8] = codes[15:8] ^ (poison_words[1] ? POISON : 8'h00);
-        if (data_inject) begin
-            codes_marked[8*inject_word +: 8] = codes_marked[8*inject_word +: 8] ^ inject_mask;
-        end
-    end
+    // The injection mask is gated into each word's check byte by its own
+    // select, because a variable part-select here was mutated into a select
+    // with a negative base, which simulators read differently.
+    assign codes_marked[7:0] = codes[7:0]
+                             ^ (poison_words[0] ? POISON : 8'h00)
+                             ^ ((data_inject && !inject_word) ? inject_mask : 8'h00);
+    assign codes_marked[15:8] = codes[15:8]
+                              ^ (poison_words[1] ? POISON : 8'h00)
+                              ^ ((data_inject && inject_word) ? inject_mask : 8'h00);
 
     always_comb begin
         if (refill_write) begin

@@ -43,13 +43,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and their chains stitched after synthesis"
 
-# With no mutant on, the mutated form of this module fails test=errors
-# (ERR_LOG_INFO reads syndrome 0x3e where 0x81 was injected), while the
-# sources and the same Yosys reading written back to Verilog pass every run.
-# The cause is not found yet; the README lists it as open.
-[[mutants.keep]]
-module = "l2c_bank_pipeline"
-reason = "its mutated form fails test=errors with no mutant on, while the sources and Yosys's reading of them pass; cause open"
+# Register indices that the top's decode never sends to a bank
+[[coverage.exclude]]
+module = "l2c_bank_registers"
+text = ["default: read_value = 32'd0;"]
+reason = "csr_addr comes from the top's decode of a bank register (index 0 to 5), so no input reaches the default of the read select"
+
 
 # Scan chain ends in functional mode, where they carry no data
 [[timing.port]]

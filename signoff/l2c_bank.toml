@@ -26,11 +26,22 @@ model = ["sram/fakeram7_256x32.v"]
 name = "fakeram7_64x28"
 model = ["sram/fakeram7_64x28.v"]
 
+# The bench runs the whole top, so the top's buffer SRAMs need their model.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sram/fakeregfile_64x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and their chains stitched after synthesis"
+
+# Register indices that the top's decode never sends to a bank
+[[coverage.exclude]]
+module = "l2c_bank_registers"
+text = ["default: read_value = 32'd0;"]
+reason = "csr_addr comes from the top's decode of a bank register (index 0 to 5), so no input reaches the default of the read select"
 
 # Drivers and loads of every port, clock included
 [[timing.port]]

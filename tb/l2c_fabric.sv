@@ -78,6 +78,7 @@ module l2c_fabric
     l2c_bench::writebacks_seen = 0;
     l2c_bench::reads_open = 0;
     l2c_bench::fabric_busy = 0;
+    l2c_model::clear_writebacks();
     if (present_read)
       present = 1'b0;
     present_read = 1'b0;
@@ -167,6 +168,7 @@ module l2c_fabric
           if (mem_req_id != '0)
             l2c_model::fail($sformatf("writeback request for line %h with id %0d", mem_req_addr, mem_req_id));
           wb_line.push_back(mem_req_addr);
+          l2c_model::open_writeback(mem_req_addr);
           wb_accept_cycle.push_back(l2c_model::cycle);
           wb_requested++;
         end else begin

@@ -64,6 +64,10 @@ package l2c_ref_pkg;
     static bit tag_lost [line_t];
     static int unsigned writeback_cycle [line_t];
 
+    // Writebacks requested on the memory port and not yet complete, and the edge of each bank's last one
+    static int writebacks_open [BANKS];
+    static int unsigned writeback_end [BANKS];
+
     // Requests in flight and finished
     static request_t requests [CORES][TAGS];
     static result_t results [longint];
@@ -201,6 +205,17 @@ package l2c_ref_pkg;
       memory[line] = stored;
       golden[line] = latest;
       writeback_cycle[line] = cycle;
+      writebacks_open[line[1:0]]--;
+      writeback_end[line[1:0]] = cycle;
+    endfunction
+
+    static function void open_writeback(line_t line);
+      writebacks_open[line[1:0]]++;
+    endfunction
+
+    static function void clear_writebacks();
+      for (int bank = 0; bank < BANKS; bank++)
+        writebacks_open[bank] = 0;
     endfunction
 
     static function void clear_requests();
@@ -227,6 +242,9 @@ package l2c_ref_pkg;
       memory.delete();
       results.delete();
       writeback_cycle.delete();
+      clear_writebacks();
+      for (int bank = 0; bank < BANKS; bank++)
+        writeback_end[bank] = 0;
       accept_order = 0;
       load_beats = 0;
       err_responses = 0;
@@ -392,6 +410,10 @@ package l2c_ref_pkg;
         OP_FLUSH: begin
           if (!ack)
             fail($sformatf("%s: flush answered by a data beat", describe(dest, tag)));
+          // A writeback that has reached the memory port was started by the bank before this acknowledgement
+          if (writebacks_open[bank] > 0 || writeback_end[bank] == cycle)
+            fail($sformatf("%s: flush acknowledged before the last beat of every writeback of bank %0d was accepted",
+                           describe(dest, tag), bank));
           if (tag_lost.exists(line)) begin
             if (!err)
               fail($sformatf("%s: flush of a line with a tag parity error acknowledged without err",

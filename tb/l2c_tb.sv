@@ -233,6 +233,7 @@ module l2c_tb;
   int core_next_tag [CORES];
   reg_item_t reg_current;
   bit reg_done;
+  bit fill_seen [BANKS];
 
   // Clock
   initial begin
@@ -273,12 +274,17 @@ module l2c_tb;
       end
     end
 
+    // The copies match in every cycle, idle ones included. Data is compared from the bus's first beat on,
+    // because nothing defines it before then.
     for (int bank = 0; bank < BANKS; bank++)
       if (l2c_bench::running) begin
-        if (fill_n_valid[bank] !== fill_s_valid[bank] || (fill_n_valid[bank] && {fill_n_dest[bank], fill_n_tag[bank],
-            fill_n_beat[bank], fill_n_ack[bank], fill_n_err[bank], fill_n_data[bank]} !== {fill_s_dest[bank],
-            fill_s_tag[bank], fill_s_beat[bank], fill_s_ack[bank], fill_s_err[bank], fill_s_data[bank]}))
-          l2c_model::fail($sformatf("fill bus %0d: north and south copies differ", bank));
+        if ({fill_n_valid[bank], fill_n_dest[bank], fill_n_tag[bank], fill_n_beat[bank], fill_n_ack[bank],
+             fill_n_err[bank]} !== {fill_s_valid[bank], fill_s_dest[bank], fill_s_tag[bank], fill_s_beat[bank],
+             fill_s_ack[bank], fill_s_err[bank]}
+            || ((fill_seen[bank] || fill_n_valid[bank]) && fill_n_data[bank] !== fill_s_data[bank]))
+          l2c_model::fail($sformatf("fill bus %0d: north and south copies differ (valid %0b)", bank,
+                                    fill_n_valid[bank]));
+        fill_seen[bank] |= fill_n_valid[bank];
         l2c_model::check_fill(bank, fill_n_valid[bank], fill_n_dest[bank], fill_n_tag[bank], fill_n_beat[bank],
                               fill_n_ack[bank], fill_n_err[bank], fill_n_data[bank]);
       end
@@ -404,6 +410,8 @@ module l2c_tb;
     reg_wdata = '0;
     scan_en = 1'b0;
     scan_in = '0;
+    for (int bank = 0; bank < BANKS; bank++)
+      fill_seen[bank] = 1'b0;
     for (int core = 0; core < CORES; core++) begin
       core_valid[core] = 1'b0;
       core_addr[core] = '0;

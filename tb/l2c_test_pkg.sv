@@ -399,6 +399,14 @@ package l2c_test_pkg;
       pool.push_back(40'h1000);
     endfunction
 
+    static function int open_writebacks();
+      int count;
+      count = 0;
+      for (int bank = 0; bank < BANKS; bank++)
+        count += writebacks_open[bank];
+      return count;
+    endfunction
+
     static function int reads_of(bit [39:0] addr);
       return read_count.exists(addr[39:7]) ? read_count[addr[39:7]] : 0;
     endfunction
@@ -689,6 +697,7 @@ package l2c_test_pkg;
       result_t result;
       int reads_before;
       int writebacks_before;
+      bit [39:0] saturate [$];
 
       disable_ways(ERROR_BANK, 4'b1110);
       reg_set(bank_reg(ERROR_BANK, REG_ERR_COUNT), 0);
@@ -798,6 +807,59 @@ package l2c_test_pkg;
         fail($sformatf("line %h with a tag parity error was refilled or written back", line));
       load_line(2, line);
 
+      // The sweep meets a dirty line with a tag parity error, so the line is dropped, counted and logged
+      flush_touched();
+      line = line_address(ERROR_BANK, 17, 'h57);
+      load_line(3, line);
+      reg_set(bank_reg(ERROR_BANK, REG_INJECT), 32'h8000_0200);
+      store_half(4, line + 40'h20, random_data(), 16'hffff);
+      reg_set(bank_reg(ERROR_BANK, REG_ERR_COUNT), 0);
+      reg_set(bank_reg(ERROR_BANK, REG_ERR_LOG_LINE), 0);
+      reads_before = reads_of(line);
+      writebacks_before = writebacks_seen;
+      disable_ways(ERROR_BANK, 4'b1101);
+      lose_line(line[39:7]);
+      wait_idle();
+      if (writebacks_seen != writebacks_before)
+        fail($sformatf("the sweep wrote back line %h, which has a tag parity error", line));
+      reg_expect(bank_reg(ERROR_BANK, REG_ERR_COUNT), 32'h0001_0000);
+      reg_expect(bank_reg(ERROR_BANK, REG_ERR_LOG_LINE), log_line(line));
+      reg_expect(bank_reg(ERROR_BANK, REG_ERR_LOG_INFO), 32'h0001_0000, 32'h0001_03ff);
+      load_line(5, line);
+      if (reads_of(line) != reads_before + 1)
+        fail($sformatf("line %h was not read from memory after the sweep dropped it", line));
+
+      // Four lines with one flipped check bit in every half, and four refilled with mem_rf_err on every beat
+      saturate.delete();
+      for (int index = 0; index < 4; index++) begin
+        line = line_address(ERROR_BANK, 20 + index, 'h58);
+        load_line(index, line);
+        for (int half = 0; half < 8; half++) begin
+          reg_set(bank_reg(ERROR_BANK, REG_INJECT), 32'h8000_0000 | 32'((half % 2) << 8) | 32'(1 << half));
+          store_half(half, line + 40'(16 * half), random_data(), 16'hffff);
+        end
+        saturate.push_back(line);
+      end
+      reg_set(bank_reg(ERROR_BANK, REG_ERR_COUNT), 0);
+      for (int index = 0; index < 3; index++)
+        load_line(index, saturate[0]);
+      reg_expect(bank_reg(ERROR_BANK, REG_ERR_COUNT), 32'd24);
+      for (int index = 0; index < 4; index++) begin
+        line = line_address(ERROR_BANK, 24 + index, 'h59);
+        error_beats[line[39:7]] = 8'hff;
+        load_line(index, line, 4'b1111);
+        saturate.push_back(line);
+      end
+
+      // Both counters saturate. Every twelve loads give 64 corrected and 64 uncorrectable words.
+      reg_set(bank_reg(ERROR_BANK, REG_ERR_COUNT), 0);
+      for (int index = 0; index < 12 * 1040; index++)
+        void'(send(index % CORES, OP_LOAD, saturate[index % 12 < 8 ? index % 4 : 4 + index % 4]));
+      wait_idle(80000);
+      reg_expect(bank_reg(ERROR_BANK, REG_ERR_COUNT), 32'hffff_ffff);
+      reg_set(bank_reg(ERROR_BANK, REG_ERR_COUNT), 32'hffff_ffff);
+      reg_expect(bank_reg(ERROR_BANK, REG_ERR_COUNT), 0);
+
       disable_ways(ERROR_BANK, 4'b0000);
       flush_touched();
     endtask
@@ -878,6 +940,8 @@ package l2c_test_pkg;
       longint flush_id;
       longint flushes [$];
       result_t result;
+      bit [39:0] victims [$];
+      int owner;
 
       for (int bank = 0; bank < BANKS; bank++)
         disable_ways(bank, 4'b1110);
@@ -936,6 +1000,34 @@ package l2c_test_pkg;
       req_hold = 1'b0;
       wait_idle();
       fabric_fast();
+
+      // Each bank in turn gets the buffer's last free line, and its flush must wait for that line's burst
+      for (int bank = 0; bank < BANKS; bank++) begin
+        victims.delete();
+        for (int index = 0; index < 8; index++) begin
+          owner = index < 7 ? (bank + 1 + index % 3) % BANKS : bank;
+          victims.push_back(line_address(owner, 44 + index, 'h120 + bank));
+          void'(send(index, OP_STORE, victims[index] + 40'h10, random_data(), 16'hffff));
+        end
+        wait_idle();
+        wb_hold = 1'b1;
+        for (int index = 0; index < 7; index++)
+          void'(send(index, OP_LOAD, victims[index] + 40'h8000));
+        while (open_writebacks() < 7)
+          wait_cycles(1);
+        void'(send(7, OP_LOAD, victims[7] + 40'h8000));
+        while (open_writebacks() < 8)
+          wait_cycles(1);
+        flush_id = send(7, OP_FLUSH, victims[7]);
+        wait_cycles(60);
+        if (results.exists(flush_id))
+          fail($sformatf("flush of line %h answered while its writeback is held in the last buffer line", victims[7]));
+        wb_hold = 1'b0;
+        wb_ready_percent = 40;
+        wait_result(flush_id);
+        wait_idle();
+        fabric_fast();
+      end
 
       for (int bank = 0; bank < BANKS; bank++)
         disable_ways(bank, 4'b0000);
