@@ -360,9 +360,10 @@ Address  Name             Access Fields
 ======== ================ ====== =======================================================
 
 Unlike the bank registers, ``MEM_STATUS`` is cleared on the first edge of a
-write access, one edge before ``reg_ack``. A beat dropped on that edge or
-later is counted from zero, so the register reads 1 after a write whose first
-edge drops a beat.
+write access, one edge before ``reg_ack``. The block counts a dropped beat one
+edge after the beat transfers on ``mem_rf_``, so a beat that transfers on the
+edge before the write's first edge, or later, is counted from zero. The
+register then reads 1 after the write.
 
 Errors
 ~~~~~~

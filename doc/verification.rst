@@ -36,6 +36,30 @@ the block. A flush acknowledgement must come after the last beat of every
 writeback of its bank that has already reached the memory port, because the
 bank started each of those before the acknowledgement.
 
+Victim choice
+~~~~~~~~~~~~~
+
+The specification makes the replacement state a 3-bit tree pseudo-LRU per
+set, which chooses only among enabled ways, takes an invalid way first and
+is updated by every load and store. It does not say which of several invalid
+ways a miss fills, so the bench never knows which way holds a line. It
+checks the rules that hold wherever the lines sit:
+
+* A miss evicts nothing while an enabled way of its set is invalid.
+* With all four ways enabled and valid, a miss never evicts either of the
+  two lines of the set that were used last. The tree points away from the
+  line used last, and the line used before it either shares that half or
+  is the one its own half points away from.
+* With exactly two ways enabled, the tree decides between them by one bit,
+  which always points away from the line used last, so the choice is LRU.
+* A flush that misses and a reserved opcode leave the order as it was.
+* Accesses to one set never change the order of another.
+
+The bench sees a victim as the address of its writeback when the line is
+dirty, or as a refill read when a line that must still be cached is loaded
+again. For example, after loads of lines 3, 2, 1 and 0 of a full set, a miss
+in that set must write back line 3 or line 2.
+
 Testbench runs
 --------------
 
@@ -54,18 +78,28 @@ Run                      Covers
                          come back from bypassed commands.
 ``test=stores``          Stores with all kinds of mask, including an empty one, stores
                          to both halves of one beat back to back, and loads from other
-                         cores after them.
-``test=misses``          Misses with clean and dirty victims, store misses, two misses
-                         to one set on consecutive cycles, hits that pass a waiting
-                         miss, and a read that follows the eviction of the same line.
+                         cores after them. The error counters and logs of all four banks
+                         must stay at zero.
+``test=misses``          Victim choice first, in every bank: two sets filled and used in
+                         opposite orders with four ways enabled, then ways 1 and 2 alone
+                         in all 64 sets, with one miss per set in rising set order and
+                         one in falling order, and a miss after a flush miss and a
+                         reserved opcode in one set. Then misses with clean and dirty
+                         victims, store misses, two misses to one set on consecutive
+                         cycles, hits that pass a waiting miss, and a read that follows
+                         the eviction of the same line.
 ``test=errors``          Single and double errors injected into data, partial stores
-                         over them, eviction of a poisoned dirty line and its refill
+                         over them, eviction of a poisoned dirty line, whose read-out
+                         is counted and logged with its beat and word, and its refill
                          with ``mem_rf_err``, and tag parity errors on clean and dirty
                          lines, with the counters and logs read back. A sweep then
                          meets a dirty line with a tag parity error, which must be
-                         dropped, counted and logged. Last, about 12,500 loads drive
-                         both error counters to saturation, so this run is the
-                         longest (about 54,000 cycles).
+                         dropped, counted and logged. In every bank, each of the eight
+                         check bits is then flipped in each word position of a beat,
+                         and loads must return the stored data with exactly one
+                         corrected word per half. Last, about 12,500 loads drive both
+                         error counters to saturation, so this run is the longest
+                         (about 55,000 cycles).
 ``test=way_disable``     Way disable while misses into that way are outstanding, the
                          sweep of dirty lines under traffic, clearing a bit during its
                          sweep, and a refused write of all four ways.
@@ -75,7 +109,10 @@ Run                      Covers
                          in turn then gets the last free line of the writeback buffer
                          while ``mem_wb_ready`` is held low, and its flush must wait.
 ``test=registers``       Each register's reset value, access type and clearing, and a
-                         refill beat with an id that has no outstanding read.
+                         refill beat with an id that has no outstanding read. A write to
+                         ``MEM_STATUS`` then meets a dropped beat that arrives two
+                         edges before its first edge, one edge before, on it and one
+                         edge after.
 ``test=reset``           Reset while idle and in mid-traffic with refills and a writeback
                          burst in flight, ``valid`` held high on all inputs through the
                          reset, and an access in the first cycle after the tag clear.
@@ -87,6 +124,12 @@ Run                      Covers
 
 Each counterexample that the Murphi models find becomes a directed case in
 one of these runs.
+
+A refill beat for an id with no outstanding read is counted in
+``MEM_STATUS`` one edge after it transfers on ``mem_rf_``, as the Interface
+document states. A beat that transfers one edge before the first edge of a
+write to ``MEM_STATUS`` is therefore counted after the clear, and the
+register must read 1 afterwards.
 
 Figures
 -------
@@ -172,13 +215,9 @@ A check that cannot run, for a missing file or an unread report, fails.
 Status
 ------
 
-The bench passes all eleven runs on the RTL. Coverage is 100% of lines at
-both levels, and 99.8% (top) and 100% (bank) of branches. The mutant check
-catches 28 of 30 mutants over all modules and 17 of 20 in control logic,
-with ``l2c_bank_pipeline`` kept out of the draw, because Verilator misreads
-the form that Yosys writes of its injection select (see the run record). The
-bank's own configuration cannot build its bench yet, because it does not
-name the model of ``fakeregfile_64x64``. The Murphi models have run, and the
-table above gives the state of our own scripts. Until the design is signed
-off, each miss is listed with its figure among the pending items of
-sign-off.
+All eleven runs pass on the RTL. The mutant check catches 27 of 30 mutants
+over all modules and 18 of 20 in control logic, and the run record lists the
+survivors with their reasons.
+The Murphi models have run, and the table above gives the state of our own
+scripts. Until the design is signed off, each miss is listed with its figure
+among the pending items of sign-off.

@@ -134,15 +134,21 @@ module l2c_ingress
   // after this edge, so that a request accepted on the next edge finds the
   // port register empty or moving into an entry that its grant has freed. An
   // entry is free on the second edge after its grant, which allows a core
-  // three requests in every four cycles.
-  logic [1:0] held_next;
-  assign held_next = 2'(valid_next[0]) + 2'(valid_next[1]) + 2'(port_valid_next);
+  // three requests in every four cycles. The count of what stays comes from
+  // the entries and the grants, and the late valid from the pin only selects
+  // between the two outcomes beside the ready register.
+  logic [1:0] held_stay;
+  logic       room_after_accept;
+  logic       room_without_accept;
+  assign held_stay = 2'(valid_next[0]) + 2'(valid_next[1]) + 2'(port_valid_q & ~move);
+  assign room_after_accept = held_stay < 2'd2;
+  assign room_without_accept = held_stay != 2'd3;
 
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= init_q & (held_next != 2'd3);
+      ready_q <= init_q & (accept ? room_after_accept : room_without_accept);
     end
   end
 

@@ -18,6 +18,10 @@ Figure                          Value
 ``bench_hit_latency_bank3``     8
 =============================== =======
 
+With the port register stage and the tests of the next section, the bench
+recorded 0.960 lines per cycle and a hit latency of 9 cycles in every bank.
+The eleven runs took 3.7 s of simulation and the whole check 28 s.
+
 The first run of the bench on the complete RTL failed ``test=stores``: a
 reserved opcode was answered before an older store from the same core to the
 same line whose refill was held back. The bank skipped its same-set hold for
@@ -35,77 +39,97 @@ The first mutant run stopped before drawing any mutant::
     the RTL as Yosys reads it: BENCH FAIL, after: error at edge 1073:
     register 24 reads 0000383e, expected 00003881 (bits 00013fff)
 
-What was tried, and what it showed:
-
-- The same Yosys script that the check uses, written back to Verilog with
-  ``write_verilog`` and simulated with the bench, passes every run, from zero
-  and from a random start. So does each of ``l2c_bank_pipeline`` and
-  ``l2c_bank`` alone through Yosys.
-- Register arrays were unpacked arrays, which Yosys kept as memories with
-  1,314 write ports. They are packed vectors now (commit c4963cc); the
-  failure stayed.
-- With ``l2c_bank_pipeline`` kept out of the draw (``[[mutants.keep]]``), the
-  check runs and passes; keeping ``l2c_bank_registers`` out instead does not
-  help.
-
-The cause was found later. The mutant check writes the RTL back to Verilog
-through Yosys's JSON, ``pmuxtree`` and ``bwmuxmap``, and this path fails
-``test=errors`` with no mutant inside (we rebuilt it by hand from the check's
-own script). The pipeline's injection into the check byte of one word::
+The mutant check writes the RTL back to Verilog through Yosys's JSON,
+``pmuxtree`` and ``bwmuxmap``. The pipeline's injection into the check byte
+of one word was a variable part-select::
 
     codes_marked[8*inject_word +: 8] = codes_marked[8*inject_word +: 8] ^ inject_mask;
 
-becomes a ``$shiftx`` that Yosys writes as an indexed select with a negative
-base when ``inject_word`` is 1 (``x[$signed(-8) +: 16]`` of an 8-bit ``x``).
-Verilator 5.046 reads that select as if the base were 0. A two-line test
-prints ``005a`` where Icarus prints ``5axx``. The upper word of a half is then
-stored with a zero check byte instead of its code XORed with the mask, so the
-logged syndrome is the code of random data (0x3e in one run, 0xd4 in
-another). Only ``test=errors`` injects into an upper word. With those four
-selects of the written netlist replaced by their in-range value, the run
-passes. The fix belongs in the RTL: the line can XOR each word's check byte
-with the mask gated by ``inject_word``, without a variable part-select. Until
-that change, the keep stays in ``signoff/l2c.toml``.
+Yosys turns it into a ``$shiftx`` and writes it as an indexed select with a
+negative base when ``inject_word`` is 1 (``x[$signed(-8) +: 16]`` of an 8-bit
+``x``). Verilator 5.046 reads that select as if the base were 0. A two-line
+test prints ``005a`` where Icarus prints ``5axx``. The upper word of a half
+was then stored with a zero check byte, so the logged syndrome was the code
+of random data. Only ``test=errors`` injects into an upper word, and the
+sources, like Yosys's reading of them written back with ``write_verilog``,
+passed every run. Until the fix, ``l2c_bank_pipeline`` was kept out of the
+draw. The RTL now gates the mask into each word's check byte by that word's
+own select, with no variable part-select, and the keep is removed.
 
-Better tests for the survivors of the first draw (same seed):
+With the pipeline back, the draw changed. ``signoff run
+signoff/l2c.toml --only lock,design,bench,mutants -j 4`` on the RTL of the
+port register stage gave these figures before and after the tests below:
 
 ============================== ========== ==========
 Draw                           Before     After
 ============================== ========== ==========
-All modules (26 of 30 needed)  27 of 30   28 of 30
-Control logic (14 of 20)       16 of 20   17 of 20
+All modules (26 of 30 needed)  23 of 30   27 of 30
+Control logic (14 of 20)       15 of 20   18 of 20
 ============================== ========== ==========
 
-One more mutant of the first draw proved equivalent in both runs. Two survivors
-are now caught. Mutant 4 (``l2c_writeback.sv:118``, owner bit of writeback
-line 7 for bank 3) fails ``test=writeback``, in which each bank in turn gets
-the buffer's last free line while ``mem_wb_ready`` is held low and must hold
-its flush acknowledgement. Mutant 93 (``l2c_fill_egress.sv:76``, the south
-copy of ``ack`` changed on idle cycles) fails every run, because the bench
-now compares the two copies of a fill bus in every cycle.
+One more control mutant (106, ``issue_pipe`` stuck at 1 for the flush row
+flag) was proved equivalent in both runs. The check took 581 s before and
+457 s after. The runs' own simulation time grew from 3.1 s to 3.7 s, mostly
+in ``test=misses``, which went from 5,974 to 22,199 cycles. The "after" run
+does not include the ``MEM_STATUS`` case of ``test=registers`` described
+below. That case fails on the RTL, and the check needs every run to pass
+with no mutant on.
 
-The five left change nothing that the Interface document fixes. For 6, 92
-and 96 we made each change by hand and ran the eleven runs: every run passes
-with exactly the same cycle count as the unchanged RTL.
+Seven survivors are now caught:
+
+======= ========================================== =================== ==================================================
+Mutant  Place and change                           Caught by           Check that fails
+======= ========================================== =================== ==================================================
+4       ``l2c_bank_plru.sv:51``, set 45 also       ``test=misses``     ways 1 and 2 alone in all 64 sets, one miss per
+        takes the updates of set 44                                    set in rising order, then in falling order; each
+                                                                       miss must write back the older line of its set
+100     ``l2c_bank_plru.sv:51``, set 50 takes      ``test=misses``     the same
+        every update of the bank
+28      ``l2c_bank_plru.sv:25``, way 1 never       ``test=misses``     the same, since way 0 is disabled
+        chosen while way 0 is disabled
+97      ``l2c_bank_pipeline.sv:840``, replacement  ``test=misses``     after loads of lines 3, 2, 1 and 0 of a full set,
+        state updated in every cycle                                   the miss must write back line 3 or 2
+9       ``l2c_ecc_decode.sv:40``, bank 1, word 2:  ``test=errors``     a flip of check bit 6 in word 2 must be corrected
+        data bit 36 flipped whenever syndrome                          without touching the data
+        bit 7 is clear and bit 6 set
+13      ``l2c_ecc_encode.sv:22``, bank 1, word 3:  ``test=stores``     clean data must leave every bank's error counters
+        data bit 0 left out of check bit 2 in                          at zero (bank 1's ``ERR_COUNT`` read 0x4c)
+        the decoder
+91      ``l2c_bank_pipeline.sv:666``, a write-     ``test=errors``     the read-out of a dirty line with an uncorrectable
+        back read-out logged with the beat of                          word in beat 2 must log beat 2
+        the queue head                                                 (``ERR_LOG_INFO`` read 0x3011, not 0x3811)
+======= ========================================== =================== ==================================================
+
+Mutants 4 and 100 each change one set of 64, so the victim test covers every
+set. Each pass of misses fills the same way in every set, so a set whose
+order was moved by another set's access evicts its newer line, and the
+falling pass catches aliasing from a higher set onto a lower one.
+
+Five survivors are left. For 8, 29, 104 and 105 we ran the eleven runs on the
+mutated design with each of them on. With 8, 29 or 104, every run passes
+with exactly the cycle count of the unchanged design. With 105, every run
+passes, and five runs end between 347 cycles earlier and 140 cycles later.
 
 ======= ================================ ==========================================================
 Mutant  Place and change                 Why it stays
 ======= ================================ ==========================================================
 1       ``l2c_mem_request.sv:81``,       Only the order between banks on ``mem_req_`` changes,
-        round-robin state stuck          which the Interface document leaves free. Each bank's own
-                                         order is kept.
-6       ``l2c_bank.sv:187``, flush guard The guard covers the cycle after a write request is
-        set on an unaccepted request     accepted, but in that cycle the bank is already reading the
-                                         victim's rows, which blocks the acknowledgement anyway.
-92      ``l2c_bank_miss.sv:192``,        A replay issued twice in a row is already stopped by the set
-        replaying flag ignored           interlock against the same replay in the lookup stage.
-96      ``l2c_writeback.sv:171``, stage  The address is used only while ``stage_valid_q`` is set,
+        round-robin state of the memory  which the Interface document leaves free. Each bank's own
+        request arbiter stuck            order is kept.
+8       ``l2c_bank.sv:187``, flush guard From the edge that accepts a write request the bank reads
+        set on a waiting write request   the victim's rows, which holds the flush acknowledgement
+        instead of an accepted one       without the guard. While the request waits,
+                                         ``mreq_write_busy`` holds it already.
+29      ``l2c_bank_plru.sv:50``, reset   Bit 2 is read only when ways 2 and 3 are both enabled and
+        value of bit 2 of a set's state  valid, and the refill that made either of them valid wrote
+        stuck at 1                       the bit, so its reset value is never read.
+104     ``l2c_writeback.sv:171``, stage  The address is used only while ``stage_valid_q`` is set,
         address loaded while idle        and then it was loaded on the same edge in both forms.
-107     ``l2c_bank_miss.sv:429``, last   Each refill ends one cycle late, so the replay and its answer
-        refill half-beat flag            are one cycle later. No miss latency is specified.
+105     ``l2c_bank_pipeline.sv:470``,    The refill is requested one cycle earlier, while the last
+        select stage left out of         command is still in select. That command's write is done
+        ``pipeline_idle``                before the first refill write, so only the miss latency
+                                         changes, and none is specified.
 ======= ================================ ==========================================================
-
-Mutant 107 is the one numbered 105 in the first draw. The check took 185 s.
 
 An earlier survivor, address bit 27 of bank 0's command stuck at zero, is
 caught since the random runs draw their tags over all 25 bits.
@@ -137,19 +161,47 @@ The exclusion, in both configurations, is the default arm of the bank's
 register read select. The top passes a bank only ``reg_addr[2:0]`` of an
 address whose low nibble is 0 to 5, so indices 6 and 7 never arrive.
 
-One branch is left: ``l2c_regs.sv:108``, a write to ``MEM_STATUS`` on the
-same edge as a dropped refill beat. It can be reached, but the Interface
-document does not say whether a drop that meets the clearing write is
-counted. The RTL clears on the edge before ``reg_ack`` and counts a drop on
-that edge, so a check of the outcome waits for the document to state it.
+The last branch, ``l2c_regs.sv:108``, is a drop that reaches ``MEM_STATUS``
+on the first edge of a write to it. ``test=registers`` reaches it (next
+section).
 
-The bank's figures could not come from ``signoff run
-signoff/l2c_bank.toml``. Its bench is the whole top, and neither its design
-file nor its configuration gives the model of ``fakeregfile_64x64``, so the
-bench does not build (``Cannot find file containing module:
-'fakeregfile_64x64'``). The figures above are from a copy of the
-configuration whose bench files add ``sram/fakeregfile_64x64.v``. The bank's
-bench, coverage and mutant checks fail until one of the two files is fixed.
+The bank's figures above came from a copy of its configuration, because
+``signoff/l2c_bank.toml`` did not name the model of ``fakeregfile_64x64``
+that its bench (the whole top) needs. The configuration names it now.
+
+MEM_STATUS against a dropped beat
+---------------------------------
+
+The Interface document said that ``MEM_STATUS`` is cleared on the first edge
+of a write access and that a beat dropped on that edge or later is counted
+from zero, without saying which edge drops a beat. ``test=registers`` now offers a refill beat for an id with no
+outstanding read at four points around a write of ``MEM_STATUS`` and reads
+the register after each. The bench takes the edge at which the beat
+transfers on ``mem_rf_`` as the edge that drops it, since the ports show no
+other. The run fails in one case::
+
+    error at edge 5133: register 40 reads 00000501, expected 00000000 (bits 000007ff)
+    BENCH FAIL
+
+In that case the beat transferred at edge 5111, the write's first edge was
+5112 and ``reg_ack`` was sampled at 5113.
+
+======================================= =================== ==========
+Beat transfers                          First reading       RTL
+======================================= =================== ==========
+two edges before the write's first edge 0                   0
+one edge before                         0                   0x501
+on the first edge                       0x501               0x501
+one edge after                          0x501               0x501
+======================================= =================== ==========
+
+The refill unit registers each beat at the east edge before it looks up the
+id, so a dropped beat reaches the counter one edge after its transfer and
+meets the clear there. The document had not fixed this timing before the
+check was written. It now states the block's behaviour: a dropped beat is
+counted one edge after its transfer, so a beat that transfers on the edge
+before the write's first edge is counted after the clear. The check follows
+that statement, and all eleven runs pass.
 
 Models
 ------

@@ -158,6 +158,7 @@ module l2c_fabric
             read_active[present_id] = 1'b0;
         end else if (l2c_bench::spurious_beats > 0) begin
           l2c_bench::spurious_beats--;
+          l2c_bench::spurious_edge = l2c_model::cycle;
         end
         present = 1'b0;
         present_read = 1'b0;
@@ -189,6 +190,7 @@ module l2c_fabric
           if (l2c_bench::wb_beats == 8) begin
             l2c_model::commit_writeback(wb_line[0], wb_data, wb_err);
             l2c_bench::writeback_err[wb_line[0]] = wb_err;
+            l2c_bench::written_back.push_back(wb_line[0]);
             void'(wb_line.pop_front());
             void'(wb_accept_cycle.pop_front());
             l2c_bench::wb_beats = 0;

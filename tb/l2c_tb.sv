@@ -233,6 +233,8 @@ module l2c_tb;
   int core_next_tag [CORES];
   reg_item_t reg_current;
   bit reg_done;
+  bit reg_started;
+  int unsigned reg_start_edge;
   bit fill_seen [BANKS];
 
   // Clock
@@ -289,10 +291,16 @@ module l2c_tb;
                               fill_n_ack[bank], fill_n_err[bank], fill_n_data[bank]);
       end
 
+    if (reg_req && l2c_bench::reg_busy && !reg_started) begin
+      reg_started = 1'b1;
+      reg_start_edge = l2c_model::cycle;
+    end
     if (reg_ack) begin
       if (reg_req && l2c_bench::reg_busy) begin
-        l2c_bench::reg_results[reg_current.id] = '{data: reg_rdata, edge_number: l2c_model::cycle};
+        l2c_bench::reg_results[reg_current.id] = '{data: reg_rdata, start_edge: reg_start_edge,
+                                                   edge_number: l2c_model::cycle};
         reg_done = 1'b1;
+        reg_started = 1'b0;
       end else if (l2c_model::cycle >= l2c_bench::reset_low_edge + 3) begin
         l2c_model::fail("reg_ack with no access requested");
       end
@@ -404,6 +412,8 @@ module l2c_tb;
     rst_n = 1'b0;
     rst_sampled = 1'b1;
     reg_done = 1'b0;
+    reg_started = 1'b0;
+    reg_start_edge = 0;
     reg_req = 1'b0;
     reg_write = 1'b0;
     reg_addr = '0;

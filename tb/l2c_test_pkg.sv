@@ -24,6 +24,7 @@ package l2c_test_pkg;
 
   typedef struct {
     bit [31:0] data;
+    int unsigned start_edge;
     int unsigned edge_number;
   } reg_result_t;
 
@@ -73,10 +74,12 @@ package l2c_test_pkg;
     static bit [2:0] reset_beat_id;
     static int spurious_beats;
     static bit [2:0] spurious_id;
+    static int unsigned spurious_edge;
     static int reads_seen;
     static int read_count [line_t];
     static int writebacks_seen;
     static bit [7:0] writeback_err [line_t];
+    static line_t written_back [$];
     static int reads_open;
     static int wb_beats;
     static int fabric_busy;
@@ -119,10 +122,12 @@ package l2c_test_pkg;
       reset_beat_id = '0;
       spurious_beats = 0;
       spurious_id = '0;
+      spurious_edge = 0;
       reads_seen = 0;
       read_count.delete();
       writebacks_seen = 0;
       writeback_err.delete();
+      written_back.delete();
       reads_open = 0;
       wb_beats = 0;
       fabric_busy = 0;
@@ -411,6 +416,30 @@ package l2c_test_pkg;
       return read_count.exists(addr[39:7]) ? read_count[addr[39:7]] : 0;
     endfunction
 
+    // The one line that a bank wrote back since written_back was emptied must be one of the candidates
+    static function void expect_victim(int bank, bit [39:0] candidates [$], string when);
+      line_t lines [$];
+      bit found;
+      foreach (written_back[index])
+        if (written_back[index][1:0] == bank[1:0])
+          lines.push_back(written_back[index]);
+      if (lines.size() != 1) begin
+        fail($sformatf("bank %0d: %0d lines written back %s, expected one", bank, lines.size(), when));
+        return;
+      end
+      found = 1'b0;
+      foreach (candidates[index])
+        found |= candidates[index][39:7] == lines[0];
+      if (!found)
+        fail($sformatf("bank %0d: line %h evicted %s, which is not a line the replacement order allows", bank,
+                       lines[0], when));
+    endfunction
+
+    static function void expect_no_writeback(string when);
+      if (written_back.size() != 0)
+        fail($sformatf("line %h written back %s, while an enabled way was free", written_back[0], when));
+    endfunction
+
     static function void finish_run();
       $display("requests %0d, load beats %0d, responses with err %0d, memory reads %0d, writebacks %0d", accept_order,
                load_beats, err_responses, reads_seen, writebacks_seen);
@@ -493,6 +522,9 @@ package l2c_test_pkg;
       bit [39:0] line_g;
       longint waiting [$];
       int choice;
+
+      for (int bank = 0; bank < BANKS; bank++)
+        reg_set(bank_reg(bank, REG_ERR_COUNT), 0);
 
       // Every core on one line in the same cycle
       line_a = line_address(1, 3, 'h155);
@@ -593,6 +625,145 @@ package l2c_test_pkg;
       held.delete(line_g[39:7]);
       wait_idle();
       flush_touched();
+
+      // Clean data gives no error counts in any bank
+      for (int bank = 0; bank < BANKS; bank++) begin
+        reg_expect(bank_reg(bank, REG_ERR_COUNT), 0);
+        reg_expect(bank_reg(bank, REG_ERR_LOG_LINE), 0);
+      end
+    endtask
+
+    // Victim choice of the tree pseudo-LRU, in every bank at once. With four ways a victim is never one of the
+    // two lines used last, and with two ways enabled the choice is LRU.
+    static task test_victims();
+      bit [39:0] first [BANKS][5];
+      bit [39:0] second [BANKS][5];
+      bit [39:0] lines [BANKS][64][4];
+      bit [39:0] extra [BANKS][2];
+      int reads_before;
+      int count [BANKS];
+
+      // Four ways, in two empty sets used in opposite orders
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int index = 0; index < 5; index++) begin
+          first[bank][index] = line_address(bank, 58, 'h610 + index);
+          second[bank][index] = line_address(bank, 60, 'h620 + index);
+        end
+      written_back.delete();
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int index = 0; index < 4; index++) begin
+          void'(send(bank, OP_STORE, first[bank][index] + 40'(16 * index), random_data(), 16'hffff));
+          void'(send(bank, OP_STORE, second[bank][index] + 40'(16 * index), random_data(), 16'hffff));
+        end
+      wait_idle();
+      expect_no_writeback("while eight lines filled two empty sets");
+
+      reads_before = reads_seen;
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int index = 0; index < 4; index++) begin
+          void'(send(bank, OP_LOAD, first[bank][3 - index]));
+          void'(send(bank, OP_LOAD, second[bank][index]));
+        end
+      wait_idle();
+      if (reads_seen != reads_before)
+        fail($sformatf("%0d loads of lines just stored missed", reads_seen - reads_before));
+
+      written_back.delete();
+      for (int bank = 0; bank < BANKS; bank++)
+        void'(send(bank, OP_STORE, first[bank][4] + 40'h70, random_data(), 16'hffff));
+      wait_idle();
+      for (int bank = 0; bank < BANKS; bank++)
+        expect_victim(bank, '{first[bank][3], first[bank][2]}, "from a set loaded in the order 3, 2, 1, 0");
+      written_back.delete();
+      for (int bank = 0; bank < BANKS; bank++)
+        void'(send(bank, OP_STORE, second[bank][4] + 40'h70, random_data(), 16'hffff));
+      wait_idle();
+      for (int bank = 0; bank < BANKS; bank++)
+        expect_victim(bank, '{second[bank][0], second[bank][1]}, "from a set loaded in the order 0, 1, 2, 3");
+
+      // The lines used last are still there
+      reads_before = reads_seen;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        void'(send(bank + 4, OP_LOAD, first[bank][0]));
+        void'(send(bank + 4, OP_LOAD, first[bank][1]));
+        void'(send(bank + 4, OP_LOAD, second[bank][2]));
+        void'(send(bank + 4, OP_LOAD, second[bank][3]));
+      end
+      wait_idle();
+      if (reads_seen != reads_before)
+        fail($sformatf("%0d of the lines used last were no longer cached after one miss in their set",
+                       reads_seen - reads_before));
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int index = 0; index < 5; index++) begin
+          void'(send(bank, OP_FLUSH, first[bank][index]));
+          void'(send(bank + 4, OP_FLUSH, second[bank][index]));
+        end
+      wait_idle();
+
+      // Ways 1 and 2 alone, in every set. Each pass of misses fills the same way in every set, so a set whose
+      // order moved with another set's accesses evicts the wrong line.
+      for (int bank = 0; bank < BANKS; bank++) begin
+        set_way_disable(bank, 4'b1001);
+        for (int set = 0; set < 64; set++)
+          for (int index = 0; index < 4; index++)
+            lines[bank][set][index] = line_address(bank, set, 'h640 + index);
+      end
+      for (int bank = 0; bank < BANKS; bank++)
+        wait_sweep(bank);
+      written_back.delete();
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int set = 0; set < 64; set++)
+          for (int index = 0; index < 2; index++)
+            void'(send(bank + 4 * (set % 2), OP_STORE, lines[bank][set][index] + 40'(16 * set[2:0]), random_data(),
+                       16'hffff));
+      wait_idle();
+      expect_no_writeback("while two lines filled the two enabled ways of each set");
+
+      // Sets in rising order, then in falling order, each miss evicting the older of the two lines
+      for (int pass = 0; pass < 2; pass++) begin
+        written_back.delete();
+        for (int bank = 0; bank < BANKS; bank++)
+          for (int step = 0; step < 64; step++)
+            void'(send(bank, OP_LOAD, lines[bank][pass == 0 ? step : 63 - step][2 + pass]));
+        wait_idle();
+        for (int bank = 0; bank < BANKS; bank++)
+          count[bank] = 0;
+        foreach (written_back[index]) begin
+          count[written_back[index][1:0]]++;
+          if (written_back[index] != lines[written_back[index][1:0]][written_back[index][7:2]][pass][39:7])
+            fail($sformatf("line %h evicted in pass %0d, while the older line of its set is %h", written_back[index],
+                           pass, lines[written_back[index][1:0]][written_back[index][7:2]][pass]));
+        end
+        for (int bank = 0; bank < BANKS; bank++)
+          if (count[bank] != 64)
+            fail($sformatf("bank %0d: %0d lines written back in pass %0d, expected 64", bank, count[bank], pass));
+      end
+
+      // A flush that misses and a reserved opcode leave the order as it was, so the older line goes
+      for (int bank = 0; bank < BANKS; bank++) begin
+        extra[bank][0] = line_address(bank, 62, 'h650);
+        extra[bank][1] = line_address(bank, 62, 'h651);
+        void'(send(bank, OP_FLUSH, extra[bank][0]));
+        void'(send(bank, OP_RESERVED, lines[bank][62][2]));
+        void'(send(bank, OP_STORE, extra[bank][1] + 40'h50, random_data(), 16'hffff));
+      end
+      wait_idle();
+      reads_before = reads_seen;
+      for (int bank = 0; bank < BANKS; bank++)
+        void'(send(bank, OP_LOAD, lines[bank][62][3]));
+      wait_idle();
+      for (int bank = 0; bank < BANKS; bank++)
+        void'(send(bank, OP_LOAD, lines[bank][62][2]));
+      wait_idle();
+      for (int bank = 0; bank < BANKS; bank++)
+        if (reads_of(lines[bank][62][3]) != 1 || reads_of(lines[bank][62][2]) != 2)
+          fail($sformatf("bank %0d: after a flush miss and a reserved opcode in set 62, the store evicted %h, not %h",
+                         bank, lines[bank][62][3], lines[bank][62][2]));
+
+      for (int bank = 0; bank < BANKS; bank++)
+        set_way_disable(bank, 4'b0000);
+      for (int bank = 0; bank < BANKS; bank++)
+        wait_sweep(bank);
     endtask
 
     // Misses, evictions, replays and refills out of order
@@ -601,6 +772,8 @@ package l2c_test_pkg;
       bit [39:0] held_line;
       longint waiting [$];
       longint sent [$];
+
+      test_victims();
 
       // Seven dirty lines in one set of four ways
       for (int round = 0; round < 3; round++) begin
@@ -755,18 +928,23 @@ package l2c_test_pkg;
       store_half(5, line + 40'h30, random_data(), 16'hffff);
       load_line(6, line);
 
-      // Eviction of a dirty line with an uncorrectable word
+      // Eviction of a dirty line with an uncorrectable word, which the read-out logs
       line = line_address(ERROR_BANK, 14, 'h53);
       other = line_address(ERROR_BANK, 14, 'h54);
       load_line(7, line);
-      reg_set(bank_reg(ERROR_BANK, REG_INJECT), 32'h8000_0011);
-      store_half(0, line, random_data(), 16'hffff);
-      poison_word(line[39:7], 0);
+      reg_set(bank_reg(ERROR_BANK, REG_INJECT), 32'h8000_0111);
+      store_half(0, line + 40'h50, random_data(), 16'hffff);
+      poison_word(line[39:7], 11);
+      reg_set(bank_reg(ERROR_BANK, REG_ERR_COUNT), 0);
+      reg_set(bank_reg(ERROR_BANK, REG_ERR_LOG_LINE), 0);
       load_line(1, other);
       wait_idle();
-      if (!writeback_err.exists(line[39:7]) || writeback_err[line[39:7]] != 8'b0000_0001)
-        fail($sformatf("eviction of line %h did not set mem_wb_err on beat 0 alone", line));
-      load_line(2, line, 4'b0001);
+      if (!writeback_err.exists(line[39:7]) || writeback_err[line[39:7]] != 8'b0010_0000)
+        fail($sformatf("eviction of line %h did not set mem_wb_err on beat 5 alone", line));
+      reg_expect(bank_reg(ERROR_BANK, REG_ERR_COUNT), 32'h0001_0000);
+      reg_expect(bank_reg(ERROR_BANK, REG_ERR_LOG_LINE), log_line(line));
+      reg_expect(bank_reg(ERROR_BANK, REG_ERR_LOG_INFO), 32'h0000_3811, MASK_ERR_LOG_INFO);
+      load_line(2, line, 4'b0100);
 
       // Tag parity flipped by the store that sets dirty, then a load
       line = line_address(ERROR_BANK, 15, 'h55);
@@ -829,6 +1007,8 @@ package l2c_test_pkg;
       if (reads_of(line) != reads_before + 1)
         fail($sformatf("line %h was not read from memory after the sweep dropped it", line));
 
+      ecc_every_bank();
+
       // Four lines with one flipped check bit in every half, and four refilled with mem_rf_err on every beat
       saturate.delete();
       for (int index = 0; index < 4; index++) begin
@@ -862,6 +1042,52 @@ package l2c_test_pkg;
 
       disable_ways(ERROR_BANK, 4'b0000);
       flush_touched();
+    endtask
+
+    // Each single check bit flipped in each word position of a beat, in every bank. The loads must return the
+    // stored data and count one corrected word per half, and nothing more.
+    static task ecc_every_bank();
+      bit [39:0] lines [BANKS][4];
+      longint stores [$];
+      longint last;
+      bit [31:0] inject;
+      bit [31:0] value;
+      int slot;
+      int half;
+
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int index = 0; index < 4; index++) begin
+          lines[bank][index] = line_address(bank, 36 + index, 'h5a);
+          void'(send(bank, OP_LOAD, lines[bank][index]));
+        end
+      wait_idle();
+      for (int bank = 0; bank < BANKS; bank++)
+        reg_set(bank_reg(bank, REG_ERR_COUNT), 0);
+
+      // Word positions 0 and 1 lie in even halves, 2 and 3 in odd ones, so each line takes eight of the 32 cases
+      for (int position = 0; position < 4; position++)
+        for (int check_bit = 0; check_bit < 8; check_bit++) begin
+          slot = 8 * (position % 2) + check_bit;
+          half = 2 * (slot % 4) + position / 2;
+          inject = 32'h8000_0000 | 32'((position % 2) << 8) | 32'(1 << check_bit);
+          for (int bank = 0; bank < BANKS; bank++)
+            last = reg_post(1'b1, bank_reg(bank, REG_INJECT), inject);
+          reg_wait(last, value);
+          stores.delete();
+          for (int bank = 0; bank < BANKS; bank++)
+            stores.push_back(send(bank + 4, OP_STORE, lines[bank][slot / 4] + 40'(16 * half), random_data(), 16'hffff));
+          foreach (stores[index])
+            wait_result(stores[index]);
+        end
+
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int index = 0; index < 4; index++)
+          void'(send(bank, OP_LOAD, lines[bank][index]));
+      wait_idle();
+      for (int bank = 0; bank < BANKS; bank++) begin
+        reg_expect(bank_reg(bank, REG_ERR_COUNT), 32'd32);
+        reg_expect(bank_reg(bank, REG_INJECT), 0, 32'h8000_0000);
+      end
     endtask
 
     // Refill into a way that is disabled while the refill waits
@@ -1041,6 +1267,9 @@ package l2c_test_pkg;
       bit [31:0] expected [$];
       bit [31:0] value;
       bit [31:0] masks [6];
+      longint write_id;
+      int unsigned first_edge;
+      bit met;
 
       masks = '{MASK_WAY_DISABLE, MASK_STATUS, 32'hffff_ffff, 32'hffff_ffff, MASK_ERR_LOG_INFO, MASK_INJECT};
 
@@ -1102,6 +1331,36 @@ package l2c_test_pkg;
       reg_set(REG_MEM_STATUS, 32'h0);
       reg_expect(REG_MEM_STATUS, 0, MASK_MEM_STATUS);
       load_line(0, line_address(1, 1, 'h60));
+
+      // A clearing write against a dropped beat. The beat is offered from two cycles before the write to one
+      // after, and each outcome follows from the edges at which the beat and the write arrived.
+      met = 1'b0;
+      for (int offset = -2; offset <= 1; offset++) begin
+        spurious_id = 3'd3;
+        spurious_beats = 1;
+        wait_idle();
+        if (offset < 0) begin
+          spurious_id = 3'd5;
+          spurious_beats = 1;
+          wait_cycles(-offset);
+        end
+        write_id = reg_post(1'b1, REG_MEM_STATUS, 32'h0);
+        if (offset >= 0) begin
+          wait_cycles(offset);
+          spurious_id = 3'd5;
+          spurious_beats = 1;
+        end
+        reg_wait(write_id, value);
+        wait_idle();
+        first_edge = reg_results[write_id].start_edge;
+        met |= spurious_edge == first_edge;
+        if (spurious_edge + 1 >= first_edge)
+          reg_expect(REG_MEM_STATUS, 32'h0000_0501, MASK_MEM_STATUS);
+        else
+          reg_expect(REG_MEM_STATUS, 0, MASK_MEM_STATUS);
+      end
+      if (!met)
+        fail("no dropped beat arrived on the first edge of a write to MEM_STATUS");
 
       // Back-to-back accesses
       for (int bank = 0; bank < BANKS; bank++) begin
