@@ -6,6 +6,10 @@ export FLOW_DIR := flow
 export THREADS := 4
 export VT_LIST := L SL
 export CLOCK_PERIOD_PS := 1000
+export HOLD_MARGIN_PS := 10
+export CTS_DELAY_DERATE := 1.0
+ROUTE_CORNERS := SS FF
+PYTHON := $(or $(PYTHON_EXE),python3)
 
 YOSYS := yosys -q -l
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -16,7 +20,7 @@ TOP := build/l2c
 design_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
 
 .PHONY: all bank top synth place views check-floorplan check-floorplan-bank check-floorplan-top \
-  check-floorplan-fails pin-order early ci clean FORCE
+  check-floorplan-fails scan-sim reset4 flat-sta power-sources pin-order early ci clean FORCE
 all: bank top
 
 # A stage that fails leaves no output behind, so that it runs again.
@@ -48,6 +52,7 @@ $(BANK)/%: export SDC_FUNC := constraints/l2c_bank_func.sdc
 $(BANK)/%: export MAX_ROUTING_LAYER := M5
 $(BANK)/%: export PLACE_DENSITY := 0.60
 $(BANK)/%: export PINS_TCL := flow/pins_bank.tcl
+$(BANK)/%: export TREE_BLOCKS :=
 
 # Top level, with the placed bank as a hardened block
 TOP_RTL ?= $(call design_files,designs/l2c.json)
@@ -66,9 +71,12 @@ $(TOP)/%: export SDC_FUNC := constraints/l2c_func.sdc
 $(TOP)/%: export MAX_ROUTING_LAYER := M7
 $(TOP)/%: export PLACE_DENSITY := 0.60
 $(TOP)/%: export PINS_TCL := flow/pins_top.tcl
+# The banks stay on the tree, which balances the top's registers against the
+# insertion delay that their timing views give.
+$(TOP)/%: export TREE_BLOCKS := l2c_bank
 
-bank: $(BANK)/place.odb $(BANK)/place.png $(BANK_VIEWS)
-top: $(TOP)/place.odb $(TOP)/place.png
+bank: $(BANK)/final.gds $(BANK)/place.png $(BANK)/final.png $(BANK_VIEWS)
+top: $(TOP)/final.gds $(TOP)/place.png $(TOP)/final.png
 synth: $(BANK)/synth.v $(TOP)/synth.v
 place: $(BANK)/place.odb $(TOP)/place.odb
 views: $(BANK_VIEWS)
@@ -114,7 +122,7 @@ $(TOP)/pdn.odb: $(TOP)/pdn.md5
 	$(OPENROAD) flow/pdn_top.tcl -log $(TOP)/pdn.log
 
 # Placement
-PLACE_SCRIPTS := flow/place.tcl flow/report.tcl $(OPENROAD_COMMON)
+PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/report.tcl $(OPENROAD_COMMON)
 $(BANK)/place.md5: $(BANK)/pdn.odb $(PLACE_SCRIPTS) flow/pins_bank.tcl $(BANK_SDC) FORCE
 	$(call stamp,$(PLACE_DENSITY))
 $(TOP)/place.md5: $(TOP)/pdn.odb $(PLACE_SCRIPTS) flow/pins_top.tcl $(TOP_SDC) FORCE
@@ -127,18 +135,63 @@ $(TOP)/place.md5: $(TOP)/pdn.odb $(PLACE_SCRIPTS) flow/pins_top.tcl $(TOP_SDC) F
 	$(KLAYOUT) -r scripts/layout_image.py -rd def=$*/place.def -rd png=$@ \
 	  -rd lefs="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(foreach block,$(BLOCKS),$(abspath $(BLOCK_DIR_$(block))/$(block).lef))"
 
+# Clock tree, both corners loaded for hold
+$(BANK)/cts.md5: $(BANK)/place.odb flow/cts.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
+	$(call stamp,$(HOLD_MARGIN_PS) $(ROUTE_CORNERS) $(CTS_DELAY_DERATE) $(TREE_BLOCKS))
+$(TOP)/cts.md5: $(TOP)/place.odb flow/cts.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(TOP_SDC) $(BANK_VIEWS) FORCE
+	$(call stamp,$(HOLD_MARGIN_PS) $(ROUTE_CORNERS) $(CTS_DELAY_DERATE) $(TREE_BLOCKS))
+
+%/cts.odb: %/cts.md5
+	CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/cts.tcl -log $*/cts.log
+
+# Routing
+$(BANK)/route.md5: $(BANK)/cts.odb flow/route.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
+	$(call stamp,$(HOLD_MARGIN_PS) $(ROUTE_CORNERS))
+$(TOP)/route.md5: $(TOP)/cts.odb flow/route.tcl $(OPENROAD_COMMON) $(TOP_SDC) FORCE
+	$(call stamp,$(HOLD_MARGIN_PS) $(ROUTE_CORNERS))
+
+%/route.odb: %/route.md5
+	CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/route.tcl -log $*/route.log
+
+# Final database, netlist, parasitics and GDS
+$(BANK)/final.md5: $(BANK)/route.odb flow/final.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
+	$(call stamp,$(ROUTE_CORNERS))
+$(TOP)/final.md5: $(TOP)/route.odb flow/final.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(TOP_SDC) FORCE
+	$(call stamp,$(ROUTE_CORNERS))
+
+%/final.odb: %/final.md5
+	CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/final.tcl -log $*/final.log
+
+# The SRAMs have no layout in the kit, so their cells stay empty in the GDS.
+cell_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+  $(foreach block,$(BLOCKS),$(abspath $(BLOCK_DIR_$(block))/$(block).lef))
+%/final.gds: %/final.odb
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $*/klayout.lyt --reference-dir $* --lef-files $(cell_lefs)
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(DESIGN) -rd in_def=$*/final.def \
+	  -rd in_files="$(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(foreach block,$(BLOCKS),$(BLOCK_DIR_$(block))/final.gds)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$*/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $*/gds.log 2>&1 || { tail $*/gds.log; exit 1; }
+
+%/final.png: %/final.odb scripts/layout_image.py
+	$(KLAYOUT) -r scripts/layout_image.py -rd def=$*/final.def -rd png=$@ -rd lefs="$(cell_lefs)"
+
 # Bank views for the top, one corner per session
-$(BANK)/views.md5: $(BANK)/place.odb flow/abstract.tcl $(BANK_SDC) $(OPENROAD_COMMON) FORCE
-	$(call stamp,)
+# The top is built on the routed bank's views. CI's early run of the top
+# builds them from the placed bank instead (BANK_VIEW_SOURCE=place).
+BANK_VIEW_SOURCE ?= final
+$(BANK)/views.md5: $(BANK)/$(BANK_VIEW_SOURCE).odb flow/abstract.tcl $(BANK_SDC) $(OPENROAD_COMMON) FORCE
+	$(call stamp,$(BANK_VIEW_SOURCE))
 
 $(BANK)/l2c_bank_%.lib: $(BANK)/views.md5
-	CORNER=$* $(OPENROAD) flow/abstract.tcl -log $(BANK)/abstract_$*.log
+	CORNER=$* VIEW_SOURCE=$(BANK_VIEW_SOURCE) $(OPENROAD) flow/abstract.tcl -log $(BANK)/abstract_$*.log
 $(BANK)/l2c_bank.lef: $(BANK)/l2c_bank_SS.lib
 
 # Checks
-# The scan chains are counted once the flow stitches them; until then
-# SCAN_CHAINS=0 tells the floorplan check to say that it skipped them.
-SCAN_CHAINS := 0
+# The floorplan check traces the stitched scan chains.
+SCAN_CHAINS := 1
 check-floorplan: check-floorplan-bank check-floorplan-top
 check-floorplan-bank: $(BANK)/place.odb
 	LEVEL=l2c_bank ODB=$< MAX_ROUTING_LAYER=M5 SCAN_CHAINS=$(SCAN_CHAINS) \
@@ -153,6 +206,31 @@ check-floorplan-fails: $(BANK)/place.odb
 	$(OPENROAD) tests/cases/bad_floorplan.tcl
 	! LEVEL=l2c_bank ODB=$(BANK)/bad_floorplan.odb MAX_ROUTING_LAYER=M5 SCAN_CHAINS=$(SCAN_CHAINS) \
 	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# Scan shift through every chain of the final netlists, and the simulation's
+# own failure case on a bank netlist with one chain broken
+scan-sim: $(BANK)/final.odb $(TOP)/final.odb
+	tests/scan/run.sh $(BANK)/final.v
+	tests/scan/run.sh $(TOP)/final.v $(BANK)/final.v
+	tests/scan/fails.sh $(BANK)/final.v
+
+# The top's supply feed points for sign-off's IR drop, written into the
+# [power] table at the end of signoff/l2c.toml
+power-sources: $(TOP)/pdn.odb
+	ODB=$< OUT=$(TOP)/power_sources.toml $(OPENROAD) scripts/power_sources.tcl
+	@echo "compare $(TOP)/power_sources.toml with the [power] table of signoff/l2c.toml"
+
+# Four-state reset simulation of the whole RTL, and its two failure cases
+reset4:
+	tests/reset4/run.sh
+	! tests/reset4/run.sh +fault=core3_valid_x > /dev/null
+	! tests/reset4/run.sh +fault=ingress5_reset > /dev/null
+
+# Flat timing across both levels from the flow's final views, SS and FF, both
+# modes (one SPEF serves every corner)
+flat-sta: $(BANK)/final.odb $(TOP)/final.odb
+	TOP_NETLIST=$(TOP)/final.v BANK_NETLIST=$(BANK)/final.v TOP_SPEF=$(TOP)/final.spef \
+	  BANK_SPEF=$(BANK)/final.spef scripts/flat_sta.sh build/flat_sta/report.txt
 
 pin-order: $(TOP)/place.odb
 	$(OPENROAD) scripts/pin_order.tcl

@@ -2,7 +2,7 @@
 
 CI_OUT := build/signoff
 
-.PHONY: ci ci-function ci-bank ci-top ci-checks
+.PHONY: ci ci-function ci-bank ci-top ci-top-early ci-checks
 
 ci: ci-function ci-bank ci-top ci-checks
 	@echo "ci: 4 passed, 0 failed"
@@ -17,10 +17,15 @@ ci-function:
 ci-bank: $(BANK)/place.odb
 	signoff run signoff/l2c_bank.toml --early $(BANK)/place.odb -j $(THREADS) --out $(CI_OUT)/ci_l2c_bank_early
 
-# The top's synthesized netlist, with its constraints judged early
-ci-top: $(TOP)/synth.v $(BANK_VIEWS)
+# The top's synthesized netlist, with its constraints judged early, on the
+# placed bank's views
+ci-top:
+	$(MAKE) BANK_VIEW_SOURCE=place ci-top-early
+
+ci-top-early: $(TOP)/synth.v $(BANK_VIEWS)
 	signoff run signoff/l2c.toml --early $(TOP)/synth.v -j $(THREADS) --out $(CI_OUT)/ci_l2c_early
 
-# Floorplan and scan targets of the placed bank, and the check's own failure case
+# Floorplan and scan targets of the placed bank, the check's own failure
+# case, and the four-state reset simulation with its failure cases
 ci-checks: $(BANK)/place.odb
-	$(MAKE) check-floorplan-bank check-floorplan-fails
+	$(MAKE) check-floorplan-bank check-floorplan-fails reset4

@@ -1,14 +1,22 @@
-# Timing view of the placed bank at one corner, and its abstract LEF
+# Timing view of the bank at one corner, and its abstract LEF
 source $::env(FLOW_DIR)/common.tcl
-load_design $out/place.odb
+load_design $out/$::env(VIEW_SOURCE).odb
 
 # The view leaves out the clock port's driver, which write_timing_model would
 # count into every arc, and the derates, which the top applies to the whole
 # bank instance.
 set ::timing_view 1
+set ::clock_tree_built [expr {$::env(VIEW_SOURCE) eq "final"}]
+if {$::clock_tree_built} {
+  read_spef $out/final.spef
+}
 read_sdc $::env(SDC_FUNC)
 unset_timing_derate
-estimate_parasitics -placement
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
 
 if {$corner eq "SS"} {

@@ -20,21 +20,31 @@ foreach block $::env(BLOCKS) {
   read_lef $::env(BLOCK_DIR_$block)/$block.lef
 }
 
-# Timing views, one corner per session (SS unless CORNER says otherwise)
+# Timing views: one corner per session (SS unless CORNER says otherwise), or
+# every corner that CORNERS lists, for the stages that repair hold.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
 set vt_name {L LVT R RVT SL SLVT}
-foreach vt $::env(VT_LIST) {
-  set name [dict get $vt_name $vt]
-  foreach lib [glob $libdir/asap7sc7p5t_*_${name}_${corner}_nldm_2*.lib*] {
-    read_liberty $lib
+foreach corner $corners {
+  set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt $::env(VT_LIST) {
+    set name [dict get $vt_name $vt]
+    foreach lib [glob $libdir/asap7sc7p5t_*_${name}_${corner}_nldm_2*.lib*] {
+      read_liberty {*}$scope $lib
+    }
+  }
+  # The SRAMs have one typical view, which serves every corner.
+  foreach macro $::env(MACROS) {
+    read_liberty {*}$scope $libdir/$macro.lib
+  }
+  foreach block $::env(BLOCKS) {
+    read_liberty {*}$scope $::env(BLOCK_DIR_$block)/${block}_$corner.lib
   }
 }
-foreach macro $::env(MACROS) {
-  read_liberty $libdir/$macro.lib
-}
-foreach block $::env(BLOCKS) {
-  read_liberty $::env(BLOCK_DIR_$block)/${block}_$corner.lib
-}
+set corner [lindex $corners 0]
 
 proc load_design {checkpoint} {
   read_db $checkpoint
@@ -51,4 +61,14 @@ proc load_design {checkpoint} {
 # synthesis place.
 proc set_flow_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICG* SDFL* DFFASRHQN* DHL* DLL*}
+}
+
+# Flow constraints
+# The functional SDC, with scan_en left free so that the scan paths get hold
+# repair too. Their setup is timed in the shift mode at 100 MHz, so the flow
+# leaves out setup from scan_en.
+proc read_flow_sdc {} {
+  read_sdc $::env(SDC_FUNC)
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 }

@@ -6,13 +6,16 @@ set block [ord::get_db_block]
 # Outline
 # The width follows from the way slices below (four of 70.2 um), on the
 # 0.432 um grid common to the sites and the M5 tracks, so that mirrored
-# copies keep their pins on track. The height follows from the area: the
-# first synthesis gave 1,757 um2 of cells, 2,532 um2 once placed with scan
-# flops, taps and repair buffers, and with the SRAMs' 12,991 um2 that fills
-# 53% of 386 rows (104.22 um), leaving a point for the clock tree. One more
-# row above and below keeps the outer rails inside the die.
+# copies keep their pins on track. The height follows from the logic band
+# under the SRAMs, which carries every horizontal wire between the slices:
+# the SRAMs block M1 to M4 and M5 runs vertically, so only the band's M2
+# and M4 run horizontally. About 900 wires cross the middle of the band
+# (each half's read data of two ways, the write data to all four, the
+# addresses), and at 0.25 adjustment M2 and M4 give about 28 tracks per um,
+# so the band is 38 um tall. At 104.76 um (a 20 um band, 54% utilization)
+# global routing did not converge (run B7).
 set width 280.8
-set height 104.76
+set height 122.58
 set core_top [expr {$height - 0.27}]
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0.27 $width $core_top" \
   -site asap7sc7p5t
@@ -45,7 +48,7 @@ proc index_of {name} {
 # Each of the four slices, side by side along the outer (north) edge, holds a
 # pair of data SRAMs whose pin edges face a shared channel, and beside them
 # the way's ECC and tag SRAMs, mirrored so that their pins face the pair. The
-# logic band takes the 20 um under the SRAMs along the inner (south) edge.
+# logic band takes the 38 um under the SRAMs along the inner (south) edge.
 # Data and tag rows of all four ways are read together, so every slice has
 # the same distance to the band.
 set data_width 16.72

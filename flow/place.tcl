@@ -1,7 +1,7 @@
 # Placement
 source $::env(FLOW_DIR)/common.tcl
 load_design $out/pdn.odb
-read_sdc $::env(SDC_FUNC)
+read_flow_sdc
 set_flow_dont_use
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 
@@ -9,8 +9,11 @@ set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROU
 # A first pass without pins gives the pin placer the cells' positions.
 set density $::env(PLACE_DENSITY)
 global_placement -skip_io -density $density
+# The second pass is driven by routability too, because the bank's logic
+# band carries every horizontal wire between the way slices.
 source $::env(PINS_TCL)
-global_placement -timing_driven -density $density
+global_placement -timing_driven -routability_driven -density $density
+source $::env(FLOW_DIR)/scan_stitch.tcl
 write_db $out/global_place.odb
 
 # Electrical repair

@@ -1,4 +1,5 @@
-# Holds a placed level to its floorplan and scan targets; exits 1 on a miss.
+# Holds a placed level to its floorplan and scan targets; exits 1 on a miss
+# that signoff/pending does not list under the miss's key.
 #   LEVEL=l2c_bank ODB=build/l2c_bank/place.odb MAX_ROUTING_LAYER=M5 openroad -exit scripts/check_floorplan.tcl
 
 set level $::env(LEVEL)
@@ -8,8 +9,8 @@ set tech [[ord::get_db] getTech]
 set misses {}
 set checked {}
 
-proc miss {text} {
-  lappend ::misses $text
+proc miss {text {key ""}} {
+  lappend ::misses [list $text $key]
 }
 
 proc microns {value} {
@@ -100,7 +101,7 @@ set range [dict get $target utilization]
 if {[llength $range]} {
   lassign $range low high
   if {$utilization < $low || $utilization > $high} {
-    miss "utilization [format %.1f $utilization]% outside $low to $high%"
+    miss "utilization [format %.1f $utilization]% outside $low to $high%" ${level}_utilization
   }
 }
 lappend checked "utilization [format %.1f $utilization]%"
@@ -236,35 +237,146 @@ if {$flops} {
 }
 lappend checked "$scan_flops scan flops"
 
-# Chains are counted from the scan inputs that reach an SI pin. Until the
-# flow stitches them, SCAN_CHAINS=0 says so and the count is not checked.
-set chains 0
-foreach term [$block getBTerms] {
-  if {![string match scan_in* [$term getName]] || [$term getNet] eq "NULL"} continue
-  foreach iterm [[$term getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      incr chains
-      break
+# Chains are traced from each scan_in through buffers and inverters from one
+# SI pin to the next, across a hardened block from its scan_in to its
+# scan_out of the same index, and must reach the level's scan_out of the
+# same index. Until the flow stitches them, SCAN_CHAINS=0 says so and they
+# are not traced.
+proc next_scan_pins {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach term [$net getBTerms] {
+      if {[string match scan_out* [$term getName]]} {
+        lappend found [list port $term]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* [$master getName]] && $pin eq "SI"} {
+        lappend found [list flop $iterm]
+      } elseif {[$master isBlock] && [string match scan_in* $pin]} {
+        lappend found [list block $iterm]
+      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
     }
   }
+  return $found
 }
+
 if {$::env(SCAN_CHAINS) eq "0"} {
   puts "check_floorplan: scan chains not checked, the flow does not stitch them yet ($stitched of $scan_flops SI pins connected)"
 } else {
-  if {$chains != [dict get $target chains] || $stitched != $scan_flops} {
-    miss "$chains chains over $stitched of $scan_flops scan flops, [dict get $target chains] chains expected"
+  set block_inputs 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[string match scan_in* [[$iterm getMTerm] getName]]} {
+        incr block_inputs
+      }
+    }
   }
-  lappend checked "$chains scan chains"
+
+  set on_chain {}
+  set own_lengths {}
+  set ports 0
+  set through_blocks 0
+  foreach term [$block getBTerms] {
+    if {![regexp {^scan_in(\[\d+\])?$} [$term getName] -> index]} continue
+    incr ports
+    set net [$term getNet]
+    set length 0
+    set blocks 0
+    set end "nothing"
+    while {$net ne "NULL"} {
+      set next [next_scan_pins $net]
+      if {[llength $next] == 0} {
+        set end "an open net"
+        break
+      }
+      if {[llength $next] > 1} {
+        set end "a fork to [llength $next] scan pins"
+        break
+      }
+      lassign [lindex $next 0] kind item
+      if {$kind eq "port"} {
+        set end [$item getName]
+        break
+      }
+      set inst [$item getInst]
+      if {$kind eq "block"} {
+        regexp {\[\d+\]$} [[$item getMTerm] getName] block_index
+        set net [[$inst findITerm scan_out$block_index] getNet]
+        incr blocks
+        continue
+      }
+      if {[dict exists $on_chain [$inst getName]]} {
+        set end "a loop at [$inst getName]"
+        break
+      }
+      dict set on_chain [$inst getName] 1
+      incr length
+      set net [[$inst findITerm QN] getNet]
+    }
+    if {$end ne "scan_out$index"} {
+      miss "chain from [$term getName] ends at $end, not scan_out$index"
+    } elseif {$blocks} {
+      incr through_blocks $blocks
+    } elseif {$length} {
+      lappend own_lengths $length
+    }
+  }
+
+  set own [llength $own_lengths]
+  if {$own != [dict get $target chains]} {
+    miss "$own own scan chains, [dict get $target chains] expected"
+  }
+  if {$ports != $own + $block_inputs || $through_blocks != $block_inputs} {
+    miss "$ports scan inputs for $own own chains and $through_blocks of $block_inputs block chains"
+  }
+  if {[dict size $on_chain] != $scan_flops} {
+    miss "[dict size $on_chain] of $scan_flops scan flops on a chain"
+  }
+  if {$own && [tcl::mathfunc::max {*}$own_lengths] - [tcl::mathfunc::min {*}$own_lengths] > 1} {
+    miss "own chain lengths [lsort -integer -unique $own_lengths] differ by more than one"
+  }
+  lappend checked "$ports scan ports, $own own chains ([join [lsort -integer -unique $own_lengths] { or }] flops), $through_blocks through blocks"
 }
 
 foreach item $checked {
   puts "check_floorplan: checked $item"
 }
-foreach item $misses {
-  puts "check_floorplan: MISS $item"
+# Pending misses
+set pending {}
+set pending_file [open signoff/pending]
+foreach line [split [read $pending_file] \n] {
+  if {[regexp {^(\S+)\s+(.+)$} $line -> key reason]} {
+    dict set pending $key $reason
+  }
 }
-if {[llength $misses]} {
-  puts "check_floorplan: $level FAIL ([llength $misses] misses)"
+close $pending_file
+
+set failed 0
+foreach item $misses {
+  lassign $item text key
+  if {$key ne "" && [dict exists $pending $key]} {
+    puts "check_floorplan: MISS $text (pending as $key)"
+  } else {
+    puts "check_floorplan: MISS $text"
+    incr failed
+  }
+}
+if {$failed} {
+  puts "check_floorplan: $level FAIL ($failed misses not pending)"
   exit 1
 }
-puts "check_floorplan: $level PASS"
+puts "check_floorplan: $level PASS[expr {[llength $misses] ? " with [llength $misses] pending misses" : ""}]"

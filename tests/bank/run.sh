@@ -35,9 +35,17 @@ for depth in 2 4 8; do
     check "$build/bank_$depth/run.log"
 done
 
+# Icarus 13 cannot take a variable index into a packed two-dimensional array
+# followed by a further select, so the bank is simulated as Yosys's reading
+# of it after proc alone, as in tests/reset4/run.sh.
 mkdir -p "$build/reset"
-iverilog -g2012 -o "$build/reset/tb_bank_reset.vvp" -s tb_bank_reset "$root/tests/bank/tb_bank_reset.sv" $rtl $models \
-    > "$build/reset/build.log" 2>&1
+sources=$(echo $models $rtl)
+yosys -q -l "$build/reset/bank.log" -p "read_slang --top l2c_bank --ignore-assertions \
+    --blackboxed-module fakeram_256x128 --blackboxed-module fakeram7_256x32 --blackboxed-module fakeram7_64x28 \
+    $sources; hierarchy -check -top l2c_bank; proc; opt_clean; bwmuxmap; bmuxmap; demuxmap;
+  write_verilog -noattr $build/reset/l2c_bank.v"
+iverilog -g2012 -o "$build/reset/tb_bank_reset.vvp" -s tb_bank_reset "$root/tests/bank/tb_bank_reset.sv" \
+    "$build/reset/l2c_bank.v" $models > "$build/reset/build.log" 2>&1
 vvp -n "$build/reset/tb_bank_reset.vvp" > "$build/reset/run.log" 2>&1 || true
 check "$build/reset/run.log"
 

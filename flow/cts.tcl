@@ -1,0 +1,134 @@
+# Clock tree and timing repair against it
+source $::env(FLOW_DIR)/common.tcl
+load_design $out/place.odb
+read_flow_sdc
+set_flow_dont_use
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+
+# Macro clock pins
+# The tree builder gives macros a tree of their own and clocks them far from
+# the registers, so their clock pins leave the clock net while the tree is
+# built and join the nearest leaf net of the register tree afterwards.
+set clock_net [$block findNet clk]
+set macro_pins {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} continue
+  if {[info exists ::env(TREE_BLOCKS)] && [[$inst getMaster] getName] in $::env(TREE_BLOCKS)} continue
+  lappend macro_pins [list $inst [[$iterm getMTerm] getName]]
+  $iterm disconnect
+}
+puts "cts: [llength $macro_pins] macro clock pins off the tree"
+
+# Tree
+set buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $buffers -sink_clustering_enable \
+  -delay_buffer_derate $::env(CTS_DELAY_DERATE) -repair_clock_nets
+
+# Ungated tree: the clock net and every net behind the tree's buffers, not
+# behind a clock gate
+set ungated [list $clock_net]
+for {set index 0} {$index < [llength $ungated]} {incr index} {
+  foreach iterm [[lindex $ungated $index] getITerms] {
+    if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+    set output [[[$iterm getInst] findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend ungated $output
+    }
+  }
+}
+
+# Each macro clock pin gets a buffer of its own beside it, fed from the
+# ungated leaf net whose arrival, plus the wire to the pin and the buffer,
+# comes nearest to the registers' mean arrival at SS. The wire and buffer
+# delay is taken as 0.75 ps per um of distance and 22 ps, as measured on
+# BUFx8 stages over 50 to 150 um of M5 in this tree.
+source scripts/clock_report.tcl
+read_flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set target [register_mean_arrival SS]
+set sources {}
+foreach net [lrange $ungated 1 end] {
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set leaf 1
+    }
+  }
+  if {!$leaf} continue
+  set driver [[$net getFirstOutput] getInst]
+  set arrival [clock_pin_arrival [get_pins [$driver getName]/Y] SS]
+  lappend sources [list $net {*}[$driver getLocation] [expr {$arrival * 1e12}]]
+}
+if {[llength $macro_pins] && ![llength $sources]} {
+  error "cts: no ungated tree net for the macro clock pins"
+}
+set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set macro_buffer 0
+foreach pin $macro_pins {
+  lassign $pin inst name
+  set iterm [$inst findITerm $name]
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  foreach source $sources {
+    lassign $source net source_x source_y arrival
+    set distance [ord::dbu_to_microns [expr {abs($source_x - $x) + abs($source_y - $y)}]]
+    # Beyond 100 um the wire also slows the leaf's own registers, so
+    # distance counts against a source from there on. A net above the
+    # leaves would slow a whole branch, so only leaves are sources.
+    set error [expr {abs($arrival + 0.75 * $distance + 22.0 - $target) + max(0.0, $distance - 100.0)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $net
+      set best_error $error
+      set best_distance $distance
+    }
+  }
+  # Made in odb rather than by insert_buffer, which refuses to work on a
+  # design whose parasitics are estimated.
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$macro_buffer]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set buffer_net [odb::dbNet_create $block clknet_macro_$macro_buffer]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $buffer_net
+  $iterm connect $buffer_net
+  incr macro_buffer
+  puts "cts: [$inst getName]/$name from [$best getName], [format %.1f $best_distance] um away,\
+    predicted [format %.1f $best_error] ps from the register mean of [format %.1f $target] ps"
+}
+
+# Port budgets now count from the tree's mean arrival.
+set ::clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+
+# Timing repair
+# Hold is repaired at both corners with a margin for the flat timing of the
+# whole design, which reads a bank's hold a few picoseconds worse than alone.
+repair_timing -setup -repair_tns 100 -max_passes 5
+# Hold that is left here is repaired again after global routing.
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 30} message]} {
+  puts "cts: hold repair stopped: $message"
+}
+
+detailed_placement
+check_placement -verbose
+write_db $out/cts.odb
+
+# Reports
+estimate_parasitics -placement
+set report [open $out/cts_report.txt w]
+puts $report "worst setup slack (ps)  [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+puts $report "total negative slack (ps)  [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+puts $report "worst hold slack (ps)  [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+report_clock_sinks $report $corners
+close $report
+report_clock_skew -setup
+report_clock_skew -hold
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
