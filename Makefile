@@ -136,9 +136,9 @@ $(TOP)/place.md5: $(TOP)/pdn.odb $(PLACE_SCRIPTS) flow/pins_top.tcl $(TOP_SDC) F
 	  -rd lefs="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(foreach block,$(BLOCKS),$(abspath $(BLOCK_DIR_$(block))/$(block).lef))"
 
 # Clock tree, both corners loaded for hold
-$(BANK)/cts.md5: $(BANK)/place.odb flow/cts.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
+$(BANK)/cts.md5: $(BANK)/place.odb flow/cts.tcl flow/scan_reorder.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
 	$(call stamp,$(HOLD_MARGIN_PS) $(ROUTE_CORNERS) $(CTS_DELAY_DERATE) $(TREE_BLOCKS))
-$(TOP)/cts.md5: $(TOP)/place.odb flow/cts.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(TOP_SDC) $(BANK_VIEWS) FORCE
+$(TOP)/cts.md5: $(TOP)/place.odb flow/cts.tcl flow/scan_reorder.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(TOP_SDC) $(BANK_VIEWS) FORCE
 	$(call stamp,$(HOLD_MARGIN_PS) $(ROUTE_CORNERS) $(CTS_DELAY_DERATE) $(TREE_BLOCKS))
 
 %/cts.odb: %/cts.md5
@@ -180,7 +180,8 @@ cell_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 # Bank views for the top, one corner per session
 # The top is built on the routed bank's views. CI's early run of the top
-# builds them from the placed bank instead (BANK_VIEW_SOURCE=place).
+# builds them from the placed bank instead (BANK_VIEW_SOURCE=place), and the
+# bank after its clock tree can stand in while it routes (BANK_VIEW_SOURCE=cts).
 BANK_VIEW_SOURCE ?= final
 $(BANK)/views.md5: $(BANK)/$(BANK_VIEW_SOURCE).odb flow/abstract.tcl $(BANK_SDC) $(OPENROAD_COMMON) FORCE
 	$(call stamp,$(BANK_VIEW_SOURCE))

@@ -148,7 +148,9 @@ A request transfers on the edge at which ``coreN_req_valid`` and
 does not depend on ``valid`` in the same cycle. Each core port holds up to
 three requests: one in its port register and two in its ingress buffer.
 ``ready`` is high when at most two of the three places will be taken after
-the edge, and an ingress entry becomes free on the second edge after its
+the edge, where a request is counted on every edge at which ``ready`` was
+high, whether or not ``valid`` was, so that ``ready`` never depends on this
+cycle's ``valid``. An ingress entry becomes free on the second edge after its
 grant. A core whose banks are not busy can therefore send three requests in
 every four cycles.
 

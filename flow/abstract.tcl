@@ -5,16 +5,20 @@ load_design $out/$::env(VIEW_SOURCE).odb
 # The view leaves out the clock port's driver, which write_timing_model would
 # count into every arc, and the derates, which the top applies to the whole
 # bank instance.
+# A view of the placed bank has an ideal clock; one of the bank after its
+# clock tree (cts) has the tree with estimated wires, and the final one has
+# the tree with extracted parasitics.
 set ::timing_view 1
-set ::clock_tree_built [expr {$::env(VIEW_SOURCE) eq "final"}]
-if {$::clock_tree_built} {
+set ::clock_tree_built [expr {$::env(VIEW_SOURCE) ne "place"}]
+if {$::env(VIEW_SOURCE) eq "final"} {
   read_spef $out/final.spef
 }
 read_sdc $::env(SDC_FUNC)
 unset_timing_derate
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
-} else {
+}
+if {$::env(VIEW_SOURCE) ne "final"} {
   estimate_parasitics -placement
 }
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib

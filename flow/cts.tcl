@@ -88,6 +88,14 @@ foreach pin $macro_pins {
   # Made in odb rather than by insert_buffer, which refuses to work on a
   # design whose parasitics are estimated.
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$macro_buffer]
+  # A pin inside a placement blockage (the bank's SRAM region) gets its
+  # buffer just below the blockage, where legalization can place it.
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      set y [expr {[$box yMin] - [$buffer_master getHeight]}]
+    }
+  }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set buffer_net [odb::dbNet_create $block clknet_macro_$macro_buffer]
@@ -107,6 +115,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 
+# Scan chains in the order of their clock arrival, so that shift paths need
+# few hold buffers
+source $::env(FLOW_DIR)/scan_reorder.tcl
+
 # Timing repair
 # Hold is repaired at both corners with a margin for the flat timing of the
 # whole design, which reads a bank's hold a few picoseconds worse than alone.
@@ -116,7 +128,7 @@ if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_
   puts "cts: hold repair stopped: $message"
 }
 
-detailed_placement
+detailed_placement -max_displacement {100 100}
 check_placement -verbose
 write_db $out/cts.odb
 

@@ -47,7 +47,7 @@ proc index_of {name} {
 # Way slices
 # Each of the four slices, side by side along the outer (north) edge, holds a
 # pair of data SRAMs whose pin edges face a shared channel, and beside them
-# the way's ECC and tag SRAMs, mirrored so that their pins face the pair. The
+# one way's ECC and tag SRAMs, mirrored so that their pins face the pair. The
 # logic band takes the 38 um under the SRAMs along the inner (south) edge.
 # Data and tag rows of all four ways are read together, so every slice has
 # the same distance to the band.
@@ -83,18 +83,32 @@ foreach name $ecc_rams {
 foreach name $data_rams {
   set data([index_of $name]) $name
 }
-foreach way {0 1 2 3} {
-  set lower $data([expr {2 * $way}])
-  set upper $data([expr {2 * $way + 1}])
-  set x [snap [expr {$way * $slice_width + $column_width + $column_gap}] 0.054]
-  place_macro -macro_name $lower -location "$x $macro_bottom" -orientation MY
+# The data SRAMs are grouped by half, not by way: the two western slices
+# hold the lower half of all four ways and the two eastern slices the upper
+# half, so that each half's way select and correction stay on its own side
+# of the band and only one half's result crosses the middle. Grouped by way,
+# the placed bank's global route left 16,149 of overflow after two rounds,
+# and 6,511 grouped by half (runs B9 and B10).
+set pairs {0 {0 2} 1 {4 6} 2 {1 3} 3 {5 7}}
+foreach slice {0 1 2 3} {
+  lassign [dict get $pairs $slice] lower upper
+  set x [snap [expr {$slice * $slice_width + $column_width + $column_gap}] 0.054]
+  place_macro -macro_name $data($lower) -location "$x $macro_bottom" -orientation MY
   set x [snap [expr {$x + $data_width + $channel}] 0.054]
-  place_macro -macro_name $upper -location "$x $macro_bottom" -orientation R0
+  place_macro -macro_name $data($upper) -location "$x $macro_bottom" -orientation R0
+}
 
-  # The channel carries both SRAMs' nets down to the band on M3 and M5, so
-  # the global placer is kept out of it; repair may still put buffers there.
-  set left [expr {$x - $channel}]
-  create_blockage -region "$left $macro_bottom $x $core_top" -soft
+# Cells stay in the band, so the rows above it are removed. Above the band
+# the SRAMs block M1 to M4 and M5 runs vertically, so a cell in a channel or
+# beside the tag and ECC SRAMs could be reached only across an SRAM (run B8
+# placed cells there, and global routing overflowed at the SRAMs). The
+# channels and gaps carry the SRAMs' nets straight down to the band on M3
+# and M5.
+set band_top [ord::microns_to_dbu [expr {$macro_bottom - 1.0}]]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] > $band_top} {
+    odb::dbRow_destroy $row
+  }
 }
 
 foreach inst [$block getInsts] {
@@ -103,10 +117,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Rows, keep-outs and taps
-# Rows are cut 1 um around every SRAM, and row pieces narrower than 14 um
-# beside a macro are removed, because they would hold too few cells to
-# be worth a tap.
+# Taps
+# The SRAMs' 1 um keep-outs now lie outside the rows, so tapcell cuts nothing.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 1.0 -halo_width_y 1.0 -row_min_width 14
 

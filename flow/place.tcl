@@ -28,7 +28,10 @@ set setup_before_repair [sta::time_sta_ui [sta::worst_slack_cmd max]]
 repair_timing -setup -repair_tns 100 -max_passes 5
 
 # Detailed placement
-detailed_placement
+# Repair puts buffers along long wires, some of them over the bank's SRAMs,
+# from where legalization must carry them up to 90 um down to the band, so
+# the search is not limited (500 um across, 400 um up and down).
+detailed_placement -max_displacement {500 400}
 check_placement -verbose
 write_db $out/place.odb
 

@@ -130,25 +130,20 @@ module l2c_ingress
   end
 
   // Ready is a register. The two entries and the port register hold at most
-  // three requests. Ready is set for the next edge when they hold at most two
-  // after this edge, so that a request accepted on the next edge finds the
-  // port register empty or moving into an entry that its grant has freed. An
-  // entry is free on the second edge after its grant, which allows a core
-  // three requests in every four cycles. The count of what stays comes from
-  // the entries and the grants, and the late valid from the pin only selects
-  // between the two outcomes beside the ready register.
+  // three requests. Ready is set for the next edge when they will hold at
+  // most two after this edge, counting a request on this edge whenever ready
+  // is high, so that the pin's valid does not reach the ready register (run
+  // T11 missed valid to ready by 113 ps even with valid as a late select).
+  // An entry is free on the second edge after its grant, which allows a core
+  // three requests in every four cycles.
   logic [1:0] held_stay;
-  logic       room_after_accept;
-  logic       room_without_accept;
   assign held_stay = 2'(valid_next[0]) + 2'(valid_next[1]) + 2'(port_valid_q & ~move);
-  assign room_after_accept = held_stay < 2'd2;
-  assign room_without_accept = held_stay != 2'd3;
 
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= init_q & (accept ? room_after_accept : room_without_accept);
+      ready_q <= init_q & (ready_q ? held_stay < 2'd2 : held_stay != 2'd3);
     end
   end
 

@@ -119,10 +119,43 @@ that the row cutter left inside the keep-out of bank 3 and a buffer SRAM. It
 gives -165.6 ps (total -20,674 ps, 34,296 cells, 7.2% SLVT) with the same
 worst paths, and ``make top`` at the commit that adds it reproduces it.
 
-The fix that follows from this is a placement one: the ingress entries and
-the ready flops must sit in the strip beside their pins, which the fences of
-T4 tried to do. Holding them there without stalling the placer and repair is
-the open work for the top; its placed slack is listed in the pending file.
+We first read this as a placement problem: the ingress entries and the
+ready flops must sit in the strip beside their pins, which the fences of T4
+tried to do. The plan keeps one spare cycle of latency for a path that
+placement shows cannot close, and this is that path, so commit faf923b spends
+it: a port register beside the pins takes each accepted request, and the
+request moves into an ingress entry on the next edge. The hit latency is 9
+cycles in every bank.
+
+============================== ========== ========== ========== ==========
+Figure                         T6         T7         T9         T10
+============================== ========== ========== ========== ==========
+Worst setup slack (ps)         -165.6     -108.4     -551.9     see below
+Core data and mask pins (ps)   -165.6     met        met
+Core valid to ready (ps)       —          -107.8     -551.9
+Ready to its pin (ps)          -21.1      -108.4     -217.1
+Ingress to grant, slack (ps)   +602       +539       +530
+Standard cells, taps left out  34,296     37,677     —
+============================== ========== ========== ========== ==========
+
+In T7 the data and mask pins meet their budget, and the worst paths are the
+two sides of the ready register::
+
+    from inputs  -107.8 ps (core4_req_valid to core4_req_ready$_SDFF_PN0_/D)
+    to outputs   -108.4 ps (core4_req_ready$_SDFF_PN0_/QN to core4_req_ready)
+
+The ready register reads the grants from the spine and the pin's valid, and
+the placer put it far from the pin. Two ways of holding it there failed. In
+T8 the ready register, the port register's valid bit and its clock gate were
+placed beside the valid pin and held FIRM through timing-driven global
+placement; the placer's own repair stopped with ``RSZ-2008`` (buffering pin
+``wire5654/Y``: wire step options empty). In T9 the same cells were moved
+there after global placement, followed by an incremental placement; the
+gates between them stayed near the spine, and the slack fell to -552 ps.
+Commit 0a1e6ba instead computes ready's next value for both outcomes from
+the entries and the grants, so that the pin's valid only selects between
+them beside the register. T10 and T11 place that RTL without any hold on
+the cells.
 
 Placed cells
 ------------

@@ -111,8 +111,23 @@ lappend checked "utilization [format %.1f $utilization]%"
 # standard cell may stand within 1 um of it.
 if {$level eq "l2c_bank"} {
   set orientations {}
+  # The two data SRAMs of a slice face each other across their channel: the
+  # western one has its pins on its east edge (MY), the eastern one on its
+  # west edge (R0).
+  set slice [expr {[[$block getDieArea] dx] / 4}]
+  set centers {}
   foreach inst [macros_of fakeram_256x128] {
-    dict set orientations $inst [expr {[index_of [$inst getName]] % 2 ? "R0" : "MY"}]
+    set box [$inst getBBox]
+    dict set centers $inst [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+  dict for {inst center} $centers {
+    set partner_east 0
+    dict for {other other_center} $centers {
+      if {$other ne $inst && $other_center / $slice == $center / $slice && $other_center > $center} {
+        set partner_east 1
+      }
+    }
+    dict set orientations $inst [expr {$partner_east ? "MY" : "R0"}]
   }
   foreach inst [concat [macros_of fakeram7_256x32] [macros_of fakeram7_64x28]] {
     dict set orientations $inst MY
@@ -157,17 +172,29 @@ dict for {inst orient} $orientations {
 }
 lappend checked "$macro_count macros, orientation, track grid and 1 um keep-outs"
 
+# The bank's cells are kept in the band under the SRAMs: no row and no cell
+# reaches the lowest SRAM.
 if {$level eq "l2c_bank"} {
-  set soft 0
-  foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} {
-      incr soft
+  set lowest_macro ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && ($lowest_macro eq "" || [[$inst getBBox] yMin] < $lowest_macro)} {
+      set lowest_macro [[$inst getBBox] yMin]
     }
   }
-  if {$soft < 4} {
-    miss "$soft soft blockages, one in each of the 4 data channels expected"
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMax] > $lowest_macro} {
+      miss "row [$row getName] reaches the SRAM region"
+      break
+    }
   }
-  lappend checked "soft blockages in the data channels"
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getBBox] yMax] > $lowest_macro} {
+      miss "cell [$inst getName] placed in the SRAM region"
+      break
+    }
+  }
+  lappend checked "no row and no cell above the band"
 }
 
 # Pin sides

@@ -1,12 +1,12 @@
-# A placed bank that breaks the floorplan: one data SRAM turned to R0 beside
-# its pair, and one command pin moved to the outer edge.
+# A placed bank that breaks the floorplan: one data SRAM turned away from its
+# channel, and one command pin moved to the outer edge.
 read_db build/l2c_bank/place.odb
 set block [ord::get_db_block]
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
     $inst setPlacementStatus PLACED
-    $inst setOrient R0
+    $inst setOrient [expr {[$inst getOrient] eq "R0" ? "MY" : "R0"}]
     $inst setPlacementStatus FIRM
     break
   }

@@ -1,0 +1,88 @@
+Clock trees and routing
+=======================
+
+These runs take both levels from placement through the clock tree, routing
+and the final database (``make bank``, ``make top``). Timing is OpenSTA with
+SS and FF loaded together in the flow, 5% derates, 30 ps setup and 8 ps hold
+uncertainty, and a hold margin of 10 ps for the difference between a bank
+alone and the flat design. The clock report (``scripts/clock_report.tcl``)
+gives each kind of sink's insertion delay and skew at each corner.
+
+Bank clock tree
+---------------
+
+The tree builder puts the clock gates (30 in the bank) on a tree of their
+own, like macros, and balances the registers behind them against the
+ungated registers with delay buffers. With ``-no_insertion_delay`` the
+ungated registers came out about 120 ps early (skew 167 ps at SS, 2,259 hold
+buffers); with the default balancing they are within the spread of the
+gated ones, so the flow keeps it. ``-delay_buffer_derate 0.5`` gave the same
+tree as 1.0.
+
+The SRAM clock pins are taken off the clock net while the tree is built. The
+first attempt hung each pin on the nearest leaf net. Those leaves were up to
+117 um from the pins, three SRAMs shared one leaf, and two of them were gated
+leaves, which would have clocked an SRAM only when that gate was enabled. The
+SRAMs then arrived at 515 ps against 210 ps for the registers::
+
+    514.80 source latency g_data[0].u_sram.u_macro/clk ^
+   -208.63 target latency u_pipeline.g_decode[1].u_decode.data[58]$_DFFE_PP_/CLK ^
+
+Each SRAM pin now has a BUFx8 of its own beside it, fed from the ungated
+leaf net whose arrival, plus about 0.75 ps per um of wire and 22 ps for the
+buffer, comes nearest to the registers' mean arrival. Feeding from nets above
+the leaves was tried too: the long wires slowed whole branches, and the
+register skew grew from 48 to 112 ps (2% to 98%).
+
+Scan chains and hold
+--------------------
+
+Chains are stitched by location after global placement, so neighbouring
+flops often sit on different clock branches. Every scan link is a QN to SI
+connection with no logic, and with 18 ps of margin (hold uncertainty and
+margin) about 4,000 SI pins of the bank failed hold after the tree. Hold
+repair ran out of buffers (``RSZ-0060`` at 4,458 buffers, 20% of the cells).
+``flow/scan_reorder.tcl`` now reorders each chain after the tree, by clock
+leaf with the latest-clocked leaves first and nearest neighbour inside a
+leaf, so that the capture flop of a link is clocked no later than its launch
+flop. On the same placed bank:
+
+=========================================== ============ ============
+Figure                                      No reorder   Reorder
+=========================================== ============ ============
+Hold endpoints before repair                4,088        1,860
+Hold buffers inserted                       4,997        1,886
+SI pins below 10 ps of hold slack           2,345        120
+Links whose clock rises by more than 5 ps   671          1
+Estimated chain wire (um)                   6,128        14,321
+=========================================== ============ ============
+
+Bank routing
+------------
+
+Run B7 (the 104.76 um bank of B6, with a 20 um logic band under the SRAMs)
+did not finish global routing: after 30 rounds, and 30 more with the
+clock's non-default rules dropped, overflow remained, and the run was
+stopped. The band is too short for the horizontal wires between the slices
+(about 900 cross the middle of the band, against about 28 tracks per um on
+M2 and M4), so B8 made the bank 122.58 um tall, with a 38 um band.
+
+B8's global route, with two rounds, still gave a total overflow of 77,130
+(M2 48,783, M4 20,698, M3 6,636), while the layers' mean usage was 36%, 27%,
+29% and 7.5% on M2 to M5. Binned by position, most of the overflow lay above
+the band, in the SRAM region, where the capacity is zero::
+
+    violation type: Horizontal congestion
+        srcs: net:g_way\[0\].u_ecc.read_data\[19\]
+        comment: capacity:0 usage:1 overflow:1
+        bbox = (22.8000, 90.6300) - (23.3700, 91.2000)
+
+The SRAMs block M1 to M4 and M5 runs vertically, so no wire can cross an
+SRAM sideways. The placer had put cells in the data channels (despite their
+soft blockages) and beside the tag and ECC SRAMs, and their nets had to
+cross SRAMs to reach the band.
+
+In B9 one placement blockage covers the whole SRAM region, so every cell sits
+in the band and the channels carry only the SRAMs' nets. The taller bank
+stays: 46.6% utilization against the target of 54%, which the pending file
+lists.
