@@ -7,11 +7,12 @@ CI_OUT := build/signoff
 ci: ci-function ci-bank ci-top ci-checks
 	@echo "ci: 4 passed, 0 failed"
 
-# Lock, design, bench and mutants on the whole RTL
+# Lock, design, bench, coverage and mutants on the whole RTL, and the bank's
+# coverage under the same bench
 ci-function:
 	signoff lock
-	signoff run signoff/l2c.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/ci_l2c
-	signoff run signoff/l2c_bank.toml --only lock,design -j $(THREADS) --out $(CI_OUT)/ci_l2c_bank
+	signoff run signoff/l2c.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/ci_l2c
+	signoff run signoff/l2c_bank.toml --only lock,design,coverage -j $(THREADS) --out $(CI_OUT)/ci_l2c_bank
 
 # The bank through placement, with its constraints and taps judged early
 ci-bank: $(BANK)/place.odb

@@ -190,25 +190,31 @@ These scripts cover what the sign-off command does not measure.
 =========================== ===================================================== ==============
 Script                      Check                                                 Status
 =========================== ===================================================== ==============
-scan shift simulation       a pattern through every chain of each level, with the not run yet
-                            inversion at every cell
-four-state reset simulation Icarus with unknown initial state: no ``ready``,      bank only
-                            ``valid`` or ``ack`` output is unknown once the reset
-                            has taken effect
-flat timing                 both levels read as netlists with their parasitics,   not run yet
-                            linked and timed as one design in both modes
-floorplan check             utilization, channel width, keep-outs, pin sides,     bank, in CI
-                            macro orientation, scan chains, routing layers and
-                            SLVT share, on the placed design and the flow's
-                            settings
+scan shift simulation       a pattern through every chain of each level, with the see run records
+(``tests/scan``)            inversion at every cell, on the final netlists
+four-state reset simulation Icarus with unknown initial state on the whole RTL:   passes, in CI
+(``tests/reset4``)          no ready, valid, ack, err, ``dest``, ``tag`` or
+                            ``scan_out`` is unknown once the reset has taken
+                            effect, through traffic and a second reset
+flat timing                 both levels read as netlists with their parasitics,   see run records
+(``scripts/flat_sta.tcl``)  linked and timed as one design in both modes at SS
+                            and FF
+floorplan check             utilization, keep-outs, rows above the bank's band,   bank, in CI
+                            pin sides, macro orientation, scan chains traced
+                            from port to port, routing layers
+clock report                insertion delay and skew of registers, clock gates    every clock
+(``scripts/clock_report``)  and macros at each corner                             tree and final
 throughput at three depths  as above                                              passes
 =========================== ===================================================== ==============
 
-The four-state reset simulation has run on the bank alone (the bank's unit
-benches, ``tests/bank``); the floorplan check runs in CI on the placed bank,
-and was seen to fail on a bank with a turned SRAM and a moved pin
-(``tests/cases/bad_floorplan.tcl``). The scan chains are not stitched yet, so
-the check says that it skipped them.
+Each of these checks was seen to fail on a bad input: the scan simulation on
+a bank netlist with one scan input tied low (``tests/scan/fails.sh``), the
+reset simulation with core 3's valid left unknown and with core 5's ingress
+reset forced (``make reset4``), the flat timing with a missing SPEF, and the
+floorplan check on a bank with a turned SRAM and a moved pin
+(``tests/cases/bad_floorplan.tcl``). The floorplan check reads the pending
+list: a miss that it names under its key (the bank's utilization) is
+reported and does not fail the check.
 
 A check that cannot run, for a missing file or an unread report, fails.
 

@@ -8,18 +8,92 @@ set block [ord::get_db_block]
 
 # Macro clock pins
 # The tree builder gives macros a tree of their own and clocks them far from
-# the registers, so their clock pins leave the clock net while the tree is
-# built and join the nearest leaf net of the register tree afterwards.
+# the registers (the top's banks 324 to 780 ps against 644 ps for its
+# registers in run T13), so their clock pins leave the clock net while the
+# tree is built and are fed from the register tree afterwards.
 set clock_net [$block findNet clk]
 set macro_pins {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {![[$inst getMaster] isBlock]} continue
-  if {[info exists ::env(TREE_BLOCKS)] && [[$inst getMaster] getName] in $::env(TREE_BLOCKS)} continue
   lappend macro_pins [list $inst [[$iterm getMTerm] getName]]
   $iterm disconnect
 }
 puts "cts: [llength $macro_pins] macro clock pins off the tree"
+
+# Clock gates
+# Synthesis gives each enable one clock gate, and at the top some of them
+# clock registers in both edge strips, so the tree behind one gate spans the
+# die (registers at 511 to 754 ps, 243 ps of skew, run T14). A gate whose
+# registers spread further than CLOCK_GATE_SPAN_UM gets a copy for each group
+# of them, split in halves along the longer side until each group fits.
+proc split_sinks {sinks span} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $span || [llength $sinks] < 8} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set ordered {}
+  foreach sink $sinks {
+    lappend ordered [list [lindex [[$sink getInst] getLocation] $axis] $sink]
+  }
+  set ordered [lsort -integer -index 0 $ordered]
+  set half [expr {[llength $ordered] / 2}]
+  set low {}
+  set high {}
+  foreach item [lrange $ordered 0 [expr {$half - 1}]] {
+    lappend low [lindex $item 1]
+  }
+  foreach item [lrange $ordered $half end] {
+    lappend high [lindex $item 1]
+  }
+  return [concat [split_sinks $low $span] [split_sinks $high $span]]
+}
+
+if {$::env(CLOCK_GATE_SPAN_UM) ne ""} {
+  set span [ord::microns_to_dbu $::env(CLOCK_GATE_SPAN_UM)]
+  set copies 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    set groups [split_sinks $sinks $span]
+    foreach group [lrange $groups 1 end] {
+      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$copies]
+      set copy_net [odb::dbNet_create $block [$gated getName]_copy$copies]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$copy findITerm GCLK] connect $copy_net
+      set x 0
+      set y 0
+      foreach sink $group {
+        $sink connect $copy_net
+        lassign [[$sink getInst] getLocation] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+      }
+      $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+  }
+  puts "cts: $copies clock gate copies for groups wider than $::env(CLOCK_GATE_SPAN_UM) um"
+}
 
 # Tree
 set buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -40,10 +114,13 @@ for {set index 0} {$index < [llength $ungated]} {incr index} {
 }
 
 # Each macro clock pin gets a buffer of its own beside it, fed from the
-# ungated leaf net whose arrival, plus the wire to the pin and the buffer,
-# comes nearest to the registers' mean arrival at SS. The wire and buffer
-# delay is taken as 0.75 ps per um of distance and 22 ps, as measured on
-# BUFx8 stages over 50 to 150 um of M5 in this tree.
+# ungated net whose arrival, plus the wire to the pin and the buffer, comes
+# nearest to the registers' mean arrival at SS, less the macro's own clock
+# insertion. The wire and buffer delay is taken as 0.75 ps per um of distance
+# and 22 ps, as measured on BUFx8 stages over 50 to 150 um of M5 in the
+# bank's tree. An SRAM is fed from a leaf net only, because a wire from a net
+# above the leaves slows a whole branch. A hardened block is fed from any
+# ungated net, because its own tree must start early.
 source scripts/clock_report.tcl
 read_flow_sdc
 set_propagated_clock [all_clocks]
@@ -57,28 +134,43 @@ foreach net [lrange $ungated 1 end] {
       set leaf 1
     }
   }
-  if {!$leaf} continue
   set driver [[$net getFirstOutput] getInst]
   set arrival [clock_pin_arrival [get_pins [$driver getName]/Y] SS]
-  lappend sources [list $net {*}[$driver getLocation] [expr {$arrival * 1e12}]]
+  lappend sources [list $net {*}[$driver getLocation] [expr {$arrival * 1e12}] $leaf]
 }
 if {[llength $macro_pins] && ![llength $sources]} {
   error "cts: no ungated tree net for the macro clock pins"
 }
+
+# A hardened block's insertion at SS, from its timing view
+proc block_insertion {name} {
+  set view [open $::env(BLOCK_DIR_$name)/${name}_SS.lib]
+  set text [read $view]
+  close $view
+  if {![regexp {max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> insertion]} {
+    error "cts: no clock insertion in the timing view of $name"
+  }
+  return $insertion
+}
+
 set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set macro_buffer 0
 foreach pin $macro_pins {
   lassign $pin inst name
   set iterm [$inst findITerm $name]
   lassign [$iterm getAvgXY] found x y
+  set master_name [[$inst getMaster] getName]
+  set is_block [expr {$master_name in $::env(BLOCKS)}]
+  set pin_target [expr {$is_block ? $target - [block_insertion $master_name] : $target}]
   set best ""
   foreach source $sources {
-    lassign $source net source_x source_y arrival
+    lassign $source net source_x source_y arrival leaf
+    if {!$is_block && !$leaf} continue
     set distance [ord::dbu_to_microns [expr {abs($source_x - $x) + abs($source_y - $y)}]]
     # Beyond 100 um the wire also slows the leaf's own registers, so
     # distance counts against a source from there on. A net above the
     # leaves would slow a whole branch, so only leaves are sources.
-    set error [expr {abs($arrival + 0.75 * $distance + 22.0 - $target) + max(0.0, $distance - 100.0)}]
+    set error [expr {abs($arrival + 0.75 * $distance + 22.0 - $pin_target) + max(0.0, $distance - 100.0)}]
     if {$best eq "" || $error < $best_error} {
       set best $net
       set best_error $error
@@ -105,7 +197,7 @@ foreach pin $macro_pins {
   $iterm connect $buffer_net
   incr macro_buffer
   puts "cts: [$inst getName]/$name from [$best getName], [format %.1f $best_distance] um away,\
-    predicted [format %.1f $best_error] ps from the register mean of [format %.1f $target] ps"
+    predicted [format %.1f $best_error] ps from its target of [format %.1f $pin_target] ps"
 }
 
 # Port budgets now count from the tree's mean arrival.

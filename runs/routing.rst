@@ -86,3 +86,53 @@ In B9 one placement blockage covers the whole SRAM region, so every cell sits
 in the band and the channels carry only the SRAMs' nets. The taller bank
 stays: 46.6% utilization against the target of 54%, which the pending file
 lists.
+
+Bank global routing
+-------------------
+
+B10 groups the data SRAMs by half: the two western slices hold the lower
+half of all four ways and the two eastern slices the upper half, so each
+half's way select and correction stay on its side of the band. On the
+placed bank, two rounds of global routing left 16,149 of overflow grouped by
+way (B9) and 6,511 grouped by half (B10), and the placed slack went from
+-19.1 to +7.5 ps.
+
+Most of what is left lies in gcells of no capacity over the SRAMs, next to
+their pins, where global routing sees M1 to M4 as blocked and M5 only
+vertical; more rounds do not clear it. The router also took each clock net's
+non-default rule off one at a time and ran its rounds again after each,
+which cost about 40 minutes per run, so the flow now takes those rules off
+before routing. The flow counts the two kinds apart:
+
+=============== =========== ======== ========== ===========
+B10 route run   Adjustment  Rounds   Routable   Over SRAMs
+=============== =========== ======== ========== ===========
+first           0.25        5        418        4,167
+second          0.15        5        77         2,290
+third           0.15        10       83         435
+=============== =========== ======== ========== ===========
+
+All of the routable overflow lies between x = 180 and 220 um of the band,
+where the western half's wires meet the west end of the pin cluster
+(pins at 170.8 to 278.8 um). The flow lets the bank go on to detailed
+routing with up to 100 of it, which breaks our rule of starting detailed
+routing only without overflow; the detailed router's violation count below
+is the result that counts. Spreading the bank's pins further west is the
+change that would remove it, and it moves every bank pin, so it waits for
+the next pass of both levels.
+
+Top clock tree
+--------------
+
+The top's first trees were poor. With the banks as macro sinks of the tree
+(T13), their clock pins arrived between 324 and 780 ps and the top's
+registers at 644 ps on average. Feeding each bank's clock pin from the
+ungated net that lands its registers at the top's mean (T14) balanced the
+banks by construction, but the top's registers still spread from 511 to
+754 ps (243 ps of skew), and hold repair stopped at 12,898 buffers
+(``RSZ-0060``). Synthesis gives each enable one clock gate, and some gates
+clock registers in both edge strips; copying such gates for each 80 um
+group of their registers (T15, 114 copies) did not help: 492 to 745 ps,
+with 182 delay buffers inserted to balance the gated branches against the
+ungated ones. The cause is not found yet. The top is routed on the T15 tree
+so that it has a GDS and a sign-off record.

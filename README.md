@@ -10,9 +10,9 @@ fabric with its writeback and refill buffers, and the register port.
 
 ![Placed top level](runs/l2c_place.png)
 
-The design is not signed off. It is at the trial-netlist stage: full RTL,
-testbench and models, and both levels placed. Clock trees, routing, GDS and
-the full sign-off run come next.
+The design is not signed off. Both levels run from RTL through clock trees
+and routing in the make flow; the run records in `runs/` say how far each
+run got and what failed.
 
 ## Targets
 
@@ -21,59 +21,69 @@ Figures are from the commit named in *Status* below; the run records in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Load-hit latency, every bank | at most 9 cycles, all equal | 8, 8, 8, 8 | bench `test=latency` |
-| Load-hit throughput, even spread from 8 cores | at least 0.9 lines/cycle | 0.948 | bench `test=workload` |
-| Throughput at queue depth 2, 4, 8 | at least 0.9 at each | 0.922, 0.935, 0.948 | `scripts/throughput_depths.sh` |
-| Bank cells (synthesis, depth 8) | about 22,000 | 16,932 (23% under; depth 8 is the nearest) | `runs/synthesis.rst` |
-| Top's own cells (synthesis) | about 17,000 | 25,856 | `runs/synthesis.rst` |
-| Placed cells, 4 banks and top | about 105,000 | 103,758 (17,372 per bank, 34,270 top) | `runs/placement.rst`, B6 and T5 |
+| Load-hit latency, every bank | at most 9 cycles, all equal | 9, 9, 9, 9 | bench `test=latency` |
+| Load-hit throughput, even spread from 8 cores | at least 0.9 lines/cycle | 0.960 | bench `test=workload` |
+| Throughput at queue depth 2, 4, 8 | at least 0.9 at each | 0.918, 0.937, 0.960 | `scripts/throughput_depths.sh` |
+| Coverage, lines and branches | at least 90% | top 100% and 100%, bank 100% and 100% (one exclusion) | `signoff run --only coverage` |
+| Mutants caught | at least 85% | 27 of 30 (90%), control 18 of 20 | `signoff run --only mutants` |
+| Bank cells (synthesis, depth 8) | about 22,000 | 16,906 (23% under; depth 8 is the largest legal) | synthesis |
+| Top's own cells (synthesis) | about 17,000 | 28,985 | synthesis |
+| Placed cells, 4 banks and top | about 105,000 | 108,272 (17,384 per bank in B10, 38,736 top in T13) | `runs/README.rst` |
 | SRAMs | 68 | 68 (64 in banks, 4 at the top) | synthesis |
 | Channel between partitions | at most 12 um | 11.52 um | floorplan |
-| Outline | about twice as wide as tall, fixed at RTL freeze | 583.5 x 260.3 um (2.24:1), not frozen | floorplan |
-| Bank utilization | 54% | 54.4% | B6 |
-| SLVT share | at most 35% of cells | bank 11.2%, top 7.1% | B6, T5 |
-| Placed setup slack at SS, bank (OCV 5%, 30 ps uncertainty, ideal clock) | about -50 ps or better | -11.1 ps | B6 |
-| Placed setup slack at SS, top | about -50 ps or better | -165.6 ps (core pins to ingress registers) | T6 |
-| Ingress to grant, placed | 800 ps budget | +602 ps slack in the 1,000 ps cycle | T5 |
-| Setup and hold at SS and FF, both modes, routed | no negative slack | not run yet | — |
-| Static IR drop | 3% (2% top, 1% bank) | not run yet | — |
-| Sign-off | SIGNOFF PASS at every level | not run yet | — |
+| Outline | about twice as wide as tall, fixed at RTL freeze | 583.5 x 295.9 um (1.97:1), not frozen | floorplan |
+| Bank utilization | 54% | 46.4% (pending: the logic band needs 38 um to route) | B10 |
+| SLVT share | at most 35% of cells | bank 16.1%, top 6.2% | B10, T13 |
+| Placed setup slack at SS, bank (ideal clock) | about -50 ps or better | +7.5 ps | B10 |
+| Placed setup slack at SS, top (ideal clock) | about -50 ps or better | -52.0 ps (T12), -82.4 ps (T13, with the B10 bank's pins) | T12, T13 |
+| Ingress to grant, placed | 800 ps budget | +579 ps slack in the 1,000 ps cycle | T13 |
+| Setup and hold at SS and FF, both modes, routed | no negative slack | see *Status* | — |
+| Static IR drop | 3% (2% top, 1% bank) | see *Status* | — |
+| Sign-off | SIGNOFF PASS at every level | not passed | — |
 
 ## Status
 
-Figures above are from the commit that adds run T6 to `runs/`; the placed cell counts are from B6 and T5 (T6 has 34,296 top cells).
-`signoff/pending` lists each miss with its figure.
+Figures above are from the commit that adds this status; the run records in
+`runs/` name the run of each. `signoff/pending` lists each miss with its
+figure.
 
 Closed:
 - Specification in `doc/`: the interface with every port, register,
   handshake, reset lag and collision outcome; the specification; the review
-  table; integration notes; the verification plan; the Murphi models.
+  table; integration notes with the scan chains; the verification plan; the
+  Murphi models.
 - RTL of both levels at full size, with our own SRAM simulation models.
-  `REQ_QUEUE_DEPTH` is 8, the legal depth nearest the planned bank size.
-- Self-checking testbench with reference model: all eleven runs pass under
-  `signoff run --only bench`, and mutants pass (27 of 30 and 16 of 20).
-- Murphi models of the memory port and the bank pipeline (`make model`), with
-  the counterexamples of the second review reproduced when their rule is off.
-- The flow through placement for both levels, driven by make. The bank
-  places at -11.1 ps of setup slack at SS, 54.4% utilization.
-- CI (`make ci`), which passed in a clean copy in about 16 minutes.
+  `REQ_QUEUE_DEPTH` is 8. Each core port has a port register beside its
+  pins, which spends the latency's spare cycle (hit latency 9).
+- Testbench with reference model: eleven runs pass under `signoff run --only
+  bench`; coverage 100% of lines and branches at both levels with one
+  exclusion; mutants 27 of 30 and 18 of 20. The reference model checks the
+  victim choice, every check bit of every word, and the fill copies.
+- Murphi models of the memory port and the bank pipeline (`make model`).
+- The flow from RTL to GDS for both levels, driven by make with content
+  stamps: synthesis, scan replacement, floorplan, power grid, placement with
+  scan chains stitched by location, clock tree with the SRAM and bank clock
+  pins on buffers of their own and the chains reordered by clock arrival,
+  routing, final database, netlist, SPEF and GDS, and the bank's views.
+- Own checks: scan shift simulation of the final netlists, four-state reset
+  simulation of the whole RTL (in CI), flat timing across both levels, clock
+  insertion and skew report, floorplan check with its failure case (in CI),
+  and the top's supply feed points for IR drop.
+- Placed setup slack within the trial target at both levels: bank +7.5 ps
+  (B10), top -52.0 ps (T12).
 
 Open:
-- The top's placed setup slack: -165.6 ps on the core inputs to the
-  ingress registers in T6, because the placer pulls the entries toward
-  the spine. Fences that held them in the edge strips stalled the placer
-  (T4). See `runs/placement.rst`.
-- The bank is 23% under the planned cell count and the top 50% over it
-  (`runs/synthesis.rst`). Nothing is padded or cut.
-- Mutants: `l2c_bank_pipeline` is kept out of the mutant draw, because with
-  no mutant on its mutated form fails `test=errors` (ERR_LOG_INFO reads
-  syndrome 0x3e where 0x81 was injected), while the sources and Yosys's own
-  reading of them, written back to Verilog, pass every run. The cause is not
-  found. Seven survivors of the last draw have no better test yet
-  (`runs/function.rst`).
-- Scan stitching, clock trees, routing, GDS, flat timing, coverage, the
-  four-state reset simulation of the whole design, the scan shift simulation
-  and the full sign-off run are the next stage. The outline is not frozen.
+- Routing and sign-off: see the run records; what finished in this pass is
+  listed in `runs/routing.rst`.
+- The bank is at 46.4% utilization against 54%: its logic band needs 38 um
+  for the horizontal wires between the way slices (`runs/routing.rst`).
+- The bank keeps about 80 of global-route overflow at the west end of its pin
+  cluster; the flow lets it go on to detailed routing.
+- The top's clock tree: registers spread over 243 ps at SS with long delay
+  buffer chains, and hold repair stops at its buffer limit.
+- The bank is 23% under the planned cell count and the top 70% over it.
+  Nothing is padded or cut.
+- The outline is not frozen, and RTL freeze is not declared.
 
 ## Build and test
 
@@ -81,13 +91,16 @@ The test command, run by CI:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on the top,
-`lock,design` on the bank, the bank's flow through placement with
+It runs `signoff run --only lock,design,bench,coverage,mutants` on the top,
+`lock,design,coverage` on the bank, the bank's flow through placement with
 `signoff run --early` on it, the top's synthesis with `signoff run --early`
-on its netlist, and the floorplan check with its own failure case.
+on its netlist (with views of the placed bank), the floorplan check with its
+own failure case, and the four-state reset simulation with its failure
+cases.
 
-Other targets: `make bank`, `make top` (through placement, with pictures),
-`make model` (Murphi, outside CI), `make check-floorplan`, `make pin-order`.
+Other targets: `make bank` and `make top` (to GDS, with pictures),
+`make scan-sim`, `make flat-sta`, `make reset4`, `make model` (Murphi,
+outside CI), `make check-floorplan`, `make pin-order`, `make power-sources`.
 
 Tools: the machine's `signoff` command (the project's sign-off), Yosys with
 `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, and for
