@@ -6,7 +6,9 @@ Up to T12 and B7 the figures are from the flow's own placement report
 uncertainty, ideal clocks and placement parasitics). From B8 on, slack and
 hold are the clock-tree stage's (``cts_report.txt``, propagated clocks, SS
 and FF, after hold repair and legalization), and overflow is the global
-router's total after two rounds on the placed or clock-treed bank. Area is
+router's count: for B8 to B10 the total after two rounds on the placed or
+clock-treed bank, for T15 the count in routable gcells after the route
+stage's ten rounds (``runs/routing.rst`` gives both kinds). Area is
 the core area. The RTL column gives the commit of the RTL; runs before a
 landing used the flow scripts of the working tree at that time. T10 was
 stopped in placement when its RTL changed.
@@ -34,6 +36,7 @@ T12 l2c        placed    7b5d6f1 -52.0     -252        0.3    —         —   
 T13 l2c        placed    7b5d6f1 -82.4     -385        0.3    —         —     172,345      bank views of B10 (new pin places)
 T13 l2c        tree      7b5d6f1 -344.3    -3,599      -55.9  —         —     172,345      banks on the tree: 324 to 780 ps
 T14 l2c        tree      7b5d6f1 -323.2    -11,558     -64.1  —         —     172,345      banks fed early; gates span the die
+T15 l2c        global    e6c2830 -312.2    -4,590      -31.0  14,300    —     172,345      gates copied; center of the die full
 B7  l2c_bank   global    2ee6881 —         —           —      no end    —     29,265       20 um band: stopped in global route
 B8  l2c_bank   global    2ee6881 +1.5      0.0         -9.8   77,130    —     34,269       38 um band; cells beside SRAMs
 B9  l2c_bank   global    2ee6881 +4.0      0.0         -17.5  16,149    —     34,269       rows only in the band; data by way

@@ -136,3 +136,29 @@ group of their registers (T15, 114 copies) did not help: 492 to 745 ps,
 with 182 delay buffers inserted to balance the gated branches against the
 ungated ones. The cause is not found yet. The top is routed on the T15 tree
 so that it has a GDS and a sign-off record.
+
+Top global routing
+------------------
+
+T15 stopped after global routing, with 14,300 of overflow in routable gcells
+(13,591 horizontal) and 1,587 over the macros, after ten rounds at 0.15
+adjustment (the congestion report's count). The router's own table gives
+M2 9,762, M4 8,359 and M6 28,532, while the layers' mean usage was 41%, 45%
+and 30%. Binned in 50 x 25 um tiles, all of it lies in the middle
+of the die, from x = 150 to 350 um and y = 75 to 200 um::
+
+     y \\ x   150   200   250   300
+     175      30   710   737    27
+     150     468  2193  1736   152
+     125     565  2192  1848   307
+     100      32   920   762    68
+
+That is the spine's center, where the four arbiters and the crossbar sit and
+where the four banks' pin clusters meet (each bank's pins take the 108 um of
+its inner edge nearest the die's center). Every core's request wires and
+every bank's command, fill and memory wires run horizontally into that
+region. The fix belongs to the floorplan of both levels: the banks' pins
+spread along their inner edges, as for the bank's own band, and the
+crossbar's registers spread along the spine beside each bank's pins. It
+moves every bank pin, so it waits for the next pass; the top has no
+detailed route, GDS or sign-off run in this one.
