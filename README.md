@@ -69,21 +69,31 @@ Closed:
   simulation of the whole RTL (in CI), flat timing across both levels, clock
   insertion and skew report, floorplan check with its failure case (in CI),
   and the top's supply feed points for IR drop.
-- Placed setup slack within the trial target at both levels: bank +7.5 ps
-  (B10), top -52.0 ps (T12).
+- Placed setup slack: bank +7.5 ps (B10); top -52.0 ps (T12).
 
 Open:
-- Routing and sign-off: see the run records; what finished in this pass is
-  listed in `runs/routing.rst`.
+- The top has no detailed route, GDS or sign-off run. Its global route left
+  14,300 of overflow at the center of the die (T15), where the arbiters, the
+  crossbar and all four banks' pin clusters meet; the fix is a floorplan
+  change of both levels (`runs/routing.rst`).
+- The top's clock tree: registers at 492 to 745 ps of insertion at SS with
+  252 ps of skew (T15), built with chains of delay buffers, and hold repair
+  stops at its buffer limit.
+- The top's placed slack is -82.4 ps (T13) with the bank's final pin places,
+  against about -50 ps; it was -52.0 ps in T12.
+- The bank is routing (B10). It went on to detailed routing with 83 of
+  global overflow left at the west end of its pin cluster, which breaks our
+  rule of routing only without overflow, and its setup against global-route
+  parasitics was -180 ps (SRAM address paths through the channels).
 - The bank is at 46.4% utilization against 54%: its logic band needs 38 um
   for the horizontal wires between the way slices (`runs/routing.rst`).
-- The bank keeps about 80 of global-route overflow at the west end of its pin
-  cluster; the flow lets it go on to detailed routing.
-- The top's clock tree: registers spread over 243 ps at SS with long delay
-  buffer chains, and hold repair stops at its buffer limit.
+- Flat timing, the scan shift simulation of final netlists and the full
+  sign-off runs have not run on routed views yet.
 - The bank is 23% under the planned cell count and the top 70% over it.
   Nothing is padded or cut.
 - The outline is not frozen, and RTL freeze is not declared.
+- CI passed in a clean clone of ccb1da8 in 21.5 minutes, over the 20 minute
+  aim, with a detailed route running on the same machine.
 
 ## Build and test
 
