@@ -162,3 +162,27 @@ spread along their inner edges, as for the bank's own band, and the
 crossbar's registers spread along the spine beside each bank's pins. It
 moves every bank pin, so it waits for the next pass; the top has no
 detailed route, GDS or sign-off run in this one.
+
+Bank detailed routing
+---------------------
+
+B10 went on to detailed routing with 83 of global overflow left in routable
+gcells. The router's first pass took 36 minutes on 4 threads and ended with
+23,926 violations, most of them on M2 and M3::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl            0      0      0      0    409      0    212      0
+    EOL                  0   1119      0    540      0    386      0     10
+    Metal Spacing        8    726      0   1099      0    608      0     33
+    Recheck              2   1784      0   1585      0    554      0     89
+    Short                0   3170    196   1213     21   1306     10     26
+    eolKeepOut           0   4854      0   1784      0   2127      0     55
+
+The second pass went at about a tenth of its work in five minutes, so the
+route could not end within the session, and the run was stopped. The bank
+therefore has no routed database, GDS or sign-off run in this pass either.
+The wire was 362,686 um (M2 70,534, M3 136,329, M4 110,017, M5 45,804) with
+322,891 vias. The count of the first pass is the one to beat: the next pass
+spreads the bank's pins along its inner edge, which moves the converging
+wires of the western half away from the pin cluster's west end, and gives
+the band's cells more room.
