@@ -78,6 +78,5 @@ foreach vt $::env(VT_LIST) {
 }
 filler_placement $fillers
 global_connect
-detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer \
-  -save_guide_updates -verbose 1
+detailed_route -output_drc $out/route_drc.rpt -save_guide_updates -verbose 1
 write_db $out/route.odb
