@@ -14,6 +14,9 @@ Bank partition
 The bank is 280.8 x 104.76 um: four way slices of 70.2 um stand along the
 outer long edge, and the logic band with every pin runs along the inner edge.
 
+The picture is run B10 (122.58 um tall, cells only in the band under the
+SRAMs; see the routing record).
+
 .. image:: l2c_bank_place.png
 
 The first placements (runs B1 to B4) missed by 150 to 260 ps. In B4 the worst
@@ -56,7 +59,8 @@ The top is 583.5 x 260.3 um (2.24:1): banks 0 and 1 north of a 30.24 um
 spine and banks 2 and 3 south of it, mirrored so that each bank's pins face
 the spine's center, an 11.52 um channel between west and east banks, and
 port strips of 10.26 um along both long edges. The buffer SRAMs sit at the
-east end of the spine. The picture is run T5.
+east end of the spine. The picture is run T13, on the taller bank of B10
+(583.5 x 295.9 um).
 
 .. image:: l2c_place.png
 
