@@ -131,16 +131,17 @@ it: a port register beside the pins takes each accepted request, and the
 request moves into an ingress entry on the next edge. The hit latency is 9
 cycles in every bank.
 
-============================== ========== ========== ========== ==========
-Figure                         T6         T7         T9         T10
-============================== ========== ========== ========== ==========
-Worst setup slack (ps)         -165.6     -108.4     -551.9     see below
-Core data and mask pins (ps)   -165.6     met        met
-Core valid to ready (ps)       —          -107.8     -551.9
-Ready to its pin (ps)          -21.1      -108.4     -217.1
-Ingress to grant, slack (ps)   +602       +539       +530
-Standard cells, taps left out  34,296     37,677     —
-============================== ========== ========== ========== ==========
+============================== ========== ========== ========== ========== ==========
+Figure                         T6         T7         T9         T11        T12
+============================== ========== ========== ========== ========== ==========
+Worst setup slack (ps)         -165.6     -108.4     -551.9     -112.6     -52.0
+Total negative slack (ps)      -20,674    —          —          -601       -252
+Core data and mask pins (ps)   -165.6     met        met        met        met
+Core valid to ready (ps)       —          -107.8     -551.9     -112.6     no path
+Ready to its pin (ps)          -21.1      -108.4     -217.1     > -55.6    -52.0
+Ingress to grant, slack (ps)   +602       +539       +530       +566       +585
+Standard cells, taps left out  34,296     37,677     —          —          38,957
+============================== ========== ========== ========== ========== ==========
 
 In T7 the data and mask pins meet their budget, and the worst paths are the
 two sides of the ready register::
@@ -156,10 +157,17 @@ placement; the placer's own repair stopped with ``RSZ-2008`` (buffering pin
 ``wire5654/Y``: wire step options empty). In T9 the same cells were moved
 there after global placement, followed by an incremental placement; the
 gates between them stayed near the spine, and the slack fell to -552 ps.
-Commit 0a1e6ba instead computes ready's next value for both outcomes from
-the entries and the grants, so that the pin's valid only selects between
-them beside the register. T10 and T11 place that RTL without any hold on
-the cells.
+Commit 0a1e6ba instead computed ready's next value for both outcomes from
+the entries and the grants, so that the pin's valid only selected between
+them beside the register. Synthesis merged the select into the logic, and
+T11 still missed valid to ready by 112.6 ps. Commit 7b5d6f1 removes the
+valid from ready altogether: ready counts a request on every edge at which
+it was high, which is exact while a core sends back to back and at worst
+withholds ready for one cycle after an edge that carried no request. T12
+places at -52.0 ps (total -252 ps), and its worst paths are the ready output
+and valid into the port register's valid bit. T13, with the bank views of
+B10 whose pins moved with the bank's new floorplan, places at -82.4 ps on
+the same paths (total -385 ps).
 
 Placed cells
 ------------
