@@ -53,10 +53,7 @@ $(BANK)/%: export MAX_ROUTING_LAYER := M5
 $(BANK)/%: export PLACE_DENSITY := 0.60
 $(BANK)/%: export PINS_TCL := flow/pins_bank.tcl
 $(BANK)/%: export CLOCK_GATE_SPAN_UM :=
-# The bank's band keeps about 80 of global overflow where the western half's
-# wires meet its pin cluster (run B10), which detailed routing is left to
-# clear; every other level and run stops on any overflow.
-$(BANK)/%: export ROUTE_OVERFLOW_LIMIT := 100
+$(BANK)/%: export ROUTE_OVERFLOW_LIMIT := 0
 
 # Top level, with the placed bank as a hardened block
 TOP_RTL ?= $(call design_files,designs/l2c.json)

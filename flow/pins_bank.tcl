@@ -3,7 +3,10 @@
 # M5 so that the top reaches them from M6 and M7.
 set block [ord::get_db_block]
 set width [ord::dbu_to_microns [[$block getDieArea] xMax]]
-set region "bottom:[expr {$width - 110.0}]-[expr {$width - 2.0}]"
+# The pins take the eastern 198 um of the edge. On 108 um, the western
+# half's wires met at the cluster's west end and left 83 of global overflow
+# there (B10); on 198 um none is left (B11).
+set region "bottom:[expr {$width - 200.0}]-[expr {$width - 2.0}]"
 set signal_pins {}
 foreach term [$block getBTerms] {
   if {[$term getSigType] ni {POWER GROUND}} {

@@ -182,7 +182,13 @@ The second pass went at about a tenth of its work in five minutes, so the
 route could not end within the session, and the run was stopped. The bank
 therefore has no routed database, GDS or sign-off run in this pass either.
 The wire was 362,686 um (M2 70,534, M3 136,329, M4 110,017, M5 45,804) with
-322,891 vias. The count of the first pass is the one to beat: the next pass
-spreads the bank's pins along its inner edge, which moves the converging
-wires of the western half away from the pin cluster's west end, and gives
-the band's cells more room.
+322,891 vias. The count of the first pass is the one to beat.
+
+B11 spreads the bank's pins over the eastern 198 um of its inner edge
+instead of 108 um, so the western half's wires no longer meet at one end of
+the cluster. On the same flow, ten rounds of global routing leave no
+overflow in routable gcells (267 over the SRAMs), and the clock-tree stage
+ends at +25.8 ps of setup and -23.1 ps of hold (before routing's repair),
+against -62.0 ps at placement. The flow's overflow limit for the bank is
+back to zero. The bank's pins moved, so the top must be placed again on the
+views of B11 before it routes.
