@@ -81,12 +81,14 @@ Open:
   stops at its buffer limit.
 - The top's placed slack is -82.4 ps (T13) with the bank's final pin places,
   against about -50 ps; it was -52.0 ps in T12.
-- The bank has no routed database, GDS or sign-off run. B10 went on to
+- The bank has no routed database, GDS or sign-off run yet. B10 went on to
   detailed routing with 83 of global overflow left at the west end of its
-  pin cluster, which breaks our rule of routing only without overflow; the
+  pin cluster, which broke our rule of routing only without overflow; the
   router's first pass ended with 23,926 violations, and the run was stopped
   in its second pass. Its setup against global-route parasitics was -180 ps
-  (SRAM address paths through the channels).
+  (SRAM address paths through the channels). B11 spreads the bank's pins
+  over 198 um, which leaves no routable global overflow; its routing is
+  the next step, and the top must then be placed again on its views.
 - The bank is at 46.4% utilization against 54%: its logic band needs 38 um
   for the horizontal wires between the way slices (`runs/routing.rst`).
 - Flat timing, the scan shift simulation of final netlists and the full
