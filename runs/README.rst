@@ -41,7 +41,7 @@ B7  l2c_bank   global    2ee6881 —         —           —      no end    �
 B8  l2c_bank   global    2ee6881 +1.5      0.0         -9.8   77,130    —      34,269       38 um band; cells beside SRAMs
 B9  l2c_bank   global    2ee6881 +4.0      0.0         -17.5  16,149    —      34,269       rows only in the band; data by way
 B10 l2c_bank   detailed  7b5d6f1 +6.2      0.0         -26.0  6,511     23,926 34,269       data by half; stopped in routing
-B11 l2c_bank   routing   7b5d6f1 +25.8     0.0         -23.1  0         —      34,269       pins over 198 um; routable 0 in 10
+B11 l2c_bank   detailed  a4201e1 +25.8     0.0         -23.1  0         15,849 34,269       pins over 198 um; first pass only
 === ========== ========= ======= ========= =========== ====== ========= ====== ============ ======================================
 
 Area is the core area of the level; the bank's cells, taps and macros fill

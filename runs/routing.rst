@@ -192,3 +192,22 @@ ends at +25.8 ps of setup and -23.1 ps of hold (before routing's repair),
 against -62.0 ps at placement. The flow's overflow limit for the bank is
 back to zero. The bank's pins moved, so the top must be placed again on the
 views of B11 before it routes.
+
+B11's repair against global-route parasitics ended at -23.7 ps of setup
+(B10: -180.3 ps), with 3 hold buffers. The detailed router's first pass took
+26.6 minutes on 4 threads and left 15,849 violations (B10: 23,926), 345,111
+um of wire and 292,312 vias::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl            0      0      0      0    284      0    137      0
+    EOL                  0    780      0    374      0    245      0     13
+    Metal Spacing        7    450      0    832      0    405      0     25
+    Recheck              0   1185      0    905      0    289      0     18
+    Short                0   2022    134    845     22    754      7     17
+    eolKeepOut           0   3528      0   1233      0   1289      0     49
+
+The run was in the router's second pass when the session ended, so the bank
+still has no routed database. Most violations are on M2, where the band's
+cells have their pins; the band's density and the M2 adjustment of the
+global route are the next things to look at, at global route, before the
+next detailed route.

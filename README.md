@@ -87,8 +87,10 @@ Open:
   router's first pass ended with 23,926 violations, and the run was stopped
   in its second pass. Its setup against global-route parasitics was -180 ps
   (SRAM address paths through the channels). B11 spreads the bank's pins
-  over 198 um, which leaves no routable global overflow; its routing is
-  the next step, and the top must then be placed again on its views.
+  over 198 um, which leaves no routable global overflow and -23.7 ps after
+  repair against global-route parasitics; the router's first pass left
+  15,849 violations, mostly on M2, and the run was still in its second pass
+  when the session ended. The top must be placed again on B11's views.
 - The bank is at 46.4% utilization against 54%: its logic band needs 38 um
   for the horizontal wires between the way slices (`runs/routing.rst`).
 - Flat timing, the scan shift simulation of final netlists and the full
