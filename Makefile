@@ -20,7 +20,7 @@ TOP := build/l2c
 design_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
 
 .PHONY: all bank top synth place views check-floorplan check-floorplan-bank check-floorplan-top \
-  check-floorplan-fails scan-sim reset4 flat-sta power-sources pin-order early ci clean FORCE
+  check-floorplan-fails scan-sim scan-paths reset4 flat-sta refresh-top-abstract power-sources pin-order early ci clean FORCE
 all: bank top
 
 # A stage that fails leaves no output behind, so that it runs again.
@@ -61,6 +61,9 @@ $(BANK)/%: export CLOCK_GATE_SPAN_UM :=
 $(BANK)/%: export ROUTE_OVERFLOW_LIMIT := 0
 $(BANK)/%: export ROUTE_LAYER_ADJUST := M2 0.3
 $(BANK)/%: export ROUTE_ROUNDS := 10
+# Routing took up to 18 ps of hold from the SRAM enables that the queue's read
+# pointer drives (B12 met 10 ps at global route and missed by 8.1 ps at FF).
+$(BANK)/%: export HOLD_MARGIN_PS := 25
 
 # Top level, with the placed bank as a hardened block
 TOP_RTL ?= $(call design_files,designs/l2c.json)
@@ -185,13 +188,23 @@ $(TOP)/%: export ROUTE_END_ITER := 2
 	THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl -log $*/route.log
 
 # Timing repair on the routed database, against extracted parasitics
-$(BANK)/eco.md5: $(BANK)/route.odb flow/eco.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
+$(BANK)/eco.md5: $(BANK)/route.odb flow/extract.tcl flow/eco.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
 	$(call stamp,$(HOLD_MARGIN_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS))
-$(TOP)/eco.md5: $(TOP)/route.odb flow/eco.tcl $(OPENROAD_COMMON) $(TOP_SDC) FORCE
+$(TOP)/eco.md5: $(TOP)/route.odb flow/extract.tcl flow/eco.tcl $(OPENROAD_COMMON) $(TOP_SDC) FORCE
 	$(call stamp,$(HOLD_MARGIN_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS))
 
 %/eco.odb: %/eco.md5
+	THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/extract.tcl -log $*/extract.log
 	CORNERS="$(ROUTE_CORNERS)" THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl -log $*/eco.log
+
+# Rebuilds the top's routed database against the bank's current abstract,
+# for a top routed on an earlier one (flow/refresh_abstract.tcl). Run by hand,
+# never by default: a top built from the start has the current abstract.
+refresh-top-abstract: $(TOP)/refresh.log
+$(TOP)/refresh.log: FORCE
+	cp $(TOP)/route.odb $(TOP)/route_before_refresh.odb
+	REFRESH_STEP=write REFRESH_DB=$(TOP)/route.odb $(OPENROAD) flow/refresh_abstract.tcl -log $(TOP)/refresh_write.log
+	REFRESH_STEP=read REFRESH_DB=$(TOP)/route.odb $(OPENROAD) flow/refresh_abstract.tcl -log $@
 
 # Final database, netlist, parasitics and GDS
 $(BANK)/final.md5: $(BANK)/eco.odb flow/final.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
@@ -254,6 +267,12 @@ scan-sim: $(BANK)/final.odb $(TOP)/final.odb
 	tests/scan/run.sh $(BANK)/final.v
 	tests/scan/run.sh $(TOP)/final.v $(BANK)/final.v
 	tests/scan/fails.sh $(BANK)/final.v
+
+# Structural proof of the functional SDCs' scan-port exceptions on the final
+# netlists (scripts/scan_paths.py), and the proof's own failure case
+scan-paths: $(BANK)/final.odb $(TOP)/final.odb
+	python3 scripts/scan_paths.py $(BANK)/final.v $(TOP)/final.v
+	tests/scan_paths/fails.sh
 
 # The top's supply feed points for sign-off's IR drop, written into the
 # [power] table at the end of signoff/l2c.toml

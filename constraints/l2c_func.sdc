@@ -60,3 +60,13 @@ set_input_delay {*}$outside -max 500 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# With scan_en at 0, every scan flop takes D and never SI, so a scan_in port
+# sets no register, and a scan_out port carries a chain end whose value the
+# Interface document (section Reset and scan) gives only for shift. Their
+# setup is timed in the shift mode at 100 MHz; hold stays timed here.
+# scripts/scan_paths.py proves the netlist facts on the final netlists
+# (make scan-paths): scan_in reaches only SI and the banks' scan_in pins,
+# every SE pin is driven from scan_en through buffers, and scan_out only from
+# chain ends.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]

@@ -120,6 +120,12 @@ Each chain inverts at every scan flop, because the ASAP7 scan flop has only
 an inverted output. The chains are stitched by location in the flow, and the
 integration notes give their lengths.
 
+``scan_out`` is defined only while ``scan_en`` is high: in functional
+operation it follows the last scan cell of each chain and is not timed
+against the 1.0 GHz clock. ``scan_in`` reaches only scan inputs, which
+``scan_en`` low deselects, so its value does not matter in functional
+operation. Both keep their hold timing in every mode.
+
 Address map
 -----------
 

@@ -71,6 +71,10 @@ proc read_flow_sdc {} {
   read_sdc $::env(SDC_FUNC)
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
+  # scan_en has no input delay in the functional SDC, so without this its
+  # paths to the SE pins had no hold check in the flow, and the shift mode at
+  # sign-off found 11 of them short by up to 25.6 ps (B12).
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
   # The shift paths' setup is timed in the shift mode too, so it is left out
   # here, where it is held to the 1 GHz clock (the placed top's worst paths
   # in T16 and T17 ran from the west edge's scan_in ports to the banks).

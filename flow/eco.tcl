@@ -11,10 +11,8 @@ read_flow_sdc
 set_propagated_clock [all_clocks]
 set_flow_dont_use
 
-# Parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/route.spef
+# Parasitics, from the extraction stage's session (extraction in this one
+# would drop the router's patches from the database that it writes)
 foreach corner $corners {
   set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
   read_spef {*}$scope $out/route.spef

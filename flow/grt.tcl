@@ -13,7 +13,9 @@ foreach {layer fraction} [concat M2-$top_layer 0.15 $::env(ROUTE_LAYER_ADJUST)] 
 
 # Repair against global-route parasitics
 estimate_parasitics -global_routing
-repair_design
+# Routed wires came out longer than the global route's estimate: B12 met
+# every slew limit here and had 180 pins over 320 ps at SS after routing.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -max_passes 5
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20} message]} {
   puts "route: hold repair stopped: $message"

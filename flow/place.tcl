@@ -17,6 +17,10 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 write_db $out/global_place.odb
 
 # Electrical repair
+# Every switching port gets a buffer of its own, as sign-off's electrical
+# check wants: without one, 10 of the bank's register inputs (B12) and 163
+# of the top's ports (T20) reached logic directly.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 write_db $out/repair.odb
