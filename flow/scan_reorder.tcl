@@ -233,19 +233,35 @@ dict for {index flops} $chains {
   dict set new_chains $index $ordered
 }
 
+# The sink that joins scan_out's own path to the last flop: the port, or
+# the input of the furthest buffer back whose net feeds only the path. A
+# buffer further back may also drive logic (a repair buffer on the last
+# flop's functional net) and stays where it is. T20 moved such a buffer to
+# the new last flop, and two registers of core 4's ingress then read core
+# 5's data in the final netlist.
+proc scan_out_sink {term} {
+  set sink $term
+  set net [$term getNet]
+  while {1} {
+    set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    set driver [$net getFirstOutput]
+    if {$loads != 1 || $driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    set sink [$inst findITerm A]
+    set net [$sink getNet]
+  }
+  return $sink
+}
+
 # Restitching
 # The first flop takes the net that fed the old first SI. Every other SI
-# takes the QN net of the flop before it, with no buffer between, and the
-# buffer or port that took the old last QN takes the new last one.
+# takes the QN net of the flop before it, with no buffer between, and
+# scan_out's own path takes the new last QN.
 dict for {index flops} $chains {
   set ordered [dict get $new_chains $index]
   set net [[[lindex $flops 0] findITerm SI] getNet]
-  set buffers [lindex [scan_source [[dict get $scan_out $index] getNet]] 1]
-  if {[llength $buffers]} {
-    set out_pin [[lindex $buffers end] findITerm A]
-  } else {
-    set out_pin [dict get $scan_out $index]
-  }
+  set out_pin [scan_out_sink [dict get $scan_out $index]]
 
   foreach inst $flops {
     [$inst findITerm SI] disconnect

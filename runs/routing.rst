@@ -405,3 +405,34 @@ The final database, netlist, SPEF and GDS of the top exist (``runs/l2c_final.png
 Streaming it, KLayout warned that it joined paths with short edges on M2,
 which may be where the bank's layout read back from the GDS loses shapes
 that the database has; we have not followed this up.
+
+Router patches and the GDS
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The markers that B12's GDS showed and its database did not came from the
+ECO stage. It extracted parasitics and then wrote its database, and
+extraction takes the detailed router's patches (the short M2 pads that
+give a stacked via its minimum area) off the database in memory. The
+routed database had 122,472 patches at the top, and the ECO's had none. In
+the GDS, a V1 under a V2 then kept only the via pads on M2::
+
+    20/0 VIA_VIA12 (188.815,23.526;188.843,23.544)   via pad, 28 x 18 nm
+    20/0 VIA_VIA23 (188.815,23.526;188.843,23.544)   via pad, 28 x 18 nm
+
+With the patch the same stack reads::
+
+    20/0 l2c_bank  (188.806,23.526;188.829,23.544)   patch
+    20/0 VIA_VIA12 (188.815,23.526;188.843,23.544)
+
+Extraction now runs in a session of its own (``flow/extract.tcl``), which
+writes only the SPEF that the ECO reads. B12 and T20 were taken again from
+their routed databases through the ECO, the final database and the GDS
+(B12p and T20r); the swaps and the slack came out as before (B12 -54.9 ps,
+T20 -122.5 ps after the ECO).
+
+The top was placed and routed on the bank's abstract from its first ECO,
+whose obstructions end at y = 122.319 um, and the final abstract's at
+122.531 um. ``make refresh-top-abstract`` writes the routed top as DEF and
+reads it back against the current LEF (``flow/refresh_abstract.tcl``), so
+that the top's database holds the bank's final abstract. Wires, patches
+and special nets come through the DEF, the global router's guides do not.
