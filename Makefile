@@ -88,6 +88,10 @@ $(TOP)/%: export CLOCK_GATE_SPAN_UM := 80
 $(TOP)/%: export ROUTE_OVERFLOW_LIMIT := 3
 $(TOP)/%: export ROUTE_LAYER_ADJUST :=
 $(TOP)/%: export ROUTE_ROUNDS := 20
+# T20's ingress registers were clocked up to 60 ps after the mean arrival
+# that the port budgets count from, and each core input took about seven hold
+# buffers (1,678 on the ports, 14,079 in all).
+$(TOP)/%: export PORT_CLOCK_TUNING := 1
 
 bank: $(BANK)/final.gds $(BANK)/place.png $(BANK)/final.png $(BANK_VIEWS)
 top: $(TOP)/final.gds $(TOP)/place.png $(TOP)/final.png
@@ -152,8 +156,8 @@ $(TOP)/place.md5: $(TOP)/pdn.odb $(PLACE_SCRIPTS) flow/pins_top.tcl $(TOP_SDC) F
 # Clock tree, both corners loaded for hold
 $(BANK)/cts.md5: $(BANK)/place.odb flow/cts.tcl flow/scan_reorder.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
 	$(call stamp,$(HOLD_MARGIN_PS) $(ROUTE_CORNERS) $(CTS_DELAY_DERATE) $(CLOCK_GATE_SPAN_UM))
-$(TOP)/cts.md5: $(TOP)/place.odb flow/cts.tcl flow/scan_reorder.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(TOP_SDC) $(BANK_VIEWS) FORCE
-	$(call stamp,$(HOLD_MARGIN_PS) $(ROUTE_CORNERS) $(CTS_DELAY_DERATE) $(CLOCK_GATE_SPAN_UM))
+$(TOP)/cts.md5: $(TOP)/place.odb flow/cts.tcl flow/cts_ports.tcl flow/scan_reorder.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(TOP_SDC) $(BANK_VIEWS) FORCE
+	$(call stamp,$(HOLD_MARGIN_PS) $(ROUTE_CORNERS) $(CTS_DELAY_DERATE) $(CLOCK_GATE_SPAN_UM) $(PORT_CLOCK_TUNING))
 
 %/cts.odb: %/cts.md5
 	CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/cts.tcl -log $*/cts.log

@@ -311,6 +311,10 @@ foreach feed [expr {[info exists block_feeds] ? $block_feeds : {}}] {
   puts "cts: [$inst getName]/$name lands at [format %.1f [block_clock_arrival $pin]] ps"
 }
 
+# Port registers' clock groups toward the mean arrival (the top only,
+# PORT_CLOCK_TUNING = 1)
+source $::env(FLOW_DIR)/cts_ports.tcl
+
 # Port budgets now count from the tree's mean arrival.
 set ::clock_tree_built 1
 read_flow_sdc

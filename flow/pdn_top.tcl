@@ -33,9 +33,16 @@ define_pdn_grid -name bank -voltage_domains CORE -macro -cells l2c_bank -halo {0
 add_pdn_connect -grid bank -layers {M5 M6}
 
 # Buffer SRAMs
+# Their supply pins are M4 bars across the whole macro. With only the core
+# grid's M5 straps (5.4 um apart) over them, T20's four SRAMs were the worst
+# points of its static drop, 6.6% on VDD and 4.1% on VSS, where the rest of
+# the die stayed under 2.1%. Straps every 1.08 um over each SRAM spread the
+# current over more vias.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_64x64 \
   -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 foreach net {VDD VSS} {

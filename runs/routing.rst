@@ -436,3 +436,34 @@ whose obstructions end at y = 122.319 um, and the final abstract's at
 reads it back against the current LEF (``flow/refresh_abstract.tcl``), so
 that the top's database holds the bank's final abstract. Wires, patches
 and special nets come through the DEF, the global router's guides do not.
+
+Top sign-off on T20r: scan reorder fault and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A full sign-off run of T20r (``signoff run signoff/l2c.toml --record``)
+was stopped with the machine before it ended, and its build folder was
+lost. Of the checks that had ended, lock, design, bench, size, placement,
+structure, coverage, grid, crossings (5 of 5), macros (11 of 11),
+parasitics, corners and power passed; equiv and rtl failed on two
+registers of the ingress queue, ``entry[1495]`` and ``entry[1681]``, which
+read core 5's ``in_request[133]`` where the RTL has core 4's
+``in_request[7]``.
+
+The cause was the scan reorder of the clock-tree stage
+(``flow/scan_reorder.tcl``). To move ``scan_out`` to the new last flop of a
+chain it moved the whole buffer path from the old last flop, and one
+buffer on that path (``wire29255``) was a repair buffer that also drove
+logic. The reorder now moves only the buffers that drive nothing but the
+path to ``scan_out`` (``scan_out_sink``), and leaves a shared buffer on its
+net. T20's database keeps the fault; the next top run is the first with
+the fix.
+
+The supply points of ``power.sources`` in ``signoff/l2c.toml`` had been
+generated for a die 50 um shorter than T20's; generated again from T20's
+power grid (144 points a rail, bumps at 50 um), the static drop was 6.6%
+on VDD and 4.1% on VSS, both at the four buffer SRAMs (x 517 to 554 um,
+y 155 um), and under 2.1% on VDD and 1.3% on VSS over the rest of the die.
+The SRAMs' supply pins are M4 bars across the macro, and only the core
+grid's M5 straps, 5.4 um apart, crossed them. The top's power grid now
+adds M5 straps every 1.08 um over each buffer SRAM, joined to M4 and M6
+(``flow/pdn_top.tcl``).
