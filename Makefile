@@ -8,6 +8,7 @@ export VT_LIST := L SL
 export CLOCK_PERIOD_PS := 1000
 export HOLD_MARGIN_PS := 10
 export CTS_DELAY_DERATE := 1.0
+export HOLD_DELAY_CELLS := 0
 ROUTE_CORNERS := SS FF
 PYTHON := $(or $(PYTHON_EXE),python3)
 
@@ -92,6 +93,7 @@ $(TOP)/%: export ROUTE_ROUNDS := 20
 # that the port budgets count from, and each core input took about seven hold
 # buffers (1,678 on the ports, 14,079 in all).
 $(TOP)/%: export PORT_CLOCK_TUNING := 1
+$(TOP)/%: export HOLD_DELAY_CELLS := 1
 
 bank: $(BANK)/final.gds $(BANK)/place.png $(BANK)/final.png $(BANK_VIEWS)
 top: $(TOP)/final.gds $(TOP)/place.png $(TOP)/final.png
@@ -157,7 +159,7 @@ $(TOP)/place.md5: $(TOP)/pdn.odb $(PLACE_SCRIPTS) flow/pins_top.tcl $(TOP_SDC) F
 $(BANK)/cts.md5: $(BANK)/place.odb flow/cts.tcl flow/scan_reorder.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
 	$(call stamp,$(HOLD_MARGIN_PS) $(ROUTE_CORNERS) $(CTS_DELAY_DERATE) $(CLOCK_GATE_SPAN_UM))
 $(TOP)/cts.md5: $(TOP)/place.odb flow/cts.tcl flow/cts_ports.tcl flow/scan_reorder.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(TOP_SDC) $(BANK_VIEWS) FORCE
-	$(call stamp,$(HOLD_MARGIN_PS) $(ROUTE_CORNERS) $(CTS_DELAY_DERATE) $(CLOCK_GATE_SPAN_UM) $(PORT_CLOCK_TUNING))
+	$(call stamp,$(HOLD_MARGIN_PS) $(ROUTE_CORNERS) $(CTS_DELAY_DERATE) $(CLOCK_GATE_SPAN_UM) $(PORT_CLOCK_TUNING) $(HOLD_DELAY_CELLS))
 
 %/cts.odb: %/cts.md5
 	CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/cts.tcl -log $*/cts.log
@@ -175,7 +177,7 @@ $(TOP)/groute.md5: $(TOP)/cts.odb flow/groute.tcl $(OPENROAD_COMMON) $(TOP_SDC) 
 $(BANK)/grt.md5: $(BANK)/global_route.odb flow/grt.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
 	$(call stamp,$(HOLD_MARGIN_PS) $(ROUTE_CORNERS) $(ROUTE_LAYER_ADJUST))
 $(TOP)/grt.md5: $(TOP)/global_route.odb flow/grt.tcl $(OPENROAD_COMMON) $(TOP_SDC) FORCE
-	$(call stamp,$(HOLD_MARGIN_PS) $(ROUTE_CORNERS) $(ROUTE_LAYER_ADJUST))
+	$(call stamp,$(HOLD_MARGIN_PS) $(ROUTE_CORNERS) $(ROUTE_LAYER_ADJUST) $(HOLD_DELAY_CELLS))
 
 %/grt.odb: %/grt.md5
 	CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/grt.tcl -log $*/grt.log

@@ -331,9 +331,19 @@ source $::env(FLOW_DIR)/scan_reorder.tcl
 # whole design, which reads a bank's hold a few picoseconds worse than alone.
 repair_timing -setup -repair_tns 100 -max_passes 5
 # Hold that is left here is repaired again after global routing.
+# At the top, each core input needs about 50 ps at FF: the input delay
+# counts from the early arrival of a register near the mean and the capture
+# from the late one, 5% apart on 370 ps of tree. In BUFx2 cells (10 ps each)
+# that took 15,088 hold buffers in T21's first tree, most of them on the core
+# inputs. The kit's delay cells (HB*xp67, about 30 ps at FF), which the flow
+# otherwise bars, are allowed for hold repair there (HOLD_DELAY_CELLS = 1).
+if {$::env(HOLD_DELAY_CELLS) eq "1"} {
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+}
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 30} message]} {
   puts "cts: hold repair stopped: $message"
 }
+set_flow_dont_use
 
 detailed_placement -max_displacement {100 100}
 check_placement -verbose

@@ -17,9 +17,14 @@ estimate_parasitics -global_routing
 # every slew limit here and had 180 pins over 320 ps at SS after routing.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -max_passes 5
+# Delay cells for hold where the level allows them (flow/cts.tcl)
+if {$::env(HOLD_DELAY_CELLS) eq "1"} {
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+}
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20} message]} {
   puts "route: hold repair stopped: $message"
 }
+set_flow_dont_use
 detailed_placement -max_displacement {100 100}
 check_placement -verbose
 # The incremental route writes no congestion report, so its overflow is not

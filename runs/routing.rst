@@ -467,3 +467,50 @@ The SRAMs' supply pins are M4 bars across the macro, and only the core
 grid's M5 straps, 5.4 um apart, crossed them. The top's power grid now
 adds M5 straps every 1.08 um over each buffer SRAM, joined to M4 and M6
 (``flow/pdn_top.tcl``).
+
+Top clock tree and hold (T21)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T21 is the top built again from synthesis on the committed flow, with the
+fixed scan reorder and the M5 straps over the buffer SRAMs, on views of
+the bank after its clock tree (B15, ``BANK_VIEW_SOURCE=cts``), so that
+the top could be placed while the bank was routed. Placed, it had -29.1 ps
+of setup at SS (T20: -40.5), the worst from ``core4_req_valid`` to its
+port register.
+
+Its first tree (T21a) added the port-register tuning of
+``flow/cts_ports.tcl``. Before it, the 4,012 port registers lay -42.0 to
++92.5 ps from the mean arrival at SS (686 of them more than 30 ps away)
+and -18.0 to +64.3 ps at FF; after four rounds (55 clock gates and leaf
+buffers moved by 22 delay buffers and 38 new feeds) they lay -32.3 to
++31.2 ps at SS and -31.6 to +23.9 ps at FF, 3 and 2 of them more than
+30 ps away. The 31 registers without a port path that hang below the
+moved gates moved by up to 38.9 ps.
+
+Hold repair still inserted 15,088 buffers (T20: 14,079 by the end of its
+ECO), and the tree stage ended at -137.6 ps of setup and -26.1 ps of hold.
+Traced forward to the first cell that is not a hold buffer, 6,659 of them
+end at a core input's port buffer and 4,463 at an ingress register's D
+pin, so about 11,000 sit on the paths of the 1,673 core inputs. A typical
+one, ``core4_req_addr[20]`` to ``in_request[158]`` at FF::
+
+    336.3  clock network delay (propagated)   reference register, early
+      0.0  input external delay
+     ...   six BUFx2 hold buffers and the port buffer, 10 ps each
+    414.1  data arrival time
+    384.1  clock network delay (propagated)   capture register, late
+      8.0  clock uncertainty
+      4.9  library hold time
+     17.1  slack (MET)
+
+The input delay counts from the early arrival of the register nearest the
+mean, and the capture from the late arrival of the port register, 5% of a
+tree of about 370 ps each way; with the uncertainty, the hold time and the
+flow's 10 ps margin each input needs about 50 ps of delay more than its
+port buffer gives, whatever the skew. The tuning took the skew part away
+and left this part, which the specification's input budget (minimum 0 ps
+from the mean arrival) and the derates set. In BUFx2 cells of 10 ps at FF
+it takes five to seven cells an input. The kit's hold cells (``HB*xp67``,
+about 30 ps at FF for HB4xp67, 0.10 um2), which the flow bars with the
+platform's other fractional cells, are now allowed for hold repair at the
+top (``HOLD_DELAY_CELLS = 1``, in the tree and global-route stages).
