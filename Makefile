@@ -185,7 +185,10 @@ $(TOP)/grt.md5: $(TOP)/global_route.odb flow/grt.tcl $(OPENROAD_COMMON) $(TOP_SD
 # Detailed route, on its own thread count: the router's result depends on it.
 ROUTE_THREADS := 8
 $(TOP)/%: ROUTE_THREADS := 14
-$(BANK)/%: export ROUTE_END_ITER :=
+# B15's router, left to its 64 passes, still had 1,371 violations after 18
+# of them (478 after the 17th) at 10 to 15 minutes a pass, most of them
+# in a few windows, so the bank stops after its fifth pass (1,793 there).
+$(BANK)/%: export ROUTE_END_ITER := 4
 $(TOP)/%: export ROUTE_END_ITER := 2
 %/route.md5: %/grt.odb flow/route.tcl $(OPENROAD_COMMON) FORCE
 	$(call stamp,$(ROUTE_THREADS) $(ROUTE_END_ITER))

@@ -86,8 +86,9 @@ First review
        slices, so each way's nets run straight down its own slice.
      - Bank placement and global route with no overflow, with the congestion
        map and layout picture in the run records. The bank's global route
-       has no overflow in routable gcells (runs B11 and B12), and B12 is
-       routed; the top's global route kept 3 (run T20).
+       has no overflow in routable gcells (runs B11, B12 and B15), and the
+       top's has none since its hold repair uses the kit's delay cells (run
+       T21; T20 kept 3).
    * - R7
      - The arbitration estimate of 600 ps left out the 76 ps clock to output
        and took 20 ps per carry stage. A ripple of 16 AO21 stages is about
@@ -163,7 +164,10 @@ First review
        single-port pins unlike its LEF, and the ``fakeram`` models OR each
        write into the old row. LEF and Liberty are used as shipped, and only
        the simulation models are our own.
-     - The bench and gate-level simulation with our SRAM models. The bench passes with the project's models; gate-level simulation has not run yet.
+     - The bench and gate-level simulation with our SRAM models. The bench
+       passes with the project's models, and so did the sign-off gate-level
+       simulation of the bank's synthesis and final netlists (run B12); the
+       top's gate-level simulation has not run to its end.
 
 The reviewers found these parts of the plan sound:
 

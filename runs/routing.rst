@@ -514,3 +514,45 @@ it takes five to seven cells an input. The kit's hold cells (``HB*xp67``,
 about 30 ps at FF for HB4xp67, 0.10 um2), which the flow bars with the
 platform's other fractional cells, are now allowed for hold repair at the
 top (``HOLD_DELAY_CELLS = 1``, in the tree and global-route stages).
+
+Bank route (B14, B15)
+~~~~~~~~~~~~~~~~~~~~~
+
+B14 added buffers on the bank's ports (``buffer_ports``, 348 inputs and
+348 outputs) for sign-off's port-buffer item, repair of slew and load
+with a 20% margin against global-route parasitics (B12 had 180 pins over
+320 ps after routing), a hold margin of 25 ps, and a minimum input delay on
+``scan_en`` in the flow's own constraints, so that the shift mode's paths
+from it get hold repair (B12: -25.6 ps at sign-off). Placed it had +3.5 ps
+(B12: -17.4), after the tree -4.2 ps of setup and -16.7 ps of hold, and
+after repair against global-route parasitics -12.7 ps and +25.0 ps (B12:
+-93.4 ps of setup), with 794 hold buffers. The machine stopped in its
+detailed route, and the build was lost.
+
+B15 is B14 built again from synthesis on the current flow; every stage up
+to global route gave B14's figures. Its detailed router, left to the 64
+passes of its default, converged far more slowly than B12's:
+
+====== ============ ============ ============
+Pass   Violations   Elapsed      CPU
+====== ============ ============ ============
+0      16,677       18.8 min     134 min
+1      5,444        19.4 min     144 min
+2      4,869        11.6 min     85 min
+3      2,211        12.4 min     56 min
+4      1,793        9.7 min      27 min
+7      1,356        13.7 min     27 min
+10     831          12.4 min     22 min
+16     478          12.6 min     15 min
+17     1,371        8.3 min      14 min
+====== ============ ============ ============
+
+From the fifth pass on each pass took 10 to 15 minutes at about two cores,
+so a few windows held the router, and 46 passes were left. B12 had 9,298
+violations after its first pass and 30 after 64. B15 differs from B12 by
+the port buffers, which stand in the pin band along the bank's inner edge,
+the hold margin and the slew margin; which of them slows the router was
+not found, since the router's report is written only at its end. The run
+was stopped after 18 passes, and the bank
+now stops after its fifth pass (``ROUTE_END_ITER = 4``), with the
+violations left for the GDS and sign-off to show.
