@@ -154,8 +154,10 @@ First review
      - In the ``shift`` mode ``scan_en`` is timed as an input with the shift
        budget.
      - Sign-off timing in the ``shift`` mode. The bank's full sign-off run
-       (B12) times it: setup passes, and hold misses by 25.6 ps on 11
-       endpoints from ``scan_en``, which the flow left untimed (pending).
+       of B12 missed hold by 25.6 ps on 11 endpoints from ``scan_en``,
+       which the flow left untimed; the flow now gives ``scan_en`` a
+       minimum input delay, and the full sign-off run of B15 passes setup
+       and hold in the ``shift`` mode at every corner.
    * - R15
      - It was held that the platform ships usable simulation models of
        ``fakeram7_64x28`` and ``fakeregfile_64x64``.

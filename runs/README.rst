@@ -58,6 +58,9 @@ T20r l2c        final     f986b8f -122.5    —           -23.0  3         19,77
 B14  l2c_bank   global    f986b8f -12.7     —           25.0   0         —      34,269       port buffers; stopped in routing
 T21a l2c        tree      f986b8f -137.6    -7,237      -26.1  —         —      181,167      port clocks tuned; 15,088 hold buffers
 T21  l2c        global    f986b8f -55.4     -172        -10.6  0         —      181,167      hold delay cells; 4,615 at the tree
+B15  l2c_bank   detailed  f986b8f —         —           —      0         1,371  34,269       B14 again; stopped after 18 passes
+B15  l2c_bank   final     f986b8f -63.9     —           8.9    0         1,793  34,269       five passes; ECO, GDS, sign-off
+T21  l2c        final     f986b8f -78.9     —           -36.8  0         8,654  181,167      three passes; ECO, GDS
 ==== ========== ========= ======= ========= =========== ====== ========= ====== ============ ======================================
 
 Area is the core area of the level; the bank's cells, taps and macros fill

@@ -556,3 +556,106 @@ not found, since the router's report is written only at its end. The run
 was stopped after 18 passes, and the bank
 now stops after its fifth pass (``ROUTE_END_ITER = 4``), with the
 violations left for the GDS and sign-off to show.
+
+With the delay cells, T21's tree stage inserted 4,615 hold buffers and
+ended at -133.6 ps of setup and -26.1 ps of hold (a scan link at SS,
+``fill_s0_data[6]`` to ``fill_s2_data[10]/SI``). Global route had no
+overflow in routable gcells after 11 minutes (T20: 3 after twenty rounds
+in 38 minutes), and repair against its parasitics ended at -55.4 ps of
+setup on 10 endpoints (the core ports' valid registers) and -10.6 ps of
+hold, with 670 more hold cells. The detailed router, on 14 threads and
+stopped after three passes as before, left:
+
+=========================== ============= =============
+Figure                      T20           T21
+=========================== ============= =============
+Hold buffers in the tree    14,079 (end)  4,615
+Global overflow, routable   3             0
+Violations after pass 1     57,624        37,443
+Violations after pass 2     24,827        10,916
+Violations after pass 3     19,778        8,654
+Detailed route, elapsed     about 110 min 130 min
+=========================== ============= =============
+
+T21's route ran beside the bank's (B15) for its whole length, on a
+machine with 15 cores, so its time is not comparable with T20's.
+
+T21's ECO against extracted parasitics found -85.8 ps of setup and
+-36.8 ps of hold, swapped 1,326 cells to SLVT and ended at -78.9 ps of
+setup. Its final report, on the bank's views from the bank's tree stage,
+gives::
+
+    SS worst setup slack (ps)  -64.3
+    SS worst hold slack (ps)  -14.7
+    FF worst setup slack (ps)  33.4
+    FF worst hold slack (ps)  -52.3
+    SS  registers      8790 sinks  insertion min  473.1  mean  620.9  max  708.8 ps  skew  235.7 ps (2%-98%  125.1)
+    FF  registers      8790 sinks  insertion min  310.4  mean  409.3  max  455.7 ps  skew  145.2 ps (2%-98%   73.9)
+
+(T20: -373.2 and -115.4 ps of setup, -1.2 and -23.0 ps of hold). Read in
+an OpenROAD session on the final database and SPEF with the functional
+SDC as sign-off reads it, the worst hold paths at FF all run from core 2's
+and core 3's data inputs to their ingress registers, up to -61.3 ps::
+
+    346.9  clock network delay (propagated)   reference register, early
+      0.0  input external delay
+     35.2  hold31606/Y (HB4xp67_ASAP7_75t_L)
+     13.4  input26276/Y (BUFx2_ASAP7_75t_L)
+    400.7  data arrival time
+    448.5  clock network delay (propagated)   g_core[3] in_request[41], late
+    462.0  data required time
+    -61.3  slack (VIOLATED)
+
+Those registers sit in the north strip at cores 2 and 3. Their late
+clock arrives 101.6 ps after the reference's early one at FF, of which the
+derates' 5% each way account for about 40 ps; at the tree stage every
+port register lay within 32 ps of the mean by the placement estimate.
+That the routed clock nets there came out slower than their estimate is
+likely but was not checked register by register. The ECO only swaps
+cells, so no hold buffer follows the route. The worst setup paths at SS are ``core3_req_valid`` to its valid
+register (-48.9 ps), bank 2's ``wb_ready`` input (-45.1 ps) and the fill
+outputs of banks 1 and 3 (up to -39.6 ps).
+
+Bank sign-off (B15)
+~~~~~~~~~~~~~~~~~~~
+
+After five passes the router left 1,793 violations. The ECO against
+extracted parasitics found -66.4 ps of setup and +8.9 ps of hold, swapped
+322 cells to SLVT and ended at -63.9 ps. ``signoff run
+signoff/l2c_bank.toml --record -j 8`` on the final database (24 minutes)
+gave::
+
+    FAIL  electrical   7 of 14 items passed
+    FAIL  slack        35 of 38 items passed
+    FAIL  routing      3 of 25 items passed
+    FAIL  drc          3 of 11 items passed
+    SIGNOFF FAIL l2c_bank (not signed off): 22 passed; failed: routing, drc,
+      slack, electrical; open: lvs
+
+Passed: lock, design, bench, placement, grid, size, structure, equiv,
+coverage, parasitics, corners, crossings, macros, exceptions, clocks,
+constrained, sdc, power, ir (0.73% on VDD, 0.76% on VSS, at the way-0 tag
+SRAM), gatesim (22 of 22), rtl and mutants (28 of 30 and 19 of 20). The
+run wrote its figures to ``runs/signoff.csv``.
+
+================ ============================================================
+Check            Items
+================ ============================================================
+slack            setup func SS -63.9 ps on 16 of 9,438 endpoints, the queue's
+                 read pointer to ``g_data[7]``'s ``addr_in[4]``; hold passes
+                 in both modes at every corner (worst +8.9 ps at FF), so the
+                 rows for B12's hold misses are removed
+electrical       slew over 320 ps on 4 pins (worst 449 ps at SS,
+                 ``place2478/A``; B12 had 180); the port-buffer item passes,
+                 and its row is removed
+routing          the router's leftovers: 594 shorts and spacing, end-of-line
+                 and cut-spacing markers on M2 to M5
+drc              139 markers of the kit's deck on M4, M5, V3 and V4; the GDS
+                 holds every wire, via and pin of the database
+lvs              104 shorts, among them VDD to VSS; no net open
+================ ============================================================
+
+The routing, drc and lvs markers gather at x 186 to 196 um, at the pin
+edge (y 0 to 4 um) and at the row of SRAM pins near y 37 um, and at x
+108 um, y 36.7 um. The M2 minimum-area and V1 enclosure markers that B12's
+GDS showed are gone since the ECO keeps the router's patches.

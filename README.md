@@ -10,10 +10,10 @@ fabric with its writeback and refill buffers, and the register port.
 
 ![Routed top level](runs/l2c_final.png)
 
-The design is not signed off. The bank is routed and streamed and has a
-full sign-off record; the top is routed and streamed on the final outline
-with violations left, and has no sign-off record yet. The run records in
-`runs/` say how far each run got and what failed.
+The design is not signed off. The bank (run B15) is routed and streamed
+and has a full sign-off record; the top (run T21) is routed and streamed
+on the final outline with violations left, and has no sign-off record yet.
+The run records in `runs/` say how far each run got and what failed.
 
 ## Targets
 
@@ -27,26 +27,26 @@ Figures are from the commit named in *Status* below; the run records in
 | Throughput at queue depth 2, 4, 8 | at least 0.9 at each | 0.918, 0.937, 0.960 | `scripts/throughput_depths.sh` |
 | Coverage, lines and branches | at least 90% | top 100% and 100%, bank 100% and 100% (one exclusion) | `signoff run --only coverage` |
 | Mutants caught | at least 85% | top draw 27 of 30 (90%), control 18 of 20; bank draw 28 of 30 (93%), control 19 of 20 | `signoff run --only mutants` |
-| Bank cells | about 22,000 | 16,906 at synthesis (depth 8 is the largest legal), 20,581 routed | synthesis, B12 |
-| Top's own cells | about 17,000 | 35,526 at synthesis, 44,098 placed | synthesis, T20 |
-| Placed cells, 4 banks and top | about 105,000 | 126,422 (4 x 20,581 routed banks and 44,098 placed top) | B12, T20 |
+| Bank cells | about 22,000 | 16,906 at synthesis (depth 8 is the largest legal), 17,996 placed (with 696 port buffers), 26,621 routed | synthesis, B15 |
+| Top's own cells | about 17,000 | 35,526 at synthesis, 47,717 placed (with 4,101 port buffers), 54,955 routed | synthesis, T21 |
+| Placed cells, 4 banks and top | about 105,000 | 119,701 placed (4 x 17,996 and 47,717); 161,439 routed (4 x 26,621 and 54,955) | B15, T21 |
 | SRAMs | 68 | 68 (64 in banks, 4 at the top) | synthesis |
 | Channel between partitions | at most 12 um | 11.52 um | floorplan |
 | Outline | about twice as wide as tall, fixed at RTL freeze | 583.5 x 311.0 um (1.88:1), 181,489 um2; 182,000 um2 proposed for `die_area_um2` | T20 |
-| Bank utilization | 54% | 47.6% (pending: the logic band needs 38 um to route) | B12 |
-| SLVT share | at most 35% of cells | bank 17.2% (routed), top 2.9% (placed) | B12, T20 |
-| Placed setup slack at SS, bank (ideal clock) | about -50 ps or better | -17.4 ps | B12 |
-| Placed setup slack at SS, top (ideal clock) | about -50 ps or better | -40.5 ps (T20), -13.6 ps (T18, smaller spine) | T20 |
-| Ingress to grant, placed | 800 ps budget | +390 ps slack in the 1,000 ps cycle | T20 |
-| Routed setup, bank, sign-off (SS, TT, FF) | no negative slack | func -54.9, +101.9, +165.6 ps; shift +5,041, +5,461, +5,684 ps | B12 sign-off |
-| Routed hold, bank, sign-off (SS, TT, FF) | no negative slack | func +26.8, +15.6, -8.1 ps; shift -25.6, -19.3, -16.0 ps (scan_en) | B12 sign-off |
-| Bank clock at SS, routed (flow's report) | — | registers 288 to 345 ps, 2% to 98% skew 49 ps; SRAMs 281 to 368 ps | B12 final |
-| Static IR drop, bank | 1% (estimate) | passed (sign-off `ir`) | B12 sign-off |
-| Routed top, flow's final report (SS, FF) | no negative slack | func setup -373.2, -115.4 ps; hold -1.2, -23.0 ps; 19,778 router violations left | T20 final |
-| Top clock at SS, routed (flow's report) | — | registers 547 to 729 ps, 2% to 98% skew 156 ps | T20 final |
-| Flat timing, both levels (SS, FF) | no negative slack | func setup -369.1, -125.1 ps; func hold -1.2, -44.5 ps; shift setup +221.4, +2,524.7 ps; shift hold -7.4, -44.5 ps | `runs/flat_sta_T20.txt` |
-| Static IR drop, top | 2% (estimate) | VDD 8.0%, VSS 9.9% (sign-off `ir`) | T20 sign-off subset |
-| Sign-off | SIGNOFF PASS at every level | bank: SIGNOFF FAIL, 21 checks passed (B12); top: not run to its end | B12 sign-off |
+| Bank utilization | 54% | 48.8% (3,715 um2 of cells and 12,992 um2 of SRAMs in 34,269 um2; pending: the logic band needs 38 um to route) | B15 sign-off |
+| SLVT share | at most 35% of cells | bank 12.4%, top 6.9% (routed) | B15, T21 |
+| Placed setup slack at SS, bank (ideal clock) | about -50 ps or better | +3.5 ps (B15), -17.4 ps (B12) | B15 |
+| Placed setup slack at SS, top (ideal clock) | about -50 ps or better | -29.1 ps (T21), -40.5 ps (T20) | T21 |
+| Ingress to grant, placed | 800 ps budget | 463.3 ps of path (T21); +390 ps of slack in the 1,000 ps cycle (T20) | T21 |
+| Routed setup, bank, sign-off (SS, TT, FF) | no negative slack | func -63.9 (16 endpoints), +135.0, +195.2 ps; shift +4,869, +5,321, +5,566 ps | B15 sign-off |
+| Routed hold, bank, sign-off (SS, TT, FF) | no negative slack | func +47.2, +28.4, +8.9 ps; shift +47.2, +28.4, +8.9 ps | B15 sign-off |
+| Bank clock at SS, routed (flow's report) | — | registers 286 to 352 ps, 2% to 98% skew 53 ps; SRAMs 258 to 380 ps | B15 final |
+| Static IR drop, bank | 1% (estimate) | VDD 0.73%, VSS 0.76% at the way-0 tag SRAM (sign-off `ir`) | B15 sign-off |
+| Routed top, flow's final report (SS, FF) | no negative slack | func setup -64.3, +33.4 ps; hold -14.7, -52.3 ps (on the bank's tree-stage views); 8,654 router violations left | T21 final |
+| Top clock at SS, routed (flow's report) | — | registers 473 to 709 ps, 2% to 98% skew 125 ps | T21 final |
+| Flat timing, both levels (SS, FF) | no negative slack | func setup -108.8, +49.9 ps; func hold -24.8, -67.9 ps; shift setup +1,315.5, +3,257.6 ps; shift hold -24.8, -67.9 ps | `runs/flat_sta_T21.txt` (T21 with B15) |
+| Static IR drop, top | 2% (estimate) | VDD 6.6%, VSS 4.1% at the buffer SRAMs (sign-off `ir`); T21's SRAM straps not measured | T20r sign-off, stopped |
+| Sign-off | SIGNOFF PASS at every level | bank: SIGNOFF FAIL, 22 checks passed, failed routing, drc, slack, electrical, open lvs (B15, recorded in `runs/signoff.csv`); top: not run to its end (T20r stopped; T21 not run) | B15 sign-off |
 
 ## Status
 
@@ -82,56 +82,67 @@ Closed:
   parasitics, detailed route, an ECO by threshold-voltage swaps against
   extracted parasitics, final database, netlist, SPEF and GDS, and the bank's
   views one corner per session.
-- The bank is routed, streamed and signed off in full (run B12): see the
-  verdict and its failing items below.
+- The bank is routed, streamed and signed off in full with `--record`
+  (run B15): see the verdict and its failing items below.
+- The top's flow tunes the clock of its port registers toward the mean
+  arrival that the port budgets count from, and repairs hold with the kit's
+  delay cells: T21 took 4,615 hold cells at its tree (T20: 14,079 buffers),
+  its global route has no overflow, and its detailed router left 8,654
+  violations after three passes (T20: 19,778).
 - Own checks: scan shift simulation of the final netlists (bank: 4 chains of
-  999 flops, and its failure case), four-state reset simulation of the whole
+  999 flops, and its failure case; top: 24 chains with the banks' flops),
+  the structural proof of the scan paths (with its failure case, in CI), four-state reset simulation of the whole
   RTL (in CI), flat timing across both levels, clock insertion and skew
   report, floorplan check with its failure case (in CI), and the top's
   supply feed points for IR drop.
 
 Open:
-- The bank is routed and streamed (B12), and its full sign-off run fails
-  (SIGNOFF FAIL, 21 checks passed): setup in the functional mode at SS
-  -54.9 ps on 120 endpoints and hold -8.1 ps on 5 at FF; hold of the shift
-  mode -25.6 ps on 11 endpoints from scan_en; slew over 320 ps on 180 pins;
-  10 register-port inputs without a buffer; 30 M4 shorts left by the
-  detailed router; on the layout read back from the GDS, about 12,000
-  minimum-area and corner-spacing markers and, in the kit's deck, 14,206 V1
-  enclosures by M2, which the router's own check did not see (cause not
-  found). Each is a row of `signoff/pending`. The bank's own mutant draw
-  caught 25 of 30 in that run; with the bench's new error and reset cases it
-  catches 28 of 30.
-- The top is routed and streamed, but not clean and not signed off (T20):
-  the detailed router stops after three passes on the top and left 19,778
-  violations (57,624 after the first). Routed timing in the flow: setup
-  -122.5 ps and hold -23.0 ps; its final report gives -373.2 ps of setup at
-  SS and -23.0 ps of hold at FF in the functional mode. Its global route
-  left 3 of overflow in routable gcells (14,300 in T15). Flat timing across
-  both levels (final netlists and SPEF) at SS: functional setup -369.1 ps
-  and hold -1.2 ps, shift setup +221.4 ps and hold -7.4 ps
-  (`runs/flat_sta_T20.txt`); the worst path is a bank's scan output to the
-  top's scan_out port. The scan shift simulation of both final netlists
-  passes all 24 chains (8,790 of the top's flops and 15,984 in the banks).
-  A sign-off run of a subset of checks on the top fails on slack (scan
-  ports timed at 1 GHz in the functional mode, -372 ps; hold at FF -23 ps
-  on 353 endpoints), slew (614 pins), port buffers (163), the bank's LEF,
-  LVS (617 shorts left by the router) and IR drop (8.0% on VDD, 9.9% on
-  VSS, against 2%), and passes size, placement, grid, parasitics and power;
-  the top's full sign-off run has not been made.
-- The top's clock tree: registers at 2% to 98% skew 117 ps (T20), and the
-  east banks' clock pins 131 ps after their target at SS (T19), because the
-  clock enters at the west edge.
+- The bank's full sign-off run (B15, `signoff run signoff/l2c_bank.toml
+  --record`) ends SIGNOFF FAIL with 22 checks passed, among them bench,
+  gatesim, equiv, rtl, mutants (28 of 30 and 19 of 20), crossings, clocks,
+  power and ir (0.73% and 0.76%). It fails setup in the functional mode at
+  SS, -63.9 ps on 16 of 9,438 endpoints (the queue's read pointer to the
+  data SRAMs' addresses); slew on 4 pins (worst 449 ps); and routing, drc
+  and lvs on the detailed router's leftovers: the bank now stops after five
+  passes with 1,793 violations, 104 shorts among them, gathered at x 186 to
+  196 um along its pin edge and at the SRAM pin row, because B15's router
+  had 1,371 left after 18 of its 64 passes at 10 to 15 minutes a pass.
+  Hold passes in both modes at every corner. Each miss is a row of
+  `signoff/pending`; that run was made before the rows were updated, so
+  its verdict reads FAIL, where the rows now cover every failed item.
+- The top is routed and streamed (T21) but not clean, and its full
+  sign-off run has not been made; T20r's was stopped with the machine
+  after 13 checks had passed and equiv and rtl had failed on two registers
+  that the scan reorder had miswired (fixed in the flow since). T21 was
+  built on the bank's views from its tree stage, so that it could be placed
+  while the bank routed; its routed database keeps that abstract, whose
+  obstructions end 0.21 um lower than the final one's. Its final report
+  (on those views) gives setup -64.3 ps at SS and hold -52.3 ps at FF in
+  the functional mode. Flat timing with B15 (final netlists and SPEF):
+  functional setup -108.8 ps at SS (the writeback buffer's ready to bank
+  2's sweep logic, through three hold buffers at the bank's input) and
+  hold -67.9 ps at FF (core 3's data inputs to their ingress registers,
+  clocked late in the north strip, where the ECO adds no hold buffers),
+  shift setup +1,315.5 ps (`runs/flat_sta_T21.txt`). The scan shift
+  simulation passes all 24 chains of both final netlists, and the scan-path
+  proof passes on both. The top's static drop was 6.6% on VDD and 4.1% on
+  VSS at its four buffer SRAMs in T20r; T21's straps over them are not yet
+  measured.
+- The top's clock tree: registers at SS 473 to 709 ps, 2% to 98% skew
+  125 ps (T21), and the east banks' clock pins 131 ps after their target
+  at SS (T19), because the clock enters at the west edge.
 - A probe of the bench found that a one-cycle reset leaves a fill bus valid
   before the tag clear ends, against the Interface document (pending).
 - The bank is 23% under the planned cell count at synthesis and the top
   about twice over it. Nothing is padded or cut.
-- CI passed in a clean clone of 49e621f in 19.1 minutes, and of 97bfe67 in
-  17.0 minutes (bench, coverage
-  and mutants of the top; lock, design and coverage of the bank; the bank
-  placed with `signoff run --early`; the top's synthesis with `--early`; the
-  floorplan check and its failure case; the reset simulation and its
-  failure cases).
+- CI passed in a clean clone of 3edd4d4 in 22.1 minutes, beside the
+  routing runs (bench, coverage and mutants of the top; lock, design and
+  coverage of the bank; the bank placed with `signoff run --early`; the
+  top's synthesis with `--early`; the floorplan check and its failure case;
+  the reset simulation and its failure cases; the scan-path proof's
+  failure case). It has not been run on the later commits, which change the
+  top's flow stages after placement, the bank's detailed route and the
+  records.
 
 ## Build and test
 
@@ -143,11 +154,11 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on the top,
 `lock,design,coverage` on the bank, the bank's flow through placement with
 `signoff run --early` on it, the top's synthesis with `signoff run --early`
 on its netlist (with views of the placed bank), the floorplan check with its
-own failure case, and the four-state reset simulation with its failure
-cases.
+own failure case, the four-state reset simulation with its failure
+cases, and the failure case of the scan-path proof.
 
 Other targets: `make bank` and `make top` (to GDS, with pictures),
-`make scan-sim`, `make flat-sta`, `make reset4`, `make model` (Murphi,
+`make scan-sim`, `make scan-paths`, `make flat-sta`, `make reset4`, `make model` (Murphi,
 outside CI), `make check-floorplan`, `make pin-order`, `make power-sources`.
 
 Tools: the machine's `signoff` command (the project's sign-off), Yosys with
