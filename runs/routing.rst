@@ -659,3 +659,15 @@ The routing, drc and lvs markers gather at x 186 to 196 um, at the pin
 edge (y 0 to 4 um) and at the row of SRAM pins near y 37 um, and at x
 108 um, y 36.7 um. The M2 minimum-area and V1 enclosure markers that B12's
 GDS showed are gone since the ECO keeps the router's patches.
+
+A sign-off run of three checks alone on T21 (``signoff run
+signoff/l2c.toml --only ir,equiv,rtl -j 4``, 16 minutes) passed equiv and
+rtl on the final netlist, so the scan reorder fix holds, and gave::
+
+    fail drop/VDD: 6.5717 % (at most 2), 46 mV at u_refill.u_buffer.u_high (554.116, 155.424)
+    fail drop/VSS: 7.202 % (at most 2), 50.4 mV at u_bank0 (145.203, 203.592)
+
+The M5 straps over the buffer SRAMs left the VDD drop there as it was
+(T20r: 6.6%), so the SRAMs' own M4 bars or the vias to them, not the
+strap pitch, may limit it; the VSS drop at bank 0 rose from T20r's 4.1%.
+Neither cause was found in this session.

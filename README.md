@@ -45,7 +45,7 @@ Figures are from the commit named in *Status* below; the run records in
 | Routed top, flow's final report (SS, FF) | no negative slack | func setup -64.3, +33.4 ps; hold -14.7, -52.3 ps (on the bank's tree-stage views); 8,654 router violations left | T21 final |
 | Top clock at SS, routed (flow's report) | — | registers 473 to 709 ps, 2% to 98% skew 125 ps | T21 final |
 | Flat timing, both levels (SS, FF) | no negative slack | func setup -108.8, +49.9 ps; func hold -24.8, -67.9 ps; shift setup +1,315.5, +3,257.6 ps; shift hold -24.8, -67.9 ps | `runs/flat_sta_T21.txt` (T21 with B15) |
-| Static IR drop, top | 2% (estimate) | VDD 6.6%, VSS 4.1% at the buffer SRAMs (sign-off `ir`); T21's SRAM straps not measured | T20r sign-off, stopped |
+| Static IR drop, top | 2% (estimate) | VDD 6.57% at the refill buffer SRAM, VSS 7.20% at bank 0 (sign-off `ir`) | T21 sign-off subset |
 | Sign-off | SIGNOFF PASS at every level | bank: SIGNOFF FAIL, 22 checks passed, failed routing, drc, slack, electrical, open lvs (B15, recorded in `runs/signoff.csv`); top: not run to its end (T20r stopped; T21 not run) | B15 sign-off |
 
 ## Status
@@ -125,9 +125,11 @@ Open:
   clocked late in the north strip, where the ECO adds no hold buffers),
   shift setup +1,315.5 ps (`runs/flat_sta_T21.txt`). The scan shift
   simulation passes all 24 chains of both final netlists, and the scan-path
-  proof passes on both. The top's static drop was 6.6% on VDD and 4.1% on
-  VSS at its four buffer SRAMs in T20r; T21's straps over them are not yet
-  measured.
+  proof passes on both. A sign-off run of ir, equiv and rtl alone on T21
+  passes equiv and rtl (the scan reorder fix holds) and gives a static
+  drop of 6.57% on VDD at the refill buffer's SRAM and 7.20% on VSS at
+  bank 0, against 2%: the M5 straps over the buffer SRAMs did not lower
+  the drop there (T20r: 6.6% and 4.1%), and the cause was not found.
 - The top's clock tree: registers at SS 473 to 709 ps, 2% to 98% skew
   125 ps (T21), and the east banks' clock pins 131 ps after their target
   at SS (T19), because the clock enters at the west edge.
