@@ -137,14 +137,13 @@ Open:
   before the tag clear ends, against the Interface document (pending).
 - The bank is 23% under the planned cell count at synthesis and the top
   about twice over it. Nothing is padded or cut.
-- CI passed in a clean clone of 3edd4d4 in 22.1 minutes, beside the
-  routing runs (bench, coverage and mutants of the top; lock, design and
+- CI passed in a clean clone of 45928db in 20.4 minutes, beside a
+  sign-off run (bench, coverage and mutants of the top; lock, design and
   coverage of the bank; the bank placed with `signoff run --early`; the
   top's synthesis with `--early`; the floorplan check and its failure case;
   the reset simulation and its failure cases; the scan-path proof's
-  failure case). It has not been run on the later commits, which change the
-  top's flow stages after placement, the bank's detailed route and the
-  records.
+  failure case), and of 3edd4d4 in 22.1 minutes. Later commits change only
+  the records, the README and `signoff/pending`.
 
 ## Build and test
 
