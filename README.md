@@ -50,9 +50,10 @@ Figures are from the commit named in *Status* below; the run records in
 
 ## Status
 
-Figures above are from the commit that adds this status; the run records
-in `runs/` name the run of each, and `signoff/pending` lists each miss with
-its figure.
+Figures above come from runs B15 and T21, built with the flow of commit
+b8103eb and recorded in commits 45928db and 7f5cb70 (earlier runs are
+named where they are quoted); the run records in `runs/` name the run of
+each, and `signoff/pending` lists each miss with its figure.
 
 RTL freeze: declared at commit f986b8f (the RTL has not changed since).
 After freeze an RTL change needs a reason from a report, a review or a
@@ -91,8 +92,8 @@ Closed:
   violations after three passes (T20: 19,778).
 - Own checks: scan shift simulation of the final netlists (bank: 4 chains of
   999 flops, and its failure case; top: 24 chains with the banks' flops),
-  the structural proof of the scan paths (with its failure case, in CI), four-state reset simulation of the whole
-  RTL (in CI), flat timing across both levels, clock insertion and skew
+  the structural proof of the scan paths (with its failure case, in CI),
+  four-state reset simulation of the whole RTL (in CI), flat timing across both levels, clock insertion and skew
   report, floorplan check with its failure case (in CI), and the top's
   supply feed points for IR drop.
 
