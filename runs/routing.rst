@@ -669,5 +669,8 @@ rtl on the final netlist, so the scan reorder fix holds, and gave::
 
 The M5 straps over the buffer SRAMs left the VDD drop there as it was
 (T20r: 6.6%), so the SRAMs' own M4 bars or the vias to them, not the
-strap pitch, may limit it; the VSS drop at bank 0 rose from T20r's 4.1%.
-Neither cause was found in this session.
+strap pitch, may limit it; the VSS drop rose from T20r's 4.1%. Its worst
+points are the VSS terminals of banks 0 and 2 at x 145.2 um (50.4 and
+50.0 mV, ``ir/VSS.voltage.csv``), where VDD's are not; T21 holds the
+bank's abstract from its tree stage, which T20r did not. Neither cause was
+found in this session.
