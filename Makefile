@@ -95,8 +95,8 @@ $(TOP)/%: export ROUTE_ROUNDS := 20
 $(TOP)/%: export PORT_CLOCK_TUNING := 1
 $(TOP)/%: export HOLD_DELAY_CELLS := 1
 
-bank: $(BANK)/final.gds $(BANK)/place.png $(BANK)/final.png $(BANK_VIEWS)
-top: $(TOP)/final.gds $(TOP)/place.png $(TOP)/final.png
+bank: $(BANK)/final.gds $(BANK)/place.png $(BANK)/final.png $(BANK)/final_gds.png $(BANK_VIEWS)
+top: $(TOP)/final.gds $(TOP)/place.png $(TOP)/final.png $(TOP)/final_gds.png
 synth: $(BANK)/synth.v $(TOP)/synth.v
 place: $(BANK)/place.odb $(TOP)/place.odb
 views: $(BANK_VIEWS)
@@ -239,6 +239,10 @@ cell_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 %/final.png: %/final.odb scripts/layout_image.py
 	$(KLAYOUT) -r scripts/layout_image.py -rd def=$*/final.def -rd png=$@ -rd lefs="$(cell_lefs)"
+
+# The routed layout from the GDS, metals up to M6 (the top's holds the banks)
+%/final_gds.png: %/final.gds scripts/gds_image.py
+	$(KLAYOUT) -r scripts/gds_image.py -rd gds=$*/final.gds -rd png=$@ -rd width=1200 -rd height=640
 
 # Bank views for the top, one corner per session
 # The top is built on the routed bank's views. CI's early run of the top
