@@ -65,6 +65,13 @@ $(BANK)/%: export ROUTE_ROUNDS := 10
 # Routing took up to 18 ps of hold from the SRAM enables that the queue's read
 # pointer drives (B12 met 10 ps at global route and missed by 8.1 ps at FF).
 $(BANK)/%: export HOLD_MARGIN_PS := 25
+# B15 held 7,443 hold buffers (BUFx2), 1,505 of them on the input registers'
+# data pins and 909 on scan inputs along the pin edge, where cells filled up
+# to 77% of the area at x 170 to 200 um, and the detailed router left 502 of
+# its 1,793 violations within 10 um of that edge. With the kit's delay cells
+# B16 held 4,589 hold cells, and its router left 682 violations after five
+# passes, 10 of them there.
+$(BANK)/%: export HOLD_DELAY_CELLS := 1
 
 # Top level, with the placed bank as a hardened block
 TOP_RTL ?= $(call design_files,designs/l2c.json)
@@ -157,7 +164,7 @@ $(TOP)/place.md5: $(TOP)/pdn.odb $(PLACE_SCRIPTS) flow/pins_top.tcl $(TOP_SDC) F
 
 # Clock tree, both corners loaded for hold
 $(BANK)/cts.md5: $(BANK)/place.odb flow/cts.tcl flow/scan_reorder.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
-	$(call stamp,$(HOLD_MARGIN_PS) $(ROUTE_CORNERS) $(CTS_DELAY_DERATE) $(CLOCK_GATE_SPAN_UM))
+	$(call stamp,$(HOLD_MARGIN_PS) $(ROUTE_CORNERS) $(CTS_DELAY_DERATE) $(CLOCK_GATE_SPAN_UM) $(HOLD_DELAY_CELLS))
 $(TOP)/cts.md5: $(TOP)/place.odb flow/cts.tcl flow/cts_ports.tcl flow/scan_reorder.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(TOP_SDC) $(BANK_VIEWS) FORCE
 	$(call stamp,$(HOLD_MARGIN_PS) $(ROUTE_CORNERS) $(CTS_DELAY_DERATE) $(CLOCK_GATE_SPAN_UM) $(PORT_CLOCK_TUNING) $(HOLD_DELAY_CELLS))
 
@@ -175,7 +182,7 @@ $(TOP)/groute.md5: $(TOP)/cts.odb flow/groute.tcl $(OPENROAD_COMMON) $(TOP_SDC) 
 
 # Repair against global-route parasitics, and fillers
 $(BANK)/grt.md5: $(BANK)/global_route.odb flow/grt.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
-	$(call stamp,$(HOLD_MARGIN_PS) $(ROUTE_CORNERS) $(ROUTE_LAYER_ADJUST))
+	$(call stamp,$(HOLD_MARGIN_PS) $(ROUTE_CORNERS) $(ROUTE_LAYER_ADJUST) $(HOLD_DELAY_CELLS))
 $(TOP)/grt.md5: $(TOP)/global_route.odb flow/grt.tcl $(OPENROAD_COMMON) $(TOP_SDC) FORCE
 	$(call stamp,$(HOLD_MARGIN_PS) $(ROUTE_CORNERS) $(ROUTE_LAYER_ADJUST) $(HOLD_DELAY_CELLS))
 

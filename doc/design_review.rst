@@ -156,8 +156,10 @@ First review
      - Sign-off timing in the ``shift`` mode. The bank's full sign-off run
        of B12 missed hold by 25.6 ps on 11 endpoints from ``scan_en``,
        which the flow left untimed; the flow now gives ``scan_en`` a
-       minimum input delay, and the full sign-off run of B15 passes setup
-       and hold in the ``shift`` mode at every corner.
+       minimum input delay, and the full sign-off runs of B15 and B16 pass
+       setup and hold in the ``shift`` mode at every corner. The top's full
+       run (T21) passes setup in the ``shift`` mode and misses hold there on
+       the same core inputs as in the ``func`` mode (pending).
    * - R15
      - It was held that the platform ships usable simulation models of
        ``fakeram7_64x28`` and ``fakeregfile_64x64``.
@@ -168,8 +170,8 @@ First review
        the simulation models are our own.
      - The bench and gate-level simulation with our SRAM models. The bench
        passes with the project's models, and so did the sign-off gate-level
-       simulation of the bank's synthesis and final netlists (run B12); the
-       top's gate-level simulation has not run to its end.
+       simulation of the bank's synthesis and final netlists (runs B12,
+       B15 and B16) and of the top's (run T21, 22 of 22).
 
 The reviewers found these parts of the plan sound:
 

@@ -13,7 +13,8 @@ WNS and hold of a routed run are the ECO stage's, against extracted
 parasitics at SS and FF, DRC is the detailed router's count at its end, and
 a global run's WNS is after its repair against global-route parasitics
 (T18 and T20 give the tree stage's). Area is
-the core area. The RTL column gives the commit of the RTL; runs before a
+the core area. A sign-off row gives the sign-off run's worst setup and
+hold over every mode and corner. The RTL column gives the commit of the RTL; runs before a
 landing used the flow scripts of the working tree at that time. T10 was
 stopped in placement when its RTL changed.
 
@@ -61,6 +62,8 @@ T21  l2c        global    f986b8f -55.4     -172        -10.6  0         —    
 B15  l2c_bank   detailed  f986b8f —         —           —      0         1,371  34,269       B14 again; stopped after 18 passes
 B15  l2c_bank   final     f986b8f -63.9     —           8.9    0         1,793  34,269       five passes; ECO, GDS, sign-off
 T21  l2c        final     f986b8f -78.9     —           -36.8  0         8,654  181,167      three passes; ECO, GDS
+T21  l2c        sign-off  f986b8f -82.3     —           -51.1  0         8,654  181,167      full run: SIGNOFF FAIL, 20 passed
+B16  l2c_bank   final     f986b8f -55.4     —           17.0   0         682    34,269       hold delay cells; sign-off OPEN
 ==== ========== ========= ======= ========= =========== ====== ========= ====== ============ ======================================
 
 Area is the core area of the level; the bank's cells, taps and macros fill

@@ -674,3 +674,116 @@ points are the VSS terminals of banks 0 and 2 at x 145.2 um (50.4 and
 50.0 mV, ``ir/VSS.voltage.csv``), where VDD's are not; T21 holds the
 bank's abstract from its tree stage, which T20r did not. Neither cause was
 found in this session.
+
+Top sign-off (T21)
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/l2c.toml --record -j 4`` on T21 (the routed top,
+with B15's GDS, abstract and views for the banks) ran for 3 hours 2
+minutes, 3 of them in drc, which drew 378 of the die's 1,888 windows.
+Its excerpt is ``runs/signoff_T21.txt`` and its figures are the ``l2c``
+rows of ``runs/signoff.csv``::
+
+    SIGNOFF FAIL l2c (not signed off): 20 passed; failed: macros, drc,
+      clocks, levels; open: routing, ir, lvs, slack, electrical
+
+Passed: lock, design, bench, size, structure, placement, grid, equiv,
+crossings, rtl, parasitics, corners, power (411.7 mW, the banks 91.2 mW
+each), coverage, exceptions, constrained, sdc, gatesim (22 of 22),
+mutants and goals.
+
+================ ============================================================
+Check            Items
+================ ============================================================
+slack            setup func SS -82.3 ps on 8 of 19,404 endpoints
+                 (``u_writeback.ready_q[2]`` to ``u_bank2/wb_ready``), output
+                 setup -25.5 ps on 8 fill outputs; hold -51.1 ps at FF on
+                 824 endpoints in both modes (-17.5 ns in all), -36.2 ps at
+                 TT (473), -15.7 ps at SS (68)
+electrical       slew over 320 ps on 270 pins at SS, 220 at TT, 243 at FF,
+                 worst 554 ps at the writeback buffer's write-mask inputs;
+                 the port-buffer items pass
+clocks           port registers up to 137 ps from the mean arrival at SS
+                 (87 of 4,012 over 50 ps; 4 at TT and at FF)
+macros           the abstract that T21 was built with (the bank's tree
+                 stage) differs from the routed bank's in 9 layers
+ir               6.57% on VDD, 7.20% on VSS (as in the three-check run)
+routing          29 of 32 items, 1,388 shorts among them
+drc              1,382 markers in 13 rules, spacing, bends and via spacing
+                 on M4 to V6, around x 400 to 430 um, y 145 to 160 um
+lvs              568 shorts, VDD to VSS among them
+levels           the bank's own run that it reads (B15) says FAIL, since it
+                 was made before the bank's pending rows
+================ ============================================================
+
+The hold misses all end at core 2's and core 3's ingress registers. In
+the worst path (``runs/signoff_T21.txt``, and the run's
+``timing/func/FF/hold.rpt``) the reference register's clock reaches it at
+357 ps through five delay buffers that the tree builder inserted for
+balance, and the ingress register's at 449 ps through ``wire30256``, a
+long-wire buffer on the clock net that alone takes 103 ps at FF. The tuning, made at the tree stage on
+estimated wires, had every port register within 32 ps of the mean; the
+routed wire there is slower. A hold ECO on the routed database, or the
+tuning repeated after global route, is what this calls for.
+
+Memory: the command's own process grew to about 94 GB, resident and
+swapped, between about 25 and 90 minutes into the run, and fell to 11 GB
+when lvs ended (at 5,441 s); which check held the memory was not
+confirmed. The machine has 48 GB, so swap files of 106 GB in all were
+added under ``/var/cache`` while it ran. The bank's run (B15) needed no
+swap.
+
+Bank hold repair with the kit's delay cells (B16)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+B15's routed bank held 7,443 hold buffers, all BUFx2, among 26,621 cells
+(SRAMs, fillers, taps and decaps left out; counted on ``final.odb``). Traced to
+the register pin that each chain ends on, 4,182 of them delay scan inputs
+(SI) and 2,021 data inputs; 1,505 of those on data inputs and 909 on scan
+inputs stand along the pin edge (y under 6 um), where the input registers
+are. 133 hold buffers stood in the 10 um square at x 150 to 160 um of
+that edge, and cells filled up to 77% of the area at x 170 to 200 um against
+the 40% placement density; B15's router left 502 of its 1,793 violations
+within 10 um of that edge. B12, which
+routed to 30 violations, had a hold margin of 10 ps and no port buffers.
+
+B16 is B15 from its placed database (same synthesis, scan, floorplan and
+placement) with the kit's delay cells (``HB*xp67``) allowed for the bank's
+hold repair too (``HOLD_DELAY_CELLS = 1``, as at the top since T21), in
+the tree and global-route stages. Detailed routing stopped after five
+passes as before, on 8 threads:
+
+=========================== ============= =============
+Figure                      B15           B16
+=========================== ============= =============
+Tree stage setup, hold (ps) -4.2, -16.7   +12.0, -16.4
+Global-route repair (ps)    -12.7, +25.0  -31.5, +25.0
+Hold cells, routed          7,443 BUFx2   4,589 (4,579 HB)
+Cells, routed               26,621        23,788
+Violations after pass 0     16,677        9,991
+Violations after pass 1     5,444         2,901
+Violations after pass 2     4,869         2,569
+Violations after pass 3     2,211         798
+Violations after pass 4     1,793         682
+Detailed route, elapsed     72 min        49 min
+ECO setup, hold (ps)        -63.9, +8.9   -55.4, +17.0
+=========================== ============= =============
+
+At the pin edge 10 leftovers remain (B15: 502 within 10 um of it, 481 of
+them at x 170 to 200 um); 642 lie at the row of SRAM pins, y 30 to 40 um
+(B15: 1,221): 254 at the way-1 tag SRAM's pins (x 80 um), 123 and 103 at the
+mouths of the data channels of slices 1 and 2 (x 120 and 190 um), and the
+rest at the other channels. Its fifth pass took 3 minutes (B15's: 10).
+
+``signoff run signoff/l2c_bank.toml --record -j 4`` on B16 (31 minutes,
+beside the top's run and B16b's route) ended::
+
+    SIGNOFF OPEN l2c_bank (not signed off): 22 passed; open: routing,
+      drc, lvs, slack, electrical
+
+with every failed item on the pending list: setup func SS -55.4 ps on
+135 of 9,438 endpoints (a decode register to ``event_info[5]``; B15
+-63.9 ps on 16), slew over 320 ps on 3 pins at SS and 15 at FF (worst
+442 ps at ``place2478/A``), 186 routing shorts, 25 drc markers (B15: 139)
+and 43 LVS shorts (B15: 104). Hold passes in both modes at every corner
+(+17.0 ps at FF), and ir gives 0.73% on VDD and 0.76% on VSS.
