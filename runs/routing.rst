@@ -680,7 +680,8 @@ Top sign-off (T21)
 
 ``signoff run signoff/l2c.toml --record -j 4`` on T21 (the routed top,
 with B15's GDS, abstract and views for the banks) ran for 3 hours 2
-minutes, 3 of them in drc, which drew 378 of the die's 1,888 windows.
+minutes, most of it in drc, whose windows ran from the first minutes to
+the end; it drew 378 of the die's 1,888 windows.
 Its excerpt is ``runs/signoff_T21.txt`` and its figures are the ``l2c``
 rows of ``runs/signoff.csv``::
 

@@ -124,7 +124,8 @@ Open:
   pins near y 37 um. Hold passes in both modes at every corner (+17.0 ps
   at FF).
 - The top's full sign-off run (T21, `signoff run signoff/l2c.toml
-  --record -j 4`, 3 hours, 3 of them in drc) ends SIGNOFF FAIL with 20
+  --record -j 4`, 3 hours, most of it in drc, whose windows ran from the
+  run's first minutes to its end) ends SIGNOFF FAIL with 20
   checks passed, among them bench, gatesim (22 of 22), equiv, rtl,
   mutants, crossings, coverage, power (411.7 mW) and sdc. It misses setup
   at SS by 82.3 ps on 8 endpoints (the writeback buffer's ready register
