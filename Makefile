@@ -194,8 +194,11 @@ ROUTE_THREADS := 8
 $(TOP)/%: ROUTE_THREADS := 14
 # B15's router, left to its 64 passes, still had 1,371 violations after 18
 # of them (478 after the 17th) at 10 to 15 minutes a pass, most of them
-# in a few windows, so the bank stops after its fifth pass (1,793 there).
-$(BANK)/%: export ROUTE_END_ITER := 4
+# in a few windows, so the bank stopped after its fifth pass (1,793 there).
+# With the kit's delay cells for hold (B16) the fifth pass left 682, and the
+# passes after it took 1 to 9 minutes each: 34 were left after the
+# twentieth (B16b), 14 after the seventeenth.
+$(BANK)/%: export ROUTE_END_ITER := 19
 $(TOP)/%: export ROUTE_END_ITER := 2
 %/route.md5: %/grt.odb flow/route.tcl $(OPENROAD_COMMON) FORCE
 	$(call stamp,$(ROUTE_THREADS) $(ROUTE_END_ITER))
