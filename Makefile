@@ -196,8 +196,8 @@ $(TOP)/%: ROUTE_THREADS := 14
 # of them (478 after the 17th) at 10 to 15 minutes a pass, most of them
 # in a few windows, so the bank stopped after its fifth pass (1,793 there).
 # With the kit's delay cells for hold (B16) the fifth pass left 682, and the
-# passes after it took 1 to 9 minutes each: 34 were left after the
-# twentieth (B16b), 14 after the seventeenth.
+# fifteen passes after it took under 10 minutes each, 48 in all: 34 were
+# left after the twentieth (B16b), 14 after the seventeenth.
 $(BANK)/%: export ROUTE_END_ITER := 19
 $(TOP)/%: export ROUTE_END_ITER := 2
 %/route.md5: %/grt.odb flow/route.tcl $(OPENROAD_COMMON) FORCE

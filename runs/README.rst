@@ -64,6 +64,7 @@ B15  l2c_bank   final     f986b8f -63.9     —           8.9    0         1,793
 T21  l2c        final     f986b8f -78.9     —           -36.8  0         8,654  181,167      three passes; ECO, GDS
 T21  l2c        sign-off  f986b8f -82.3     —           -51.1  0         8,654  181,167      full run: SIGNOFF FAIL, 20 passed
 B16  l2c_bank   final     f986b8f -55.4     —           17.0   0         682    34,269       hold delay cells; sign-off OPEN
+B16b l2c_bank   final     f986b8f -55.3     —           15.2   0         34     34,269       twenty passes; drc clean
 ==== ========== ========= ======= ========= =========== ====== ========= ====== ============ ======================================
 
 Area is the core area of the level; the bank's cells, taps and macros fill

@@ -788,3 +788,47 @@ with every failed item on the pending list: setup func SS -55.4 ps on
 442 ps at ``place2478/A``), 186 routing shorts, 25 drc markers (B15: 139)
 and 43 LVS shorts (B15: 104). Hold passes in both modes at every corner
 (+17.0 ps at FF), and ir gives 0.73% on VDD and 0.76% on VSS.
+
+Bank route to twenty passes (B16b)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+B16b is B16 from its global-route database, with the detailed router
+allowed twenty passes (``ROUTE_END_ITER = 19``) on 8 threads. Its first
+five passes gave B16's counts exactly; then:
+
+====== ============ ============
+Pass   Violations   Elapsed
+====== ============ ============
+5      581          2.9 min
+7      497          2.5 min
+9      362          6.1 min
+11     226          4.5 min
+13     69           3.4 min
+16     14           9.4 min
+17     43           1.6 min
+19     34           0.1 min
+====== ============ ============
+
+The route took 1 hour 46 minutes beside the top's sign-off run, B16's
+sign-off run and CI. 31 of the 34 leftovers are M4 shorts in the corner
+at x 10 to 40 um, y 110 to 120 um, over slice 0's SRAMs, on nets
+that the global router had led through gcells of no capacity (its stage
+reports 0 overflow in routable gcells and 206 in gcells of no capacity;
+B15's 235); the other three lie at the SRAM pin row. The ECO ended at
+-55.3 ps of setup and +15.2 ps of hold (B16: -55.4 and +17.0).
+
+``signoff run signoff/l2c_bank.toml --record -j 8`` on B16b (about 25
+minutes, beside CI; excerpt ``runs/signoff_B16b.txt``, figures in the
+``l2c_bank`` rows of ``runs/signoff.csv``) ended::
+
+    SIGNOFF FAIL l2c_bank (not signed off): 22 passed; failed: drc; open:
+      routing, lvs, slack, electrical
+
+drc failed only on its pending row: the kit's deck found no marker, so
+nothing failed under ``l2c_bank:drc:*``, and the row is removed. LVS
+found one short, joining VDD, VSS, ``net2467`` and ``net2493`` on M4 in
+the corner above; routing 42 markers (39 there, 3 at SRAM pins). Setup
+(-55.3 ps at SS on 143 endpoints) and slew (3 pins at SS, 15 at FF) are
+B16's; hold passes in both modes at every corner (+15.2 ps at FF), and
+ir gives 0.73% on VDD and 0.76% on VSS. With the row removed, every
+failed item is on the pending list.

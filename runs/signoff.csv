@@ -30,10 +30,10 @@ l2c_bank,core_area_um2,34268.8
 l2c_bank,die_area_um2,34420.5
 l2c_bank,excepted_endpoints,0
 l2c_bank,exceptions,1
-l2c_bank,hold_slack_ns,0.017015
+l2c_bank,hold_slack_ns,0.015249
 l2c_bank,period_ns,1
-l2c_bank,power_mw,91.0612
-l2c_bank,setup_slack_ns,-0.055366
+l2c_bank,power_mw,91.0629
+l2c_bank,setup_slack_ns,-0.055332
 l2c_bank,synth_cells,16890
 l2c_bank,timed_endpoints,23598
-l2c_bank,wire_length_um,360972
+l2c_bank,wire_length_um,361195

@@ -11,9 +11,10 @@ fabric with its writeback and refill buffers, and the register port.
 ![Routed top level with its four banks, from the GDS, metals M1 to M6 (run T21 with bank B15)](runs/l2c_routed.png)
 
 The design is not signed off. Both levels are routed and streamed and have
-a full sign-off record (`runs/signoff.csv`): the bank (run B16) ends
-SIGNOFF OPEN, with every failed item on the pending list; the top (run
-T21, built with bank B15 inside) ends SIGNOFF FAIL with 20 checks passed.
+a full sign-off record (`runs/signoff.csv`): the bank (run B16b) passes
+22 checks, drc among them, and every item that it fails is now on the
+pending list; the top (run T21, built with bank B15 inside) ends SIGNOFF
+FAIL with 20 checks passed.
 The run records in `runs/` say how far each run got and what failed.
 
 ## Targets
@@ -28,34 +29,35 @@ Figures are from the commit named in *Status* below; the run records in
 | Throughput at queue depth 2, 4, 8 | at least 0.9 at each | 0.918, 0.937, 0.960 | `scripts/throughput_depths.sh` |
 | Coverage, lines and branches | at least 90% | top 100% and 100%, bank 100% and 100% (one exclusion) | `signoff run --only coverage` |
 | Mutants caught | at least 85% | top draw 27 of 30 (90%), control 18 of 20; bank draw 28 of 30 (93%), control 19 of 20 | `signoff run --only mutants` |
-| Bank cells | about 22,000 | 16,906 at synthesis (depth 8 is the largest legal), 17,996 placed (with 696 port buffers), 23,788 routed (B15: 26,621) | synthesis, B16 |
+| Bank cells | about 22,000 | 16,906 at synthesis (depth 8 is the largest legal), 17,996 placed (with 696 port buffers), 23,788 routed (B15: 26,621) | synthesis, B16b |
 | Top's own cells | about 17,000 | 35,526 at synthesis, 47,717 placed (with 4,101 port buffers), 54,955 routed | synthesis, T21 |
-| Placed cells, 4 banks and top | about 105,000 | 119,701 placed (4 x 17,996 and 47,717); 150,107 routed (4 x 23,788 and 54,955) | B16, T21 |
+| Placed cells, 4 banks and top | about 105,000 | 119,701 placed (4 x 17,996 and 47,717); 150,107 routed (4 x 23,788 and 54,955) | B16b, T21 |
 | SRAMs | 68 | 68 (64 in banks, 4 at the top) | synthesis |
 | Channel between partitions | at most 12 um | 11.52 um | floorplan |
 | Outline | about twice as wide as tall, fixed at RTL freeze | 583.5 x 311.0 um (1.88:1), 181,489 um2; 182,000 um2 proposed for `die_area_um2` | T20 |
-| Bank utilization | 54% | 48.5% (3,643 um2 of cells and 12,992 um2 of SRAMs in 34,269 um2; pending: the logic band needs 38 um to route) | B16 sign-off |
-| SLVT share | at most 35% of cells | bank 13.7%, top 6.9% (routed) | B16, T21 |
+| Bank utilization | 54% | 48.5% (3,643 um2 of cells and 12,992 um2 of SRAMs in 34,269 um2; pending: the logic band needs 38 um to route) | B16b sign-off |
+| SLVT share | at most 35% of cells | bank 13.7%, top 6.9% (routed) | B16b, T21 |
 | Placed setup slack at SS, bank (ideal clock) | about -50 ps or better | +3.5 ps (B15), -17.4 ps (B12) | B15 |
 | Placed setup slack at SS, top (ideal clock) | about -50 ps or better | -29.1 ps (T21), -40.5 ps (T20) | T21 |
 | Ingress to grant, placed | 800 ps budget | 463.3 ps of path (T21); +390 ps of slack in the 1,000 ps cycle (T20) | T21 |
-| Routed setup, bank, sign-off (SS, TT, FF) | no negative slack | func -55.4 (135 endpoints), +123.2, +194.4 ps; shift +4,884, +5,348, +5,599 ps | B16 sign-off |
-| Routed hold, bank, sign-off (SS, TT, FF) | no negative slack | func +45.0, +32.1, +17.0 ps; shift +45.0, +32.1, +17.0 ps | B16 sign-off |
-| Bank clock at SS and FF, routed (flow's report) | — | SS: registers 284 to 349 ps, 2% to 98% skew 53 ps, SRAMs 253 to 390 ps; FF: registers 162 to 205 ps, skew 34 ps, SRAMs 162 to 260 ps | B16 final |
-| Static IR drop, bank | 1% (estimate) | VDD 0.73%, VSS 0.76% at the way-0 tag SRAM (sign-off `ir`) | B16 sign-off |
+| Routed setup, bank, sign-off (SS, TT, FF) | no negative slack | func -55.3 (143 endpoints), +123.0, +193.5 ps; shift +4,884, +5,347, +5,598 ps | B16b sign-off |
+| Routed hold, bank, sign-off (SS, TT, FF) | no negative slack | func +45.0, +32.1, +15.2 ps; shift +45.0, +32.1, +15.2 ps | B16b sign-off |
+| Bank clock at SS and FF, routed (flow's report) | — | SS: registers 284 to 349 ps, 2% to 98% skew 52 ps, SRAMs 255 to 390 ps; FF: registers 162 to 205 ps, skew 33 ps, SRAMs 164 to 260 ps | B16b final |
+| Static IR drop, bank | 1% (estimate) | VDD 0.73%, VSS 0.76% at the way-0 tag SRAM (sign-off `ir`) | B16b sign-off |
 | Routed top, flow's final report (SS, FF) | no negative slack | func setup -64.3, +33.4 ps; hold -14.7, -52.3 ps (on the bank's tree-stage views); 8,654 router violations left | T21 final |
 | Routed setup, top, sign-off (SS, TT, FF) | no negative slack | func -82.3 (8 endpoints), +0.05, +32.4 ps; shift +2,293, +3,453, +4,032 ps | T21 sign-off |
 | Routed hold, top, sign-off (SS, TT, FF) | no negative slack | func and shift -15.7 (68 endpoints), -36.2 (473), -51.1 ps (824) | T21 sign-off |
 | Top clock at SS and FF, routed (flow's report) | — | SS: registers 473 to 709 ps, 2% to 98% skew 125 ps; FF: 310 to 456 ps, skew 74 ps; port registers' skew at sign-off 137 ps at SS (50 ps allowed) | T21 final and sign-off |
 | Flat timing, both levels (SS, FF) | no negative slack | func setup -108.8, +49.9 ps; func hold -24.8, -67.9 ps; shift setup +1,315.5, +3,257.6 ps; shift hold -24.8, -67.9 ps | `runs/flat_sta_T21.txt` (T21 with B15) |
 | Static IR drop, top | 2% (estimate) | VDD 6.57% at the refill buffer SRAM, VSS 7.20% at bank 0 (sign-off `ir`) | T21 sign-off |
-| Sign-off | SIGNOFF PASS at every level | bank: SIGNOFF OPEN, 22 checks passed, open routing, drc, lvs, slack, electrical (B16); top: SIGNOFF FAIL, 20 checks passed, failed macros, drc, clocks, levels, open routing, ir, lvs, slack, electrical (T21); both recorded in `runs/signoff.csv` | B16 and T21 sign-off |
+| Sign-off | SIGNOFF PASS at every level | bank: 22 checks passed, drc among them, open routing, lvs, slack, electrical (B16b; its verdict reads FAIL on drc's pending row, which nothing failed under and which is now removed); top: SIGNOFF FAIL, 20 checks passed, failed macros, drc, clocks, levels, open routing, ir, lvs, slack, electrical (T21); both recorded in `runs/signoff.csv` | B16b and T21 sign-off |
 
 ## Status
 
-Figures above come from runs B16 and T21. B16 is the bank, built with the
-flow of commit ec92bae from B15's placed database; its sign-off record is in
-that commit. T21 is the top, built with the flow of commit b8103eb on the
+Figures above come from runs B16b and T21. B16b is the bank, built with
+the flow of commit 9b99c5a from B16's global-route database (B16 is B15's
+placed database with the kit's hold cells, commit ec92bae); its sign-off
+record is in commit @C2@. T21 is the top, built with the flow of commit b8103eb on the
 bank's tree-stage views and with B15's GDS inside; its sign-off record is
 in commit 2e4314a. Earlier runs are named where they are quoted; the run
 records in `runs/` name the run of each figure, and `signoff/pending`
@@ -90,15 +92,17 @@ Closed:
   extracted parasitics, final database, netlist, SPEF and GDS, and the bank's
   views one corner per session.
 - Both levels are routed, streamed and signed off in full with
-  `--record`: the bank (run B16) and the top (run T21); see the verdicts
+  `--record`: the bank (run B16b) and the top (run T21); see the verdicts
   and their failing items below. Routed layout pictures from the GDS:
   `runs/l2c_routed.png` (the top with its banks) and
-  `runs/l2c_bank_routed.png`; excerpts of the two runs in
-  `runs/signoff_B16.txt` and `runs/signoff_T21.txt`.
+  `runs/l2c_bank_routed.png`; excerpts of the runs in
+  `runs/signoff_B16b.txt`, `runs/signoff_B16.txt` and
+  `runs/signoff_T21.txt`.
 - The bank's hold repair uses the kit's delay cells (B16): 4,589 hold cells
   where B15 had 7,443 buffers, and its detailed router left 682 violations
   after five passes (B15: 1,793), 10 of them within 10 um of the pin edge
-  (B15: 502).
+  (B15: 502). With twenty passes (B16b) 34 are left, and the kit's deck
+  finds no marker in the bank's GDS.
 - The top's flow tunes the clock of its port registers toward the mean
   arrival that the port budgets count from, and repairs hold with the kit's
   delay cells: T21 took 4,615 hold cells at its tree (T20: 14,079 buffers),
@@ -112,17 +116,18 @@ Closed:
   supply feed points for IR drop.
 
 Open:
-- The bank's full sign-off run (B16, `signoff run signoff/l2c_bank.toml
-  --record`) ends SIGNOFF OPEN: 22 checks passed, among them bench,
-  gatesim (22 of 22), equiv, rtl, mutants (28 of 30 and 19 of 20),
-  crossings, clocks, macros, power and ir (0.73% and 0.76%), and every
+- The bank's full sign-off run (B16b, `signoff run signoff/l2c_bank.toml
+  --record -j 8`) passes 22 checks, among them bench, gatesim (22 of 22),
+  equiv, rtl, mutants (28 of 30 and 19 of 20), crossings, clocks, macros,
+  drc, power and ir (0.73% and 0.76%). Its verdict reads FAIL only because
+  nothing failed under drc's pending row, which is now removed, so every
   failed item is a row of `signoff/pending`. It misses setup in the
-  functional mode at SS, -55.4 ps on 135 of 9,438 endpoints (a decode
+  functional mode at SS, -55.3 ps on 143 of 9,438 endpoints (a decode
   register to `event_info[5]`); slew on 3 pins at SS and 15 at FF (worst
-  442 ps); and routing, drc (25 markers) and lvs (43 shorts) on the
-  detailed router's 682 leftovers after five passes, at the row of SRAM
-  pins near y 37 um. Hold passes in both modes at every corner (+17.0 ps
-  at FF).
+  442 ps); routing (42 markers) and lvs (one short joining VDD, VSS and
+  two nets) at the detailed router's 34 leftovers, on M4 over slice 0's
+  SRAMs, where the global router led two nets through gcells of no
+  capacity. Hold passes in both modes at every corner (+15.2 ps at FF).
 - The top's full sign-off run (T21, `signoff run signoff/l2c.toml
   --record -j 4`, 3 hours, most of it in drc, whose windows ran from the
   run's first minutes to its end) ends SIGNOFF FAIL with 20
@@ -147,8 +152,9 @@ Open:
   logic, through three hold buffers at the bank's input) and hold
   -67.9 ps at FF (core 3's data inputs), shift setup +1,315.5 ps
   (`runs/flat_sta_T21.txt`). The scan shift simulation passes all 24
-  chains of both final netlists, and the scan-path proof passes on both.
-  Flat timing with B16 has not been run.
+  chains of T21's final netlist with B15's and the 4 chains of B16b's,
+  and the scan-path proof passes on B16b's and T21's final netlists.
+  Flat timing with B16 or B16b has not been run.
 - The top's clock tree: registers at SS 473 to 709 ps, 2% to 98% skew
   125 ps (T21), and the east banks' clock pins 131 ps after their target
   at SS (T19), because the clock enters at the west edge.
@@ -156,12 +162,13 @@ Open:
   before the tag clear ends, against the Interface document (pending).
 - The bank is 23% under the planned cell count at synthesis and the top
   about twice over it. Nothing is padded or cut.
-- CI passed in a clean clone of ec92bae in 22.6 minutes, beside a
-  detailed route (bench, coverage and mutants of the top; lock, design and
+- CI passed in a clean clone of 9b99c5a in 21.8 minutes, beside the
+  bank's sign-off run, and of ec92bae in 22.6 minutes (bench, coverage and mutants of the top; lock, design and
   coverage of the bank; the bank placed with `signoff run --early`; the
   top's synthesis with `--early`; the floorplan check and its failure case;
   the reset simulation and its failure cases; the scan-path proof's
-  failure case). Later commits change only the README.
+  failure case). Later commits change only a comment in the Makefile,
+  the records, `signoff/pending` and the README.
 
 ## Build and test
 
