@@ -57,7 +57,7 @@ Figures are from the commit named in *Status* below; the run records in
 Figures above come from runs B16b and T21. B16b is the bank, built with
 the flow of commit 9b99c5a from B16's global-route database (B16 is B15's
 placed database with the kit's hold cells, commit ec92bae); its sign-off
-record is in commit @C2@. T21 is the top, built with the flow of commit b8103eb on the
+record is in commit d496956. T21 is the top, built with the flow of commit b8103eb on the
 bank's tree-stage views and with B15's GDS inside; its sign-off record is
 in commit 2e4314a. Earlier runs are named where they are quoted; the run
 records in `runs/` name the run of each figure, and `signoff/pending`
