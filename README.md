@@ -48,7 +48,7 @@ Figures are from the commit named in *Status* below; the run records in
 | Routed setup, top, sign-off (SS, TT, FF) | no negative slack | func -82.3 (8 endpoints), +0.05, +32.4 ps; shift +2,293, +3,453, +4,032 ps | T21 sign-off |
 | Routed hold, top, sign-off (SS, TT, FF) | no negative slack | func and shift -15.7 (68 endpoints), -36.2 (473), -51.1 ps (824) | T21 sign-off |
 | Top clock at SS and FF, routed (flow's report) | — | SS: registers 473 to 709 ps, 2% to 98% skew 125 ps; FF: 310 to 456 ps, skew 74 ps; port registers' skew at sign-off 137 ps at SS (50 ps allowed) | T21 final and sign-off |
-| Flat timing, both levels (SS, FF) | no negative slack | func setup -108.8, +49.9 ps; func hold -24.8, -67.9 ps; shift setup +1,315.5, +3,257.6 ps; shift hold -24.8, -67.9 ps ; with B16b: func setup -128.0, +50.5 ps, hold -24.9, -67.8 ps | `runs/flat_sta_T21.txt` (T21 with B15), `runs/flat_sta_T21_B16b.txt` |
+| Flat timing, both levels (SS, FF) | no negative slack | func setup -108.8, +49.9 ps; func hold -24.8, -67.9 ps; shift setup +1,315.5, +3,257.6 ps; shift hold -24.8, -67.9 ps; with B16b: func setup -128.0, +50.5 ps, hold -24.9, -67.8 ps | `runs/flat_sta_T21.txt` (T21 with B15), `runs/flat_sta_T21_B16b.txt` |
 | Static IR drop, top | 2% (estimate) | VDD 6.57% at the refill buffer SRAM, VSS 7.20% at bank 0 (sign-off `ir`) | T21 sign-off |
 | Sign-off | SIGNOFF PASS at every level | bank: 22 checks passed, drc among them, open routing, lvs, slack, electrical (B16b; its verdict reads FAIL on drc's pending row, which nothing failed under and which is now removed); top: SIGNOFF FAIL, 20 checks passed, failed macros, drc, clocks, levels, open routing, ir, lvs, slack, electrical (T21); both recorded in `runs/signoff.csv` | B16b and T21 sign-off |
 
