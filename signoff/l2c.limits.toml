@@ -87,3 +87,9 @@ max = 9
 figure = "hit_latency_spread_cycles"
 value = "max(bench_hit_latency_bank0, bench_hit_latency_bank1, bench_hit_latency_bank2, bench_hit_latency_bank3) - min(bench_hit_latency_bank0, bench_hit_latency_bank1, bench_hit_latency_bank2, bench_hit_latency_bank3)"
 max = 0
+
+# Outline at 54% partition utilization: two banks of 280.8 x 107.5 um, the
+# spine, both edge strips and the channel give 583.5 x 281.4 um
+[[goal]]
+figure = "die_area_um2"
+max = 164500
