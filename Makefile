@@ -58,6 +58,7 @@ $(BANK)/%: export MAX_ROUTING_LAYER := M5
 # violations, most of them on M2 (B11); at 0.40 they spread over most of it.
 $(BANK)/%: export PLACE_DENSITY := 0.40
 $(BANK)/%: export PINS_TCL := flow/pins_bank.tcl
+$(BANK)/%: export SRAM_CHANNEL_BUFFERS := 1
 $(BANK)/%: export CLOCK_GATE_SPAN_UM :=
 $(BANK)/%: export ROUTE_OVERFLOW_LIMIT := 0
 $(BANK)/%: export ROUTE_LAYER_ADJUST := M2 0.3
@@ -88,13 +89,18 @@ $(TOP)/%: export BLOCKS := l2c_bank
 $(TOP)/%: export BLOCK_DIR_l2c_bank := $(BANK)
 $(TOP)/%: export SDC_FUNC := constraints/l2c_func.sdc
 $(TOP)/%: export MAX_ROUTING_LAYER := M7
-$(TOP)/%: export PLACE_DENSITY := 0.60
+# T21 packed the spine's logic into two clusters at the banks' pin ranges at
+# 55 to 80% (20 to 28 pins per um2), and its detailed router left 8,654
+# violations, most of them on M2 to M4 inside the clusters; the spine is 21%
+# full on average.
+$(TOP)/%: export PLACE_DENSITY := 0.40
 $(TOP)/%: export PINS_TCL := flow/pins_top.tcl
+$(TOP)/%: export SRAM_CHANNEL_BUFFERS :=
 $(TOP)/%: export CLOCK_GATE_SPAN_UM := 80
 # T20 kept 3 of overflow in routable gcells after twenty rounds, in the north
 # strip at core 2's pin group, and went on to detailed routing with them.
 $(TOP)/%: export ROUTE_OVERFLOW_LIMIT := 3
-$(TOP)/%: export ROUTE_LAYER_ADJUST :=
+$(TOP)/%: export ROUTE_LAYER_ADJUST := M2 0.3
 $(TOP)/%: export ROUTE_ROUNDS := 20
 # T20's ingress registers were clocked up to 60 ps after the mean arrival
 # that the port budgets count from, and each core input took about seven hold
@@ -151,9 +157,9 @@ $(TOP)/pdn.odb: $(TOP)/pdn.md5
 # Placement
 PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/report.tcl $(OPENROAD_COMMON)
 $(BANK)/place.md5: $(BANK)/pdn.odb $(PLACE_SCRIPTS) flow/pins_bank.tcl $(BANK_SDC) FORCE
-	$(call stamp,$(PLACE_DENSITY))
+	$(call stamp,$(PLACE_DENSITY) $(SRAM_CHANNEL_BUFFERS))
 $(TOP)/place.md5: $(TOP)/pdn.odb $(PLACE_SCRIPTS) flow/pins_top.tcl $(TOP_SDC) FORCE
-	$(call stamp,$(PLACE_DENSITY))
+	$(call stamp,$(PLACE_DENSITY) $(SRAM_CHANNEL_BUFFERS))
 
 %/place.odb: %/place.md5
 	$(OPENROAD) flow/place.tcl -log $*/place.log

@@ -23,3 +23,32 @@ set bank_budget(credit)   250
 set bank_budget(fill)     450
 set bank_budget(memory)   450
 set bank_budget(register) 450
+
+# Minimum (hold) side in ps, counted the same way: the earliest time at
+# which the top's side can change an input after the mean clock arrival.
+# Each figure is the earliest arrival that the routed top (T21, with the
+# routed bank B16b's views) gave at FF over the four bank instances, less
+# 15 ps for a change of the top's clock tree, rounded down to 5 ps and not
+# below 0. The bank pads an input for hold only for what lies beyond it.
+#
+#   port                          earliest at FF   minimum side
+#   cmd_* (crossbar registers)        -6.9               0
+#   csr_wdata, csr_write              12.4               0
+#   mreq_ready, rf_valid              16.5               0
+#   rf_beat                           24.8               5
+#   csr_req                           27.9              10
+#   rf_avail, wb_pending, wb_ready    30.8              15
+#   rf_data                           42.5              25
+#   csr_addr                          44.0              25
+#   rf_err                            77.4              60
+#   rst_n                            150.8             135
+
+set bank_hold(command)  0
+set bank_hold(fast)     0
+set bank_hold(beat)     5
+set bank_hold(request)  10
+set bank_hold(ready)    15
+set bank_hold(refill)   25
+set bank_hold(address)  25
+set bank_hold(error)    60
+set bank_hold(reset)    135

@@ -38,7 +38,7 @@ set outside [at_mean_arrival clk]
 # Command port, from the crossbar register
 set command_inputs [get_ports {cmd_valid cmd_op* cmd_core* cmd_tag* cmd_line* cmd_beat* cmd_half cmd_data* cmd_mask*}]
 set_input_delay {*}$outside -max $bank_budget(command) $command_inputs
-set_input_delay {*}$outside -min 0 $command_inputs
+set_input_delay {*}$outside -min $bank_hold(command) $command_inputs
 set_output_delay {*}$outside -max $bank_budget(credit) [get_ports cmd_credit]
 set_output_delay {*}$outside -min 0 [get_ports cmd_credit]
 
@@ -50,20 +50,26 @@ set_output_delay {*}$outside -min 0 $fill_ports
 # Memory requests and refills, at the east end of the spine
 set memory_inputs [get_ports {wb_ready mreq_ready wb_pending rf_avail* rf_valid rf_beat* rf_data* rf_err}]
 set_input_delay {*}$outside -max $bank_budget(memory) $memory_inputs
-set_input_delay {*}$outside -min 0 $memory_inputs
+set_input_delay {*}$outside -min $bank_hold(fast) [get_ports {mreq_ready rf_valid}]
+set_input_delay {*}$outside -min $bank_hold(beat) [get_ports rf_beat*]
+set_input_delay {*}$outside -min $bank_hold(ready) [get_ports {rf_avail* wb_pending wb_ready}]
+set_input_delay {*}$outside -min $bank_hold(refill) [get_ports rf_data*]
+set_input_delay {*}$outside -min $bank_hold(error) [get_ports rf_err]
 set memory_outputs [get_ports {mreq_valid mreq_write mreq_line* mreq_miss rf_req rf_req_miss}]
 set_output_delay {*}$outside -max $bank_budget(memory) $memory_outputs
 set_output_delay {*}$outside -min 0 $memory_outputs
 
 # Register access, from the register block
 set_input_delay {*}$outside -max $bank_budget(register) [get_ports {csr_req csr_write csr_addr* csr_wdata*}]
-set_input_delay {*}$outside -min 0 [get_ports {csr_req csr_write csr_addr* csr_wdata*}]
+set_input_delay {*}$outside -min $bank_hold(fast) [get_ports {csr_write csr_wdata*}]
+set_input_delay {*}$outside -min $bank_hold(request) [get_ports csr_req]
+set_input_delay {*}$outside -min $bank_hold(address) [get_ports csr_addr*]
 set_output_delay {*}$outside -max $bank_budget(register) [get_ports {csr_ack csr_rdata*}]
 set_output_delay {*}$outside -min 0 [get_ports {csr_ack csr_rdata*}]
 
 # Reset and tag clear
 set_input_delay {*}$outside -max $bank_budget(reset) [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min $bank_hold(reset) [get_ports rst_n]
 set_output_delay {*}$outside -max $bank_budget(register) [get_ports init_done]
 set_output_delay {*}$outside -min 0 [get_ports init_done]
 

@@ -28,5 +28,15 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 3000 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+
+# The top's side has the same earliest arrivals as in the functional mode.
+source constraints/l2c_bank_budget.tcl
+set_input_delay {*}$outside -min $bank_hold(beat) [get_ports rf_beat*]
+set_input_delay {*}$outside -min $bank_hold(request) [get_ports csr_req]
+set_input_delay {*}$outside -min $bank_hold(ready) [get_ports {rf_avail* wb_pending wb_ready}]
+set_input_delay {*}$outside -min $bank_hold(refill) [get_ports rf_data*]
+set_input_delay {*}$outside -min $bank_hold(address) [get_ports csr_addr*]
+set_input_delay {*}$outside -min $bank_hold(error) [get_ports rf_err]
+set_input_delay {*}$outside -min $bank_hold(reset) [get_ports rst_n]
 set_output_delay {*}$outside -max 3000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -37,6 +37,9 @@ foreach {layer fraction} $::env(ROUTE_LAYER_ADJUST) {
 # each clock net's non-default rule was dropped), so the router gets ten
 # rounds in the bank (ROUTE_ROUNDS). The top gets twenty: after ten, T20
 # kept 16 of overflow in the north strip at one core's pin group.
+# The router writes its report only where congestion is left, so an old one
+# is removed first.
+file delete $out/congestion.rpt
 global_route -congestion_iterations $::env(ROUTE_ROUNDS) -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
 write_db $out/global_route.odb
 

@@ -31,6 +31,81 @@ write_db $out/repair.odb
 set setup_before_repair [sta::time_sta_ui [sta::worst_slack_cmd max]]
 repair_timing -setup -repair_tns 100 -max_passes 5
 
+# SRAM pins by channel
+# The bank's SRAMs block M1 to M4, so no horizontal track crosses them below
+# M6, and their address pins sit at the top of the pin edges, 80 um above the
+# band. A net that joins pins in two channels (a data SRAM's address and its
+# way's ECC SRAM's, or one address to several slices) was routed straight
+# across the SRAM between them through gcells of no capacity (206 of overflow
+# in B16b), and the detailed router left its shorts to the SRAM's supply pins
+# there. Each channel's pins of such a net get a buffer of their own at the
+# channel's foot in the band, so that every branch runs up its own channel.
+if {$::env(SRAM_CHANNEL_BUFFERS) eq "1"} {
+  set block [ord::get_db_block]
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend spans [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
+  # The channel that a pin on a macro's edge faces, as its west and east
+  # bounds, and the foot of the macros that bound it
+  proc pin_channel {iterm spans core_width} {
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set macro [[$iterm getInst] getBBox]
+    set probe [expr {$pin_x > ([$macro xMin] + [$macro xMax]) / 2 ? [$macro xMax] + 10 : [$macro xMin] - 10}]
+    set west 0
+    set east $core_width
+    set foot [$macro yMin]
+    foreach span $spans {
+      lassign $span x0 y0 x1 y1
+      if {$x1 <= $probe && $x1 > $west} {
+        set west $x1
+      }
+      if {$x0 >= $probe && $x0 < $east} {
+        set east $x0
+      }
+    }
+    foreach span $spans {
+      lassign $span x0 y0 x1 y1
+      if {($x1 == $west || $x0 == $east) && $y0 < $foot} {
+        set foot $y0
+      }
+    }
+    return [list $west $east $foot]
+  }
+
+  set core_width [[$block getCoreArea] xMax]
+  set buffers 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set groups [dict create]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isBlock]} continue
+      dict lappend groups [pin_channel $iterm $spans $core_width] $iterm
+    }
+    if {[dict size $groups] < 2} continue
+    dict for {channel iterms} $groups {
+      lassign $channel west east foot
+      set pins {}
+      foreach iterm $iterms {
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+      set x [ord::dbu_to_microns [expr {($west + $east) / 2}]]
+      set y [expr {[ord::dbu_to_microns $foot] - 1.0}]
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+        -buffer_name channel_buffer_$buffers -net_name channel_net_$buffers
+      incr buffers
+    }
+  }
+  puts "place: $buffers channel buffers for SRAM pins in more than one channel"
+  estimate_parasitics -placement
+  repair_design
+}
+
 # Detailed placement
 # Repair puts buffers along long wires, some of them over the bank's SRAMs,
 # from where legalization must carry them up to 90 um down to the band, so

@@ -68,19 +68,8 @@ modes = ["func"]
 input_ns = [0.0, 0.15]
 
 [[timing.port]]
-name = "rst_n"
-modes = ["func"]
-input_ns = [0.0, 0.15]
-
-[[timing.port]]
 name = "fill_*"
 modes = ["func"]
-output_ns = [0.0, 0.45]
-
-[[timing.port]]
-name = "wb_*"
-modes = ["func"]
-input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
 
 [[timing.port]]
@@ -89,16 +78,77 @@ modes = ["func"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
 
+# The minimum side of an input is the earliest arrival that the top gives
+# it (constraints/l2c_bank_budget.tcl).
 [[timing.port]]
-name = "rf_*"
+name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.135, 0.15]
+
+[[timing.port]]
+name = "wb_*"
+modes = ["func"]
+input_ns = [0.015, 0.45]
 output_ns = [0.0, 0.45]
 
 [[timing.port]]
-name = "csr_*"
+name = "rf_req*"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "rf_valid"
 modes = ["func"]
 input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "rf_beat*"
+modes = ["func"]
+input_ns = [0.005, 0.45]
+
+[[timing.port]]
+name = "rf_avail*"
+modes = ["func"]
+input_ns = [0.015, 0.45]
+
+[[timing.port]]
+name = "rf_data*"
+modes = ["func"]
+input_ns = [0.025, 0.45]
+
+[[timing.port]]
+name = "rf_err"
+modes = ["func"]
+input_ns = [0.06, 0.45]
+
+[[timing.port]]
+name = "csr_req"
+modes = ["func"]
+input_ns = [0.01, 0.45]
+
+[[timing.port]]
+name = "csr_addr*"
+modes = ["func"]
+input_ns = [0.025, 0.45]
+
+[[timing.port]]
+name = "csr_write"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "csr_wdata*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "csr_ack"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "csr_rdata*"
+modes = ["func"]
 output_ns = [0.0, 0.45]
 
 [[timing.port]]
@@ -112,11 +162,86 @@ modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
-# Every port in scan shift
+# Every port in scan shift, with the functional mode's minimum sides, since
+# the top's side is the same
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "mreq_ready"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "rf_valid"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "csr_write"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "csr_wdata*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.135, 3.0]
+
+[[timing.port]]
+name = "rf_beat*"
+modes = ["shift"]
+input_ns = [0.005, 3.0]
+
+[[timing.port]]
+name = "rf_avail*"
+modes = ["shift"]
+input_ns = [0.015, 3.0]
+
+[[timing.port]]
+name = "wb_pending"
+modes = ["shift"]
+input_ns = [0.015, 3.0]
+
+[[timing.port]]
+name = "wb_ready"
+modes = ["shift"]
+input_ns = [0.015, 3.0]
+
+[[timing.port]]
+name = "rf_data*"
+modes = ["shift"]
+input_ns = [0.025, 3.0]
+
+[[timing.port]]
+name = "rf_err"
+modes = ["shift"]
+input_ns = [0.06, 3.0]
+
+[[timing.port]]
+name = "csr_req"
+modes = ["shift"]
+input_ns = [0.01, 3.0]
+
+[[timing.port]]
+name = "csr_addr*"
+modes = ["shift"]
+input_ns = [0.025, 3.0]
