@@ -77,6 +77,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Tie cells
+# Synthesis gives every write-mask pin of the four buffer SRAMs, 256 in all,
+# one TIEHI, which reached them with a slew of 554 ps at SS (T21). Each pin
+# gets a tie cell of its own. The cells are left to the placer, which puts
+# each beside its one load; where the resizer puts them they stand in the
+# SRAMs' keep-outs, off the rails.
+repair_tie_fanout -separation 1.0 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+repair_tie_fanout -separation 1.0 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus UNPLACED
+  }
+}
+
 # Rows, keep-outs and taps
 # Rows are cut 1 um around every bank and SRAM, and pieces narrower than 14 um
 # (the bank channel among them) are removed.

@@ -17,8 +17,25 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
+
+# M9 under the bumps
+# The package has a bump of each rail every 50 um, VDD at x = 25 + 50k and
+# VSS 25 um east of it, and a bump feeds only the M9 straps under its 16 um
+# pad. T21's straps, a pair every 21.6 um, met only two of every three bump
+# columns, which left 108 um between fed columns on both rails and gave
+# 6.57% of drop on VDD and 7.20% on VSS, each in the middle of a gap. Each
+# bump column now has two straps of the widest M9 (2 um) under it, 6 um on
+# either side of its center, and the M8 straps every 10.8 um carry the
+# current across the 25 um to the nearest column of each rail. pdngen takes
+# the first strap of a pair as VSS and the offset as a strap's center, so
+# each rail's straps are given on their own, and it drops a strap that lies
+# within about 2 um of another of the same net.
+foreach {net column} {VDD 25.0 VSS 50.0} {
+  foreach step {-6.0 6.0} {
+    add_pdn_stripe -grid top -layer M9 -nets $net -width 2.0 -pitch 50.0 -offset [expr {$column + $step}]
+  }
+}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
