@@ -25,12 +25,6 @@ estimate_parasitics -placement
 repair_design
 write_db $out/repair.odb
 
-# Setup repair
-# Setup is repaired against ideal clocks already here, so that the placed
-# slack shows what the RTL and the floorplan allow. Hold waits for the tree.
-set setup_before_repair [sta::time_sta_ui [sta::worst_slack_cmd max]]
-repair_timing -setup -repair_tns 100 -max_passes 5
-
 # SRAM pins by channel
 # The bank's SRAMs block M1 to M4, so no horizontal track crosses them below
 # M6, and their address pins sit at the top of the pin edges, 80 um above the
@@ -105,6 +99,12 @@ if {$::env(SRAM_CHANNEL_BUFFERS) eq "1"} {
   estimate_parasitics -placement
   repair_design
 }
+
+# Setup repair
+# Setup is repaired against ideal clocks already here, so that the placed
+# slack shows what the RTL and the floorplan allow. Hold waits for the tree.
+set setup_before_repair [sta::time_sta_ui [sta::worst_slack_cmd max]]
+repair_timing -setup -repair_tns 100 -max_passes 5
 
 # Detailed placement
 # Repair puts buffers along long wires, some of them over the bank's SRAMs,
