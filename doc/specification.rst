@@ -31,13 +31,34 @@ bank partition               ``l2c_bank``, instances ``u_bank0`` to ``u_bank3``
 clock                        ``clk``, one domain, 1.0 ns
 reset                        ``rst_n``, active low, synchronous to ``clk``
 timing modes                 ``func`` (``scan_en`` held low) and ``shift`` (10 ns)
-queue depth                  ``REQ_QUEUE_DEPTH``, planned 4, range 2 to 8
+queue depth                  ``REQ_QUEUE_DEPTH``, set to 8 (planned 4, range 2 to 8)
 ============================ =====================================================
 
-The estimated size is about 22,000 cells and 16 SRAMs per bank, and about
-17,000 cells and four SRAMs of the top's own. ``REQ_QUEUE_DEPTH`` is the
-parameter that moves the size most, because each queue entry holds a whole
-command with its 128 bits of store data.
+Each bank has 16 SRAMs and the top four of its own. The plan estimated about
+22,000 cells per bank and about 17,000 of the top's own. ``REQ_QUEUE_DEPTH``
+is the parameter that moves the size most, because each queue entry holds a
+whole command with its 128 bits of store data, so it is set to 8, the largest
+legal depth and the one nearest the plan. The planned sizes are now the
+measured ones at synthesis with that depth:
+
+=================== ================== ================== ======================
+Level               Planned first      Planned now        Synthesis, depth 8
+=================== ================== ================== ======================
+bank, each          about 22,000       about 17,000       16,890 cells
+top's own logic     about 17,000       about 35,500       35,518 cells
+=================== ================== ================== ======================
+
+The counts leave out the SRAMs and the banks. The bank is under the first
+estimate because its logic is the queue, the SRAM control, two miss
+registers, the SEC-DED datapath and 192 bits of replacement state, which
+come to 3,996 flops and 30 clock gates, and nothing was added to reach a
+size. The top is about twice the first estimate. The 16:1 crossbar is
+about 8,000 cells, and its select is built in four steps along the spine
+with each partial select kept through synthesis (see *Floorplan*). The spare
+latency cycle was spent on a port register beside every core's pins, and
+the top's 8,790 flops are mostly those port registers (1,520), the
+two-entry ingress buffers and the two egress copies of every fill bus. The run records (*Synthesis
+and queue depth*, *Placement*) give the counts at each stage.
 
 Banks and memories
 ------------------
@@ -466,7 +487,8 @@ A bank of 260 x 114 um is 422 rows of 0.27 um. The die's height is two
 banks, the spine and two edge strips (2 x 114 + 30 + 2 x 10 = 278 um). Its
 width is two banks and the channel (2 x 260 + 12 = 532 um), with about 5 um
 left at the west and east edges. This gives about 151,000 um2 at 1.95:1.
-These sizes are the plan's estimates.
+These sizes are the plan's estimates, made with the first cell counts. The
+outline below is sized from the measured cells instead.
 
 Outline
 ~~~~~~~
