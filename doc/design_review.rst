@@ -9,7 +9,12 @@ failing case. Every fix below is in the Specification and the Interface
 document.
 
 The last column names the testbench run by its plusargs, or the flow run,
-that covers the case, and its result at the commit that the README names.
+that covers the case, and its result at the current commit. The RTL and the
+bench have not changed since commit f986b8f, so the bench results are those
+of the full sign-off runs of the bank (B16b) and the top (T21). In both, all
+eleven runs of the bench passed on the RTL, and in gate-level simulation of
+the synthesized and final netlists (22 of 22). Misses that are still open
+are rows of ``signoff/pending``.
 
 First review
 ------------
@@ -32,7 +37,8 @@ First review
      - Both ingress entries bid, each to its own bank, and the crossbar
        selects 16:1. The models then give 0.91 to 0.95 over depths 2 to 8.
      - ``test=workload``, and the throughput script at depths 2, 4 and 8.
-       Passes: 0.948 lines per cycle at depth 8, and 0.922, 0.935 and 0.948 at depths 2, 4 and 8.
+       Passes: 0.960 lines per cycle at depth 8 (B16b and T21), and 0.918,
+       0.937 and 0.960 at depths 2, 4 and 8.
    * - R2
      - Bank 1 misses on line A with id 2 and ``rst_n`` falls. After the tag
        clear a miss on line B reuses id 2, and A's late beats are written as
@@ -43,7 +49,9 @@ First review
        beat for an id with no outstanding read is dropped and logged.
      - ``test=reset`` (refills and a write burst in flight, the bench's
        fabric reset with the block, an access in the first cycle after the
-       tag clear). Passes.
+       tag clear). Passes. A probe outside the bench read ``MEM_STATUS`` as
+       0 after a two-cycle reset with a refill beat held, which is not yet
+       understood (pending, ``reset_mem_status``).
    * - R3
      - A double error in one word of a half, then a store to the other word.
        The store recomputes the codes over the bad word, and a later load
@@ -85,10 +93,11 @@ First review
        banks. Each bank's band runs along its inner long edge under the way
        slices, so each way's nets run straight down its own slice.
      - Bank placement and global route with no overflow, with the congestion
-       map and layout picture in the run records. The bank's global route
-       has no overflow in routable gcells (runs B11, B12 and B15), and the
+       map and layout picture in the run records. Passes: the bank's global
+       route has no overflow in routable gcells (runs B11 to B16b), and the
        top's has none since its hold repair uses the kit's delay cells (run
-       T21; T20 kept 3).
+       T21; T20 kept 3). The detailed routers' leftovers (34 in B16b, 8,654
+       in T21) are pending.
    * - R7
      - The arbitration estimate of 600 ps left out the 76 ps clock to output
        and took 20 ps per carry stage. A ripple of 16 AO21 stages is about
@@ -97,7 +106,8 @@ First review
      - Carries by a four-level parallel-prefix network in LVT, with the
        arbiters at the spine center to cut the wire to about 330 um. Budget
        800 ps.
-     - Placed timing of the ingress-to-grant paths at SS. Run T3: 402 ps of slack in the 1,000 ps cycle, about 570 ps of path.
+     - Placed timing of the ingress-to-grant paths at SS. Passes: 463.3 ps
+       of path against the 800 ps budget (T21; T3 had about 570 ps).
    * - R8
      - Stores to ``0x1000`` and ``0x1010`` are the two halves of one beat and
        share an ECC row. An interlock on the 16-byte address lets the second
@@ -131,8 +141,10 @@ First review
      - Bank about 260 x 114 um (422 rows) and die about 542 x 278 um, sized
        again at the first synthesis.
      - Utilization script on the placed bank. The floorplan check runs in
-       CI; the bank is at 47.6% routed (B12) against 54%, listed as pending,
-       because its logic band needs 38 um to route.
+       CI and passes. The bank is at 48.5% routed (B16b) against 54%,
+       because its logic band needs 38 um to route, and the die of
+       181,469 um2 exceeds its bound of 164,500 um2 for the same reason.
+       Both are pending (``l2c_bank_utilization``, ``l2c:goals``).
    * - R12
      - A registered ``ready`` stays high for a cycle into reset, so a
        handshake on the edge that clears the buffer is accepted and lost.
@@ -140,7 +152,9 @@ First review
      - The ``ready`` and ``reg_ack`` flops take reset one stage ahead, and
        the Interface document gives each port's lag.
      - ``test=reset`` (reset asserted with ``valid`` high on every input
-       port). Passes.
+       port). Passes for the bench's resets of two cycles. A probe found
+       that a reset of one cycle leaves every core's ``ready`` high 6 edges
+       after it, before the tag clear ends (pending, ``reset_one_cycle``).
    * - R13
      - A refused way-disable write (all four ways) is acknowledged like one
        that was done.
@@ -155,11 +169,12 @@ First review
        budget.
      - Sign-off timing in the ``shift`` mode. The bank's full sign-off run
        of B12 missed hold by 25.6 ps on 11 endpoints from ``scan_en``,
-       which the flow left untimed; the flow now gives ``scan_en`` a
-       minimum input delay, and the full sign-off runs of B15 and B16 pass
-       setup and hold in the ``shift`` mode at every corner. The top's full
-       run (T21) passes setup in the ``shift`` mode and misses hold there on
-       the same core inputs as in the ``func`` mode (pending).
+       which the flow left untimed. The flow now gives ``scan_en`` a
+       minimum input delay, and B16b passes setup and hold in the
+       ``shift`` mode at every corner (+4,884 ps and +15.2 ps). The top's
+       run (T21) passes setup in the ``shift`` mode (+2,293 ps) and misses
+       hold there by 51.1 ps at FF on the same core inputs as in the
+       ``func`` mode (pending, ``l2c:slack``).
    * - R15
      - It was held that the platform ships usable simulation models of
        ``fakeram7_64x28`` and ``fakeregfile_64x64``.
@@ -168,10 +183,9 @@ First review
        single-port pins unlike its LEF, and the ``fakeram`` models OR each
        write into the old row. LEF and Liberty are used as shipped, and only
        the simulation models are our own.
-     - The bench and gate-level simulation with our SRAM models. The bench
-       passes with the project's models, and so did the sign-off gate-level
-       simulation of the bank's synthesis and final netlists (runs B12,
-       B15 and B16) and of the top's (run T21, 22 of 22).
+     - The bench and gate-level simulation with our SRAM models. Passes:
+       the bench, and the gate-level simulation of the synthesized and
+       final netlists, 22 of 22 in B16b and in T21.
 
 The reviewers found these parts of the plan sound:
 
@@ -211,7 +225,8 @@ in the way-disable sweep and the flush.
      - The sweep of a way starts only when no miss register holds that way,
        and lookups keep using the way until its sweep ends.
      - ``test=way_disable``, and the bank pipeline model of the Protocol
-       Models document. Passes, and the pipeline model shows the counterexample with the rule off.
+       Models document. Passes, and the pipeline model shows the
+       counterexample with the rule off.
    * - S2
      - A flush is acknowledged while the dirty line is still in the
        writeback buffer. A read of the line from another cluster reaches
@@ -221,4 +236,5 @@ in the way-disable sweep and the flush.
        before it has had its last beat accepted on ``mem_wb_``. The fabric
        must order later reads of the line after that beat.
      - ``test=writeback``, and the message model of the Protocol Models
-       document. Passes, and the message model shows the counterexample with the rule off.
+       document. Passes, and the message model shows the counterexample
+       with the rule off.
