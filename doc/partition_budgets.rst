@@ -1,0 +1,201 @@
+Partition Budgets
+=================
+
+The bank partition ``l2c_bank`` is timed on its own, four copies of it sit
+around the top's spine, and every path between the two levels crosses one of
+the bank's pins. Each pin group therefore has a budget that splits the
+1,000 ps cycle between the top and the bank. The pins themselves are listed
+in the Interface document, section *Bank partition ports*.
+
+How the budgets are set
+-----------------------
+
+A budget is the time that the top needs on its side of the pin. For a bank
+input it runs from the clock edge at the top's launching register to the
+pin, and for a bank output from the pin to the clock edge at the top's
+capturing register. Both levels count it from the mean clock arrival at
+their registers, which the top's tree is balanced to (see the Integration
+Notes). The bank's SDC applies the budget as the input or output delay of
+the group, so the bank keeps what is left of the cycle after the 30 ps of
+setup uncertainty.
+
+We derived the top's side from the top floorplan. It is 100 ps for the
+top's own register (its clock to output, or its setup) plus 1 ps for every
+micrometre of repeated M6 and M7 wire at SS with the derates, rounded up to
+the next 50 ps. The distances are from the pin cluster of bank 0, which is
+the farthest from both ends of the spine, to the register on the top's side.
+
+================================================ ==================
+Register on the top's side                       Distance, at most
+================================================ ==================
+crossbar register and reset registers by the pins 40 um
+credit counters at the arbiters, spine centre     150 um
+egress registers in the far edge strip            330 um
+memory-port logic at the east end of the spine    330 um
+register block at the west end of the spine       330 um
+================================================ ==================
+
+For example, the fill bus leaves the bank's fill register and must reach the
+egress register in the far edge strip, about 330 um away. That gives
+100 + 330 = 430 ps, rounded to 450 ps, and the bank keeps 1,000 - 30 - 450 =
+520 ps from its clock to the pin.
+
+The minimum (hold) side of every group is 0 ps at present. It means that
+the bank must hold its inputs against a path of no delay from the top's
+register, and that its outputs may not change before the clock edge at the
+top's register. The scan chain ends take half the cycle (500 ps) in the
+``func`` mode, where they carry no data, and every port has 3,000 ps in the
+``shift`` mode at 100 MHz.
+
+The figures live in ``constraints/l2c_bank_budget.tcl``, which the bank's
+``func`` SDC sources, and in the ``[[timing.port]]`` tables of the bank's
+sign-off configuration. The table below must follow them when either
+changes.
+
+Budgets and slack
+-----------------
+
+The table gives each group's budget in the ``func`` mode and the slack that
+the final runs measured on each side of the pins. The bank's side is the
+bank's own sign-off run of B16b, in which the top's side is taken as the
+full budget. The top's side is the sign-off run of T21, which timed the top
+with the bank's timing view (that of B15) in place of the bank, so its slack
+is that of the whole path across the pin as the view models it. Setup is
+given at SS and hold at FF, which are the worst corners for every group.
+Each figure is the worst endpoint slack of the group's paths, in ps, as the
+runs report them. A dash marks a group of which no endpoint has its worst
+path through the group's pins. These figures are from runs B16b and T21,
+and will be replaced by those of the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 7 8 8 8 9 9 9 9
+
+   * - Group
+     - Pins
+     - Dir
+     - Top's side (ps)
+     - Bank's side (ps)
+     - Minimum (ps)
+     - Bank setup, SS
+     - Bank hold, FF
+     - Top setup, SS
+     - Top hold, FF
+   * - Command
+     - ``cmd_valid``, ``cmd_op``, ``cmd_core``, ``cmd_tag``,
+       ``cmd_line``, ``cmd_beat``, ``cmd_half``, ``cmd_data``,
+       ``cmd_mask`` (190)
+     - in
+     - 150
+     - 820
+     - 0
+     - +262.2
+     - +44.4
+     - +204.1
+     - +19.8
+   * - Credit
+     - ``cmd_credit`` (1)
+     - out
+     - 250
+     - 720
+     - 0
+     - +607.2
+     - +42.5
+     - —
+     - +63.6
+   * - Fill bus and writeback rows
+     - ``fill_*``, ``wb_valid``, ``wb_err`` (273)
+     - out
+     - 450
+     - 520
+     - 0
+     - +301.3
+     - +43.4
+     - +311.6
+     - -21.3
+   * - Memory, inputs
+     - ``wb_ready``, ``mreq_ready``, ``wb_pending``, ``rf_avail``,
+       ``rf_valid``, ``rf_beat``, ``rf_data``, ``rf_err`` (138)
+     - in
+     - 450
+     - 520
+     - 0
+     - +3.0
+     - +48.2
+     - -82.3
+     - +22.3
+   * - Memory, outputs
+     - ``mreq_valid``, ``mreq_write``, ``mreq_line``, ``mreq_miss``,
+       ``rf_req``, ``rf_req_miss`` (36)
+     - out
+     - 450
+     - 520
+     - 0
+     - +368.9
+     - +34.5
+     - +118.0
+     - —
+   * - Register, inputs
+     - ``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata`` (37)
+     - in
+     - 450
+     - 520
+     - 0
+     - +17.3
+     - +34.2
+     - +78.7
+     - +167.0
+   * - Register, outputs
+     - ``csr_ack``, ``csr_rdata`` (33)
+     - out
+     - 450
+     - 520
+     - 0
+     - +360.8
+     - +37.4
+     - +15.7
+     - +0.4
+   * - Reset
+     - ``rst_n`` (1)
+     - in
+     - 150
+     - 820
+     - 0
+     - +554.0
+     - +54.4
+     - +229.2
+     - +200.7
+   * - Tag clear done
+     - ``init_done`` (1)
+     - out
+     - 450
+     - 520
+     - 0
+     - +261.8
+     - +109.8
+     - +201.6
+     - +80.3
+   * - Scan chain ends
+     - ``scan_in``, ``scan_out`` (4 each)
+     - in, out
+     - 500
+     - 470
+     - 0
+     - +197.1
+     - +26.9
+     - —
+     - +28.9
+
+The bank meets every budget on its own side at every corner. Two groups miss
+across the pins. The memory inputs miss setup by 82.3 ps at SS on
+``wb_ready``, whose path runs from the writeback buffer's ready register at
+the east end of the spine into bank 2's sweep register, through three of the
+bank's hold cells. The flat timing of T21 with B16b, from both levels'
+netlists and parasitics (``runs/flat_sta_T21_B16b.txt``), finds the same
+path at -128.0 ps at SS. The bank keeps 3.0 ps on its side of it, so the
+131 ps are lost on the top's side of the pin, in its wire and in the clock
+skew between the top's registers and bank 2's. The fill outputs miss hold by
+21.3 ps at FF, on 106 egress registers fed from banks 0 and 2 in T21. Those
+registers were not analysed further, and they fall under the top's hold row. The flat timing's worst hold path at FF (-67.8 ps) is on the core
+ports, not at a bank pin. Each of these misses is a row of
+``signoff/pending``.
