@@ -25,15 +25,15 @@ micrometre of repeated M6 and M7 wire at SS with the derates, rounded up to
 the next 50 ps. The distances are from the pin cluster of bank 0, which is
 the farthest from both ends of the spine, to the register on the top's side.
 
-================================================ ==================
-Register on the top's side                       Distance, at most
-================================================ ==================
+================================================= =================
+Register on the top's side                        Distance, at most
+================================================= =================
 crossbar register and reset registers by the pins 40 um
-credit counters at the arbiters, spine centre     150 um
+credit counters at the arbiters, spine center     150 um
 egress registers in the far edge strip            330 um
 memory-port logic at the east end of the spine    330 um
 register block at the west end of the spine       330 um
-================================================ ==================
+================================================= =================
 
 For example, the fill bus leaves the bank's fill register and must reach the
 egress register in the far edge strip, about 330 um away. That gives
