@@ -21,7 +21,7 @@ TOP := build/l2c
 design_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
 
 .PHONY: all bank top synth place views check-floorplan check-floorplan-bank check-floorplan-top \
-  check-floorplan-fails scan-sim scan-paths reset4 flat-sta refresh-top-abstract power-sources pin-order early ci clean FORCE
+  check-floorplan-fails scan-sim scan-paths reset4 flat-sta refresh-top-abstract power-sources pin-order handoff early ci clean FORCE
 all: bank top
 
 # A stage that fails leaves no output behind, so that it runs again.
@@ -315,9 +315,6 @@ flat-sta: $(BANK)/final.odb $(TOP)/final.odb
 	TOP_NETLIST=$(TOP)/final.v BANK_NETLIST=$(BANK)/final.v TOP_SPEF=$(TOP)/final.spef \
 	  BANK_SPEF=$(BANK)/final.spef scripts/flat_sta.sh build/flat_sta/report.txt
 
-pin-order: $(TOP)/place.odb
-	$(OPENROAD) scripts/pin_order.tcl
-
 early: $(BANK)/place.odb $(TOP)/place.odb
 	signoff run signoff/l2c_bank.toml --early $(BANK)/place.odb
 	signoff run signoff/l2c.toml --early $(TOP)/place.odb
@@ -326,3 +323,4 @@ clean:
 	rm -rf $(BANK)/* $(TOP)/*
 include murphi/model.mk
 include ci.mk
+include handoff.mk

@@ -20,9 +20,15 @@ set_timing_derate -early -cell_delay 0.90 $srams
 set_timing_derate -late -cell_delay 1.10 $srams
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
+
+# The timing views are written without the clock driver, because
+# write_timing_model would add its delay to every arc of the view.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+}
 
 # Slew
 # The kit's cells allow 320 ps, and the SRAMs' views set no limit of their

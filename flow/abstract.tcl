@@ -21,8 +21,10 @@ if {$::clock_tree_built} {
 if {$::env(VIEW_SOURCE) ne "final"} {
   estimate_parasitics -placement
 }
-write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+# The hand-off writes its views into a folder of its own (VIEW_DIR).
+set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : $out}]
+write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $out/$design.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 }

@@ -189,6 +189,16 @@ Other targets: `make bank` and `make top` (to GDS, with pictures),
 `make scan-sim`, `make scan-paths`, `make flat-sta`, `make reset4`, `make model` (Murphi,
 outside CI), `make check-floorplan`, `make pin-order`, `make power-sources`.
 
+## Hand-off views
+
+`make handoff` writes the views of both levels from their routed databases
+into `build/handoff/l2c/` and `build/handoff/l2c_bank/`: GDS (the top's
+with the banks merged in), abstract LEF, Liberty at SS, TT and FF, netlist,
+SPEF at each corner, the SDC of each mode and a clock report. It also runs
+`make pin-order`, which writes `doc/pin_order.csv` from the routed top.
+The Integration Notes describe each file, and the Partition Budgets
+document gives the bank's port budgets with their measured slack.
+
 Tools: the machine's `signoff` command (the project's sign-off), Yosys with
 `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, and for
 `make model` the Debian package `rumur`. The flow uses the ASAP7 platform of
