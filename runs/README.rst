@@ -74,3 +74,5 @@ Area is the core area of the level; the bank's cells, taps and macros fill
   depth is 8.
 - Placement: the bank's and the top's paths, the fixes and the pictures.
 - Bench, mutants and models: the function checks and what failed first.
+- Hand-off views: the views of T21 and B16b, and the top's GDS streamed
+  again with B16b's banks inside.
