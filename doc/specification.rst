@@ -52,13 +52,13 @@ The counts leave out the SRAMs and the banks. The bank is under the first
 estimate because its logic is the queue, the SRAM control, two miss
 registers, the SEC-DED datapath and 192 bits of replacement state, which
 come to 3,996 flops and 30 clock gates, and nothing was added to reach a
-size. The top is about twice the first estimate. The 16:1 crossbar is
-about 8,000 cells, and its select is built in four steps along the spine
-with each partial select kept through synthesis (see *Floorplan*). The spare
-latency cycle was spent on a port register beside every core's pins, and
-the top's 8,790 flops are mostly those port registers (1,520), the
-two-entry ingress buffers and the two egress copies of every fill bus. The run records (*Synthesis
-and queue depth*, *Placement*) give the counts at each stage.
+size. The top is about twice the first estimate. The 16:1 crossbar is about
+8,000 cells, and its select is built in four steps along the spine with each
+partial select kept through synthesis (see *Floorplan*). The spare latency
+cycle was spent on a port register beside every core's pins, and the top's
+8,790 flops are mostly those port registers (1,520), the two-entry ingress
+buffers and the two egress copies of every fill bus. The run records
+(*Synthesis and queue depth*, *Placement*) give the counts at each stage.
 
 Banks and memories
 ------------------
