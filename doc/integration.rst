@@ -308,7 +308,7 @@ timing, power and sign-off rest on them:
   supply pins on M9, which the cluster's grid must connect over the whole
   block
 * ``rst_n`` as the reset of both ends of the memory port, synchronous to
-  ``clk`` and at least two cycles long
+  ``clk`` and at least one cycle long
 * ``scan_en`` low in functional operation, and the chain order, which the
   test patterns follow
 * the drivers and loads that the budgets assume, or else the port budgets
