@@ -62,7 +62,7 @@ $(BANK)/%: export SRAM_CHANNEL_BUFFERS := 1
 $(BANK)/%: export CLOCK_GATE_SPAN_UM :=
 $(BANK)/%: export ROUTE_OVERFLOW_LIMIT := 0
 $(BANK)/%: export ROUTE_LAYER_ADJUST := M2 0.3
-$(BANK)/%: export ROUTE_ROUNDS := 10
+$(BANK)/%: export ROUTE_ROUNDS := 30
 # Routing took up to 18 ps of hold from the SRAM enables that the queue's read
 # pointer drives (B12 met 10 ps at global route and missed by 8.1 ps at FF).
 $(BANK)/%: export HOLD_MARGIN_PS := 25
