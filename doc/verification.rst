@@ -113,9 +113,12 @@ Run                      Covers
                          ``MEM_STATUS`` then meets a dropped beat that arrives two
                          edges before its first edge, one edge before, on it and one
                          edge after.
-``test=reset``           Reset while idle and in mid-traffic with refills and a writeback
-                         burst in flight, ``valid`` held high on all inputs through the
-                         reset, and an access in the first cycle after the tag clear.
+``test=reset``           Resets of 6, 1, 2, 3 and 90 cycles in mid-traffic with refills
+                         and a writeback burst in flight, ``valid`` held high on all inputs
+                         and a refill beat offered through each reset, and an access in
+                         the first cycle after the tag clear. Then resets of one, two and
+                         three cycles at twelve phases of a load-hit stream, each followed
+                         by more misses to every bank than its queue holds.
 ``test=random +seed=N``  A random mix of all requests from all cores, on a few sets of
                          each bank to force collisions, with register writes and random
                          fabric delays. It runs with up to three seeds, so that the bench

@@ -1501,8 +1501,22 @@ package l2c_test_pkg;
       flush_touched();
     endtask
 
-    // Reset in mid-traffic, with every input valid through it
+    // Resets in mid-traffic, long and as short as one cycle, then short resets at many phases of a load-hit stream
     static task test_reset();
+      int lengths [$];
+
+      lengths = '{6, 1, 2, 3, 90};
+      foreach (lengths[index])
+        reset_in_traffic(lengths[index]);
+
+      for (int length = 1; length <= 3; length++)
+        for (int phase = 0; phase < 12; phase++)
+          short_reset(phase, length);
+    endtask
+
+    // A reset of the given length in cycles while refills and a writeback burst are in flight, with every input
+    // valid through it
+    static task reset_in_traffic(int length);
       longint reads [$];
       bit [31:0] value;
       int waited;
@@ -1533,7 +1547,7 @@ package l2c_test_pkg;
       reset_beat_id = 3'd5;
       for (int index = 0; index < 90; index++)
         reads.push_back(reg_post(1'b0, bank_reg(0, REG_WAY_DISABLE)));
-      wait_cycles(6);
+      wait_cycles(length);
       reset_asserted = 1'b0;
       way_disable[0] = 4'b0000;
       while (!running)
@@ -1543,20 +1557,21 @@ package l2c_test_pkg;
       fabric_fast();
       wait_idle();
       if (reset_cut_reads == 0 || reset_cut_bursts == 0)
-        fail($sformatf("reset cut %0d reads and %0d writeback bursts, expected some of each", reset_cut_reads,
-                       reset_cut_bursts));
+        fail($sformatf("reset of %0d cycles cut %0d reads and %0d writeback bursts, expected some of each", length,
+                       reset_cut_reads, reset_cut_bursts));
 
       for (int core = 0; core < CORES; core++)
         if (!first_accept[core])
-          fail($sformatf("core %0d: request held valid through reset not accepted at edge R+%0d", core,
-                         READY_AFTER_RESET));
+          fail($sformatf("core %0d: request held valid through a reset of %0d cycles not accepted at edge R+%0d",
+                         core, length, READY_AFTER_RESET));
       foreach (reads[index])
         if (reg_results.exists(reads[index]) && reg_results[reads[index]].data[3:0] != 4'b0000
             && reg_results[reads[index]].edge_number >= reset_high_edge + READY_AFTER_RESET)
           fail($sformatf("WAY_DISABLE reads %h after reset", reg_results[reads[index]].data));
       reg_read(REG_MEM_STATUS, value);
-      if (value[10:8] != 3'd5 || value[7:0] == 0)
-        fail($sformatf("MEM_STATUS %h after a refill beat held through reset with id 5", value));
+      if ((value & MASK_MEM_STATUS) != 32'h0000_0501)
+        fail($sformatf("MEM_STATUS %h after a refill beat with id 5 held through a reset of %0d cycles", value,
+                       length));
 
       // Every line that was cached is read from memory again
       foreach (pool[index])
@@ -1575,20 +1590,16 @@ package l2c_test_pkg;
       wait_idle();
       fabric_fast();
       flush_touched();
-
-      // Short resets at twelve phases of a load-hit stream
-      for (int phase = 0; phase < 12; phase++)
-        short_reset(phase);
     endtask
 
-    // A reset of two cycles during load hits, then more misses to every bank than its queue holds. A credit
-    // returned for a command that the reset abandoned would let the arbiter overfill a queue.
-    static task short_reset(int phase);
+    // A reset during load hits, then more misses to every bank than its queue holds. A credit returned for a
+    // command that the reset abandoned would let the arbiter overfill a queue.
+    static task short_reset(int phase, int length);
       stream_kind = STREAM_HITS;
       set_gaps(0, 0);
       wait_cycles(300 + phase);
       reset_asserted = 1'b1;
-      wait_cycles(2);
+      wait_cycles(length);
       reset_asserted = 1'b0;
       while (!running)
         wait_cycles(1);
@@ -1599,7 +1610,7 @@ package l2c_test_pkg;
       refill_delay_max = 200;
       for (int index = 0; index < 16; index++)
         for (int bank = 0; bank < BANKS; bank++)
-          void'(send((index + bank) % CORES, OP_LOAD, line_address(bank, index, 'h300 + phase)));
+          void'(send((index + bank) % CORES, OP_LOAD, line_address(bank, index, 'h300 + 16 * length + phase)));
       wait_idle(40000);
       fabric_fast();
     endtask
