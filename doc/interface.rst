@@ -308,6 +308,14 @@ Reset of the port
 outstanding reads and any open writeback burst together, so all ids are free
 after reset and no beat from before the reset is taken after it.
 
+The block's end of the port takes the reset two edges after ``rst_n`` (see
+*Reset*), so a transfer on ``mem_req_``, ``mem_wb_`` or ``mem_rf_`` at edge
+``L+1`` or ``L+2`` belongs to the traffic before the reset. The fabric's end
+must discard such transfers as the block does, including after a reset of one
+or two cycles, when ``rst_n`` is already high again at those edges. A refill
+beat that the fabric offered there must be offered again after the tag clear
+if it is still to be sent.
+
 Reset
 -----
 
@@ -335,6 +343,12 @@ first transfer after reset                at edge ``R+71``, on the core ports,
 A request held valid through the reset is accepted at edge ``R+71``. Between
 ``R`` and ``R+71`` each bank writes all 64 sets of its four tag SRAMs invalid
 with good parity.
+
+The table holds for a reset of any length, one cycle included. After a reset
+of one or two cycles, ``rst_n`` is high again at edge ``L+1`` or ``L+2``, but
+a transfer on any port at those edges still belongs to the traffic before the
+reset and is abandoned. The cores and the fabric must treat it as abandoned
+too, since the block has no way to refuse it.
 
 Registers
 ---------
@@ -375,6 +389,11 @@ write access, one edge before ``reg_ack``. The block counts a dropped beat one
 edge after the beat transfers on ``mem_rf_``, so a beat that transfers on the
 edge before the write's first edge, or later, is counted from zero. The
 register then reads 1 after the write.
+
+A refill beat that transfers at edge ``L+1`` or ``L+2`` of a reset is
+abandoned with the traffic before the reset and is not counted, whatever the
+reset's length (see *Reset of the port*). A beat that the fabric holds through
+the reset and offers again is taken at edge ``R+71`` and counted then.
 
 Errors
 ~~~~~~

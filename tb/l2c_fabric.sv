@@ -63,6 +63,8 @@ module l2c_fabric
   end
 
   function automatic void clear_port();
+    present = 1'b0;
+    present_read = 1'b0;
     for (int id = 0; id < READ_IDS; id++) begin
       read_active[id] = 1'b0;
       read_started[id] = 1'b0;
@@ -143,9 +145,11 @@ module l2c_fabric
   endfunction
 
   // Transfers
+  // The port's reset reaches the block's port registers two edges after rst_n, so the fabric's end discards
+  // transfers up to edge L+2 as well, also after a reset of one or two cycles.
   always @(posedge clk) begin
-    in_reset = !rst_n;
-    if (!rst_n) begin
+    in_reset = !rst_n || int'(l2c_model::cycle) <= l2c_bench::reset_low_edge + 2;
+    if (in_reset) begin
       if (l2c_bench::wb_beats > 0)
         l2c_bench::reset_cut_bursts++;
       l2c_bench::reset_cut_reads += reads_active();
