@@ -138,9 +138,11 @@ First review
        handshake on the edge that clears the buffer is accepted and lost.
      - minor
      - The ``ready`` and ``reg_ack`` flops take reset one stage ahead, and
-       the Interface document gives each port's lag.
-     - ``test=reset`` (reset asserted with ``valid`` high on every input
-       port). Passes.
+       the Interface document gives each port's lag. Each stage stays in
+       reset until the stages that it reads have been cleared, so the lags
+       hold for a reset of one cycle too.
+     - ``test=reset`` (resets of 1, 2, 3, 6 and 90 cycles with ``valid``
+       high on every input port). Passes.
    * - R13
      - A refused way-disable write (all four ways) is acknowledged like one
        that was done.

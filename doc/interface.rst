@@ -460,7 +460,8 @@ adds the bank bits.
 Port                Dir    Width Meaning
 =================== ====== ===== =============================================================
 ``clk``             in     1     clock
-``rst_n``           in     1     reset from the top's reset pipeline, active low
+``rst_n``           in     1     reset from the top's reset pipeline, active low, one cycle
+                                 or longer
 ``scan_en``         in     1     scan enable
 ``scan_in``         in     4     chain inputs
 ``scan_out``        out    4     chain outputs (low until insertion)

@@ -407,6 +407,19 @@ buffers behind them, so no handshake completes on the edge that clears a
 buffer. The tag clear follows. The lag from the pin to each port is given in
 the Interface document, section *Reset*.
 
+A reset of one cycle reaches each stage for one edge only, so every stage
+that reads a later one must stay in reset until that stage has been cleared.
+The top's port flops take ``q2`` and stay in reset while the top's logic
+does. The top's logic takes ``q3``, and holds a reset of one cycle for a
+second edge (``q4`` low while ``q5`` is high), because the banks' output
+flops, which it reads, clear one edge after ``q3``. A bank's output flops
+take its first stage and stay in reset until its second stage has cleared
+the logic behind them. The banks take ``q3`` itself, so the tag clear, and
+with it the first transfer at ``R+71``, keeps the same lag for every length
+of reset. Without these terms a reset of one cycle reopened every core's
+``ready`` at edge ``L+6``, before the tag clear, and the banks sent fill
+beats and memory requests from the abandoned traffic.
+
 Scan
 ----
 

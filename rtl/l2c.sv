@@ -192,6 +192,7 @@ module l2c
   // Reset
   logic             port_rst_n;
   logic             inner_rst_n;
+  logic             bank_rst_n;
   logic [BANKS-1:0] init_done;
   logic             init_q;
 
@@ -199,7 +200,8 @@ module l2c
     .clk         (clk),
     .rst_n       (rst_n),
     .port_rst_n  (port_rst_n),
-    .inner_rst_n (inner_rst_n)
+    .inner_rst_n (inner_rst_n),
+    .bank_rst_n  (bank_rst_n)
   );
 
   // Every ready rises only from init_q, after all four tag clears
@@ -395,7 +397,7 @@ module l2c
   // Bank partitions
   l2c_bank u_bank0 (
     .clk         (clk),
-    .rst_n       (inner_rst_n),
+    .rst_n       (bank_rst_n),
     .scan_en     (scan_en),
     .scan_in     (scan_in[3:0]),
     .scan_out    (scan_out[3:0]),
@@ -443,7 +445,7 @@ module l2c
 
   l2c_bank u_bank1 (
     .clk         (clk),
-    .rst_n       (inner_rst_n),
+    .rst_n       (bank_rst_n),
     .scan_en     (scan_en),
     .scan_in     (scan_in[7:4]),
     .scan_out    (scan_out[7:4]),
@@ -491,7 +493,7 @@ module l2c
 
   l2c_bank u_bank2 (
     .clk         (clk),
-    .rst_n       (inner_rst_n),
+    .rst_n       (bank_rst_n),
     .scan_en     (scan_en),
     .scan_in     (scan_in[11:8]),
     .scan_out    (scan_out[11:8]),
@@ -539,7 +541,7 @@ module l2c
 
   l2c_bank u_bank3 (
     .clk         (clk),
-    .rst_n       (inner_rst_n),
+    .rst_n       (bank_rst_n),
     .scan_en     (scan_en),
     .scan_in     (scan_in[15:12]),
     .scan_out    (scan_out[15:12]),

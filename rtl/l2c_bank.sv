@@ -63,6 +63,7 @@ module l2c_bank #(
     localparam int COMMAND_WIDTH = 189;
 
     // Reset stages
+    logic                     reset_stage_n;
     logic                     reset_out_n;
     logic                     reset_n;
 
@@ -169,11 +170,15 @@ module l2c_bank #(
     // Scan chains are stitched after synthesis.
     assign scan_out = 4'd0;
 
-    // The output flops take reset one stage ahead of the logic behind them.
+    // The output flops take reset one stage ahead of the logic behind them,
+    // and stay in it until that logic has been cleared, so that a one-cycle
+    // reset cannot reload them from it.
     always_ff @(posedge clk) begin
-        reset_out_n <= rst_n;
-        reset_n <= reset_out_n;
+        reset_stage_n <= rst_n;
+        reset_n <= reset_stage_n;
     end
+
+    assign reset_out_n = reset_stage_n & reset_n;
 
     // wb_pending is registered because it arrives late from the spine. The
     // write accepted on the previous edge covers the cycle in which the

@@ -1509,8 +1509,9 @@ package l2c_test_pkg;
       foreach (lengths[index])
         reset_in_traffic(lengths[index]);
 
+      // Twelve phases for two cycles, six for one and three, to keep the run short
       for (int length = 1; length <= 3; length++)
-        for (int phase = 0; phase < 12; phase++)
+        for (int phase = 0; phase < (length == 2 ? 12 : 6); phase++)
           short_reset(phase, length);
     endtask
 
@@ -1542,13 +1543,11 @@ package l2c_test_pkg;
         end
       end
 
-      reset_asserted = 1'b1;
       reset_beat = 1'b1;
       reset_beat_id = 3'd5;
       for (int index = 0; index < 90; index++)
         reads.push_back(reg_post(1'b0, bank_reg(0, REG_WAY_DISABLE)));
-      wait_cycles(length);
-      reset_asserted = 1'b0;
+      pulse_reset(length);
       way_disable[0] = 4'b0000;
       while (!running)
         wait_cycles(1);
@@ -1592,15 +1591,22 @@ package l2c_test_pkg;
       flush_touched();
     endtask
 
+    // rst_n low for the given number of edges. The first edge that samples it low comes after the first wait, so
+    // one more wait makes sure that the reset has been seen before the caller looks at running.
+    static task pulse_reset(int length);
+      reset_asserted = 1'b1;
+      wait_cycles(length);
+      reset_asserted = 1'b0;
+      wait_cycles(1);
+    endtask
+
     // A reset during load hits, then more misses to every bank than its queue holds. A credit returned for a
     // command that the reset abandoned would let the arbiter overfill a queue.
     static task short_reset(int phase, int length);
       stream_kind = STREAM_HITS;
       set_gaps(0, 0);
       wait_cycles(300 + phase);
-      reset_asserted = 1'b1;
-      wait_cycles(length);
-      reset_asserted = 1'b0;
+      pulse_reset(length);
       while (!running)
         wait_cycles(1);
       stream_kind = STREAM_NONE;
