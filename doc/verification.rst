@@ -134,6 +134,12 @@ document states. A beat that transfers one edge before the first edge of a
 write to ``MEM_STATUS`` is therefore counted after the clear, and the
 register must read 1 afterwards.
 
+The bench's fabric is reset with the block, and discards transfers at edges
+``L+1`` and ``L+2`` as the Interface document requires of the fabric's end,
+also when ``rst_n`` is already high again there after a reset of one or two
+cycles. The refill beat that it holds through a reset is therefore taken at
+``R+71``, and ``MEM_STATUS`` must then read 1 with id 5.
+
 Figures
 -------
 
@@ -224,9 +230,12 @@ A check that cannot run, for a missing file or an unread report, fails.
 Status
 ------
 
-All eleven runs pass on the RTL. The mutant check catches 27 of 30 mutants
-over all modules and 18 of 20 in control logic, and the run record lists the
-survivors with their reasons.
+All eleven runs pass on the RTL of commit fb7050e, at both levels, with
+resets from one cycle up. Coverage is 100% of lines and branches at both
+levels (top 1,122 lines and 503 branches, bank 757 and 341). The mutant
+check catches 27 of 30 mutants over all modules and 18 of 20 in control
+logic at the top, and 28 of 30 and 19 of 20 in the bank. The run record
+lists the survivors with their reasons.
 The Murphi models have run, and the table above gives the state of our own
 scripts. Until the design is signed off, each miss is listed with its figure
 among the pending items of sign-off.

@@ -311,8 +311,8 @@ top's 506 s.
 A reset of one cycle was tried the same way, outside the bench. It fails on
 the RTL: bank 3's fill bus is valid at edge ``L+5`` and every core's
 ``ready`` is high at ``L+6``, where the Interface document's reset table
-wants both low until the tag clear ends. The bench keeps to two cycles, and
-the one-cycle reset is still open.
+wants both low until the tag clear ends. The section *Resets of one and two
+cycles* below takes it into the bench and fixes it.
 
 Coverage
 --------
@@ -382,6 +382,143 @@ check was written. It now states the block's behaviour: a dropped beat is
 counted one edge after its transfer, so a beat that transfers on the edge
 before the write's first edge is counted after the clear. The check follows
 that statement, and all eleven runs pass.
+
+Resets of one and two cycles
+----------------------------
+
+``test=reset`` held its mid-traffic reset for six cycles and its short
+resets for two. Commit d296d5a runs the mid-traffic case (refills and a
+writeback burst in flight, every input valid, a refill beat with id 5
+offered through the reset, register reads queued) with resets of 6, 1, 2, 3
+and 90 cycles, and the hit-stream case with resets of one, two and three
+cycles, at twelve phases for two cycles and six for one and three. The
+checks are those the bench already made from the Interface document's reset
+table: every ``ready``, ``mem_rf_ready`` and
+``reg_ack`` low and no ``valid`` from edge ``L+3`` until ``R+71``, every
+port open at ``R+71``, a request held through the reset accepted there, and
+no response for an abandoned request. The run failed on f986b8f::
+
+    error at edge 5070: core0_req_ready high during reset (rst_n low at edge 5064)
+    error at edge 5070: mem_rf_ready high during reset (rst_n low at edge 5064)
+    error at edge 5185: fill bus 0: beat for core 1 tag 9, which has no request outstanding
+    error at edge 22203: fill bus 2 valid during reset (rst_n low at edge 22198)
+    error at edge 5065: writeback beat with no write request accepted before it
+
+With the bench's print limit lifted, the seven one-cycle resets gave every
+core's ``ready`` and ``mem_rf_ready`` high at ``L+6`` in each of them, a fill
+bus valid at ``L+5`` and ``L+7`` in four, 209 fill beats for abandoned
+requests, and wrong data in five writebacks and two load beats. The bench
+itself needed one change for a reset of one cycle: the first edge that
+samples ``rst_n`` low comes after the run has already released it, so the
+run now waits one more cycle before it looks for the end of the reset.
+
+Two causes were found. Each stage of the reset pipeline saw a one-cycle
+reset on one edge only, and every stage that reads a later stage was out of
+reset before that stage had been cleared. At the top, ``init_q`` (on ``q3``)
+was cleared at ``L+3`` and took the banks' ``init_done`` again at ``L+4``,
+one edge before the banks' output flops cleared it, so every ``ready`` rose
+at ``L+6``. In the bank, the output flops (fill register, ``mreq_valid``,
+``cmd_credit``, ``csr_ack``) were cleared one edge before the logic behind
+them and reloaded beats and requests of the abandoned traffic from it. A
+fix at the top alone left the second: a stale memory request at ``L+9``
+(``mem_req_valid high during reset``) and then wrong data.
+
+Commit fb7050e adds two stages to the top's reset pipeline and holds the
+top's logic in reset for a second edge after a pulse of one cycle
+(``q3 & (q4 | ~q5)``). The port flops take ``q2`` together with that
+signal. The banks keep ``q3``, so the tag clear and the first transfer at
+``R+71`` keep their lag, and a reset of two cycles or more reaches every
+top flop on the same edges as before. In ``l2c_bank`` the output flops'
+reset is now their own stage and the logic's stage together, as the top's
+port flops had already. The Specification's *Reset* section gives the rule.
+
+The fabric model had a fault of its own, which the two-cycle reset showed.
+It takes ``rst_n`` as its reset, so after a reset of one or two cycles it
+was out of reset at ``L+2``, while the block's port registers were still
+open. It then counted a refill beat, a memory request or a writeback beat
+that the block discards with the traffic before the reset (``MEM_STATUS``
+read 0 in place of ``0x501``, and ``writeback beat with no write request
+accepted before it``). The Interface document now states that transfers at
+``L+1`` and ``L+2`` belong to the traffic before a reset of any length, at
+the cores and at the fabric's end (commit 5c5264f), and the fabric model
+discards them. The held beat is then taken at ``R+71`` and counted.
+
+=========================================== ============== ==============
+``signoff run --only lock,design,bench,     f986b8f        fb7050e
+coverage,mutants -j 3``
+=========================================== ============== ==============
+``test=reset``, resets of one cycle         fails          passes
+``test=reset``, cycles                      38,694         89,645
+``test=reset``, time of the run             1.4 s          3.0 s
+Top: lines, branches                        1,120, 503     1,122, 503
+                                            (100%, 100%)   (100%, 100%)
+Bank: lines, branches                       757, 341       757, 341
+                                            (100%, 100%)   (100%, 100%)
+Top mutants, all and control                27/30, 18/20   27/30, 18/20
+Bank mutants, all and control               28/30, 19/20   28/30, 19/20
+=========================================== ============== ==============
+
+The f986b8f figures come from the full sign-off runs T21 and B16b, whose
+bench did not have the new resets, and the times of ``test=reset`` from our
+own Verilator build of the bench with the same options. On fb7050e all
+eleven runs passed at both levels (bench check 91 s for the top and 106 s
+for the bank, with the build), and ``make reset4`` passed with its two failure cases, first ready
+at ``R+71``. ``tests/top`` and ``tests/bank`` were not run. The netlists of
+T21 and B16b are built from f986b8f, so gatesim and equiv were not run on
+the new reset logic.
+
+Mutants after the reset fix
+---------------------------
+
+The new expressions moved one mutant of each draw, and both new ones are
+caught by ``test=latency``::
+
+    19 (all, top): rtl/l2c_reset.sv:30: 'rst_q4 | ~rst_q5' inverted
+    29 (all, bank): rtl/l2c_bank.sv:176: reset_stage_n stuck at 1
+
+The survivors are the same as before: 1, 8, 28, 104 and 105 at the top and
+5, 27 and 101 in the bank. We ran each of them through the eleven runs of
+the mutated bench (``+signoff_mutant=N``) and compared the cycle counts with
+those of no mutant. Each survivor passes every run.
+
+======= ================================================================================
+Mutant  Cycles of workload, latency, stores, misses, errors, way_disable, writeback,
+        registers, reset, random 1, random 2
+======= ================================================================================
+none    9,253  1,618  2,098  22,199  76,951  6,631  6,714  7,328  89,645  13,928  14,130
+1       9,253  1,618  2,088  22,610  76,990  6,795  6,759  7,321  90,307  14,288  13,993
+8       the same as none in every run
+28      the same as none in every run
+104     the same as none in every run
+105     9,253  1,618  2,098  22,339  76,951  6,775  6,714  7,328  89,791  13,828  13,977
+5, 27   (bank) the same as none in every run
+101     (bank) only ``test=way_disable`` differs, 6,775
+======= ================================================================================
+
+No test at the ports can catch 8, 28, 104, 5 or 27. The reasons in the
+tables above still hold: each changes a value that no reachable state reads
+(28, 104, 27) or a guard that another signal already holds in every
+reachable state of the assembled design (8, 5). Mutants 1, 105 and 101
+change only what the Interface document leaves free, the order of requests
+from different banks on ``mem_req_`` and the miss latency while other
+commands are in the bank's pipeline. A test would first need the document
+to fix that order or that latency, which the design does not promise, so we
+left both free and wrote no test for them.
+
+``l2c_bank_pipeline`` is in the bank's draw: 26 of the 54 mutants that the
+bank's run drew, replacements included, are in its file, 27 and 101 among
+them. The configuration has no
+``[[mutants.keep]]``. Its exclusion ended with commit 2ee6881 (section
+*Mutants* above). The cause was a misreading, not a race or an X in the RTL.
+A variable part-select that Yosys writes back as an indexed select with a
+negative base is read by Verilator as if the base were 0. We repeated the
+two-line test on the old form
+(``x[8*word +: 8] = x[8*word +: 8] ^ mask`` with ``x = 16'h1234``, ``word``
+1 and ``mask`` ``8'hff``, through ``read_slang; proc; pmuxtree; bwmuxmap;
+write_verilog``). Verilator 5.046 prints ``0034`` and Icarus ``ed34``. The
+RTL gates the mask into each word by its own select, and with no mutant on
+every run passes on the mutated form at both levels, so no pending row is
+needed for it.
 
 Models
 ------
