@@ -36,6 +36,14 @@ the block. A flush acknowledgement must come after the last beat of every
 writeback of its bank that has already reached the memory port, because the
 bank started each of those before the acknowledgement.
 
+The Specification takes the banks' memory requests round robin into the
+request FIFO, which the Interface document does not show. The bench checks
+it where the ports fix the order: after a miss of bank ``b`` has been sent
+alone, one miss to each bank, accepted on one edge from four cores, must
+leave on ``mem_req_`` in the bank order ``b+1``, ``b+2``, ``b+3``, ``b``
+(modulo 4). The four idle banks raise their requests on the same cycle,
+since their pipelines are the same.
+
 Victim choice
 ~~~~~~~~~~~~~
 
@@ -86,8 +94,9 @@ Run                      Covers
                          one in falling order, and a miss after a flush miss and a
                          reserved opcode in one set. Then misses with clean and dirty
                          victims, store misses, two misses to one set on consecutive
-                         cycles, hits that pass a waiting miss, and a read that follows
-                         the eviction of the same line.
+                         cycles, misses of all four banks on one cycle, hits that pass
+                         a waiting miss, and a read that follows the eviction of the
+                         same line.
 ``test=errors``          Single and double errors injected into data, partial stores
                          over them, eviction of a poisoned dirty line, whose read-out
                          is counted and logged with its beat and word, and its refill

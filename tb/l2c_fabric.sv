@@ -169,6 +169,7 @@ module l2c_fabric
       end
 
       if (mem_req_valid && mem_req_ready) begin
+        l2c_bench::request_banks.push_back(int'(mem_req_addr[1:0]));
         if (mem_req_write) begin
           if (mem_req_id != '0)
             l2c_model::fail($sformatf("writeback request for line %h with id %0d", mem_req_addr, mem_req_id));

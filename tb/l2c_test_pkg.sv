@@ -85,6 +85,7 @@ package l2c_test_pkg;
     static int fabric_busy;
     static int reset_cut_reads;
     static int reset_cut_bursts;
+    static int request_banks [$];
 
     static function void clear_bench();
       clear_all();
@@ -133,6 +134,7 @@ package l2c_test_pkg;
       fabric_busy = 0;
       reset_cut_reads = 0;
       reset_cut_bursts = 0;
+      request_banks.delete();
     endfunction
 
   endclass
@@ -822,6 +824,26 @@ package l2c_test_pkg;
         void'(send(index + 4, OP_LOAD, line_address(2, 9, 'h410 + index)));
       end
       wait_idle();
+
+      // Misses that four idle banks raise on one cycle are taken round robin, from the bank after the one whose
+      // request was taken last (Specification, section Request FIFO)
+      for (int last = 0; last < BANKS; last++) begin
+        void'(send(0, OP_LOAD, line_address(last, 50 + last, 'h440)));
+        wait_idle();
+        request_banks.delete();
+        for (int bank = 0; bank < BANKS; bank++)
+          void'(send(bank, OP_LOAD, line_address(bank, 40 + last, 'h440)));
+        wait_idle();
+        if (request_banks.size() != BANKS)
+          fail($sformatf("%0d memory requests for four misses", request_banks.size()));
+        else
+          for (int index = 0; index < BANKS; index++)
+            if (request_banks[index] != (last + 1 + index) % BANKS) begin
+              fail($sformatf("after a request of bank %0d, misses of all four banks leave in the bank order %p",
+                             last, request_banks));
+              break;
+            end
+      end
 
       // One core sends three requests in every four cycles while no bank is busy
       for (int set = 20; set < 28; set++)
