@@ -463,9 +463,10 @@ bench did not have the new resets, and the times of ``test=reset`` from our
 own Verilator build of the bench with the same options. On fb7050e all
 eleven runs passed at both levels (bench check 91 s for the top and 106 s
 for the bank, with the build), and ``make reset4`` passed with its two failure cases, first ready
-at ``R+71``. ``tests/top`` and ``tests/bank`` were not run. The netlists of
-T21 and B16b are built from f986b8f, so gatesim and equiv were not run on
-the new reset logic.
+at ``R+71``. The unit benches ``tests/top/run.sh`` and
+``tests/bank/run.sh`` passed on 6310b49, ``tb_bank_reset`` among them. The
+netlists of T21 and B16b are built from f986b8f, so gatesim and equiv were
+not run on the new reset logic.
 
 Mutants after the reset fix
 ---------------------------
@@ -495,15 +496,45 @@ none    9,253  1,618  2,098  22,199  76,951  6,631  6,714  7,328  89,645  13,928
 101     (bank) only ``test=way_disable`` differs, 6,775
 ======= ================================================================================
 
+Mutant 1 changes the order of requests from different banks, which the
+Interface document leaves free, but the Specification (section *Request
+FIFO*) takes the banks' requests round robin. Commit 6310b49 adds a check
+for it to ``test=misses`` where the ports fix the order. After a miss of
+bank ``b`` alone, one miss to each bank is sent from four cores on one edge.
+The four idle banks raise their requests on the same cycle, so they must
+leave on ``mem_req_`` in the bank order ``b+1``, ``b+2``, ``b+3``, ``b``.
+The run passes on the RTL (also with simulator seeds 7 and 3, a random
+start of 2 and ``+seed=5``), grew from 22,199 to 23,054 cycles, and fails with mutant 1::
+
+    error at edge 17363: after a request of bank 0, misses of all four banks leave in the bank order '{'h3, 'h0, 'h1, 'h2}
+    error at edge 17529: after a request of bank 1, misses of all four banks leave in the bank order '{'h0, 'h3, 'h1, 'h2}
+
 No test at the ports can catch 8, 28, 104, 5 or 27. The reasons in the
 tables above still hold: each changes a value that no reachable state reads
 (28, 104, 27) or a guard that another signal already holds in every
-reachable state of the assembled design (8, 5). Mutants 1, 105 and 101
-change only what the Interface document leaves free, the order of requests
-from different banks on ``mem_req_`` and the miss latency while other
-commands are in the bank's pipeline. A test would first need the document
-to fix that order or that latency, which the design does not promise, so we
-left both free and wrote no test for them.
+reachable state of the assembled design (8, 5). Mutants 105 and 101 request
+a refill one cycle earlier, while a beat, a row read or an acknowledgement
+is still in select or lookup. That still meets the Specification's rule
+that no issued command uses the SRAMs during the refill, and only the miss
+latency under traffic changes, which neither document fixes. We wrote no
+test for them.
+
+``signoff run signoff/l2c.toml --only lock,design,bench,coverage,mutants -j
+3`` on 6310b49 passed every check that it ran:
+
+================================ ============== ==============
+Top                              fb7050e        6310b49
+================================ ============== ==============
+All modules (26 of 30 needed)    27 of 30       28 of 30
+Control logic (14 of 20)         18 of 20       18 of 20
+Lines, branches                  100%, 100%     100%, 100%
+Mutant check                     660 s          634 s
+================================ ============== ==============
+
+Mutant 106 was proved equivalent in both. The bank's configuration, run the
+same way on 6310b49, again caught 28 of 30 and 19 of 20 with the survivors
+5, 27 and 101, and 100% of lines and branches (its mutant check took
+289 s).
 
 ``l2c_bank_pipeline`` is in the bank's draw: 26 of the 54 mutants that the
 bank's run drew, replacements included, are in its file, 27 and 101 among
