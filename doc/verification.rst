@@ -239,10 +239,9 @@ A check that cannot run, for a missing file or an unread report, fails.
 Status
 ------
 
-All eleven runs pass on the RTL of commit fb7050e with the bench of
-commit 6310b49, at both levels, with resets from one cycle up. Coverage is
-100% of lines and branches at both levels (top 1,122 lines and 503
-branches, bank 757 and 341). The mutant check catches 28 of 30 mutants over
+All eleven runs pass on commit cd8a791, at both levels, with resets from
+one cycle up. Coverage is 100% of lines and branches at both levels (top
+1,123 lines and 503 branches, bank 757 and 341). The mutant check catches 28 of 30 mutants over
 all modules and 18 of 20 in control logic at the top, and 28 of 30 and 19
 of 20 in the bank. The run record
 lists the survivors with their reasons.

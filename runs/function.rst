@@ -431,6 +431,10 @@ signal. The banks keep ``q3``, so the tag clear and the first transfer at
 top flop on the same edges as before. In ``l2c_bank`` the output flops'
 reset is now their own stage and the logic's stage together, as the top's
 port flops had already. The Specification's *Reset* section gives the rule.
+Commit cd8a791 computes the top's term one stage earlier into a flop,
+``q2 & (q3 | ~q4)``, so that the top's reset tree starts at a flop as it did
+at ``q3``, and drops ``q5``. Every run ends at the same edge as with
+fb7050e.
 
 The fabric model had a fault of its own, which the two-cycle reset showed.
 It takes ``rst_n`` as its reset, so after a reset of one or two cycles it
@@ -472,14 +476,18 @@ Mutants after the reset fix
 ---------------------------
 
 The new expressions moved one mutant of each draw, and both new ones are
-caught by ``test=latency``::
+caught by ``test=latency`` (the first on fb7050e, the second on fb7050e and
+after)::
 
     19 (all, top): rtl/l2c_reset.sv:30: 'rst_q4 | ~rst_q5' inverted
     29 (all, bank): rtl/l2c_bank.sv:176: reset_stage_n stuck at 1
 
+On cd8a791 the top's draw takes ``u_reset.inner_q stuck at 1`` (22) in
+place of a reset value of ``init_q``, and ``test=latency`` catches it too.
+
 The survivors are the same as before: 1, 8, 28, 104 and 105 at the top and
 5, 27 and 101 in the bank. We ran each of them through the eleven runs of
-the mutated bench (``+signoff_mutant=N``) and compared the cycle counts with
+the mutated bench of fb7050e (``+signoff_mutant=N``) and compared the cycle counts with
 those of no mutant. Each survivor passes every run.
 
 ======= ================================================================================
@@ -522,19 +530,20 @@ test for them.
 ``signoff run signoff/l2c.toml --only lock,design,bench,coverage,mutants -j
 3`` on 6310b49 passed every check that it ran:
 
-================================ ============== ==============
-Top                              fb7050e        6310b49
-================================ ============== ==============
-All modules (26 of 30 needed)    27 of 30       28 of 30
-Control logic (14 of 20)         18 of 20       18 of 20
-Lines, branches                  100%, 100%     100%, 100%
-Mutant check                     660 s          634 s
-================================ ============== ==============
+================================ ============== ============== ==============
+Top                              fb7050e        6310b49        cd8a791
+================================ ============== ============== ==============
+All modules (26 of 30 needed)    27 of 30       28 of 30       28 of 30
+Control logic (14 of 20)         18 of 20       18 of 20       18 of 20
+Lines                            1,122 (100%)   1,122 (100%)   1,123 (100%)
+Branches                         503 (100%)     503 (100%)     503 (100%)
+Mutant check                     660 s          634 s          578 s
+================================ ============== ============== ==============
 
-Mutant 106 was proved equivalent in both. The bank's configuration, run the
-same way on 6310b49, again caught 28 of 30 and 19 of 20 with the survivors
-5, 27 and 101, and 100% of lines and branches (its mutant check took
-289 s).
+Mutant 106 was proved equivalent in each run. The survivors on cd8a791 are
+8, 28, 104 and 105. The bank's configuration, run the same way on 6310b49
+and on cd8a791, again caught 28 of 30 and 19 of 20 with the survivors 5, 27
+and 101, and 757 lines and 341 branches (100%).
 
 ``l2c_bank_pipeline`` is in the bank's draw: 26 of the 54 mutants that the
 bank's run drew, replacements included, are in its file, 27 and 101 among
