@@ -80,9 +80,10 @@ Closed:
   then per half of the die, and the writeback buffer takes one beat per half,
   so that few wires cross the middle of the die.
 - Testbench with reference model: eleven runs pass under `signoff run --only
-  bench`, with resets of one cycle and longer (commit cd8a791); coverage 100% of lines and branches at both levels with one
-  exclusion; mutants of the top's draw 28 of 30 and 18 of 20, of the bank's
-  draw 28 of 30 and 19 of 20.
+  bench`, with resets of one cycle and longer (commit cd8a791); coverage
+  100% of lines and branches at both levels with one exclusion; mutants of
+  the top's draw 28 of 30 and 18 of 20, of the bank's draw 28 of 30 and 19
+  of 20.
 - Murphi models of the memory port and the bank pipeline (`make model`).
 - The flow from RTL to GDS for both levels, driven by make with content
   stamps: synthesis, scan replacement, floorplan, power grid, placement with
