@@ -468,9 +468,19 @@ own Verilator build of the bench with the same options. On fb7050e all
 eleven runs passed at both levels (bench check 91 s for the top and 106 s
 for the bank, with the build), and ``make reset4`` passed with its two failure cases, first ready
 at ``R+71``. The unit benches ``tests/top/run.sh`` and
-``tests/bank/run.sh`` passed on 6310b49, ``tb_bank_reset`` among them. The
-netlists of T21 and B16b are built from f986b8f, so gatesim and equiv were
-not run on the new reset logic.
+``tests/bank/run.sh`` passed on 6310b49, ``tb_bank_reset`` among them.
+
+The netlists of T21 and B16b are built from f986b8f. We synthesized both
+levels again from cd8a791 (``make build/l2c_bank/synth.v`` and
+``build/l2c/synth.v``, 16,883 and 35,355 cells) and ran ``signoff run
+--only gatesim -j 3`` on each, the top with the bank's views of the shared
+build copied in. Every run passed on both synthesized netlists from three
+random starts and from all ones (102 s for the bank, 121 s for the top). The
+items of the final netlists could not run, since there is no routed
+database of the new RTL (``there is no file build/l2c/final.odb``), and
+equiv was not run. At gate level the longer ``test=reset`` (89,645 cycles)
+should take about as long as ``test=errors`` (76,951 cycles), which took
+34 s on B16b's final netlist and 62 s on T21's.
 
 Mutants after the reset fix
 ---------------------------
