@@ -478,7 +478,9 @@ build copied in. Every run passed on both synthesized netlists from three
 random starts and from all ones (102 s for the bank, 121 s for the top). The
 items of the final netlists could not run, since there is no routed
 database of the new RTL (``there is no file build/l2c/final.odb``), and
-equiv was not run. At gate level the longer ``test=reset`` (89,645 cycles)
+equiv was not run. Both levels must be built again from cd8a791 before the
+final netlists' gatesim and equiv can pass, since T21 and B16b still have
+the reset logic of f986b8f. At gate level the longer ``test=reset`` (89,645 cycles)
 should take about as long as ``test=errors`` (76,951 cycles), which took
 34 s on B16b's final netlist and 62 s on T21's.
 
