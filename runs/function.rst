@@ -473,8 +473,8 @@ at ``R+71``. The unit benches ``tests/top/run.sh`` and
 The netlists of T21 and B16b are built from f986b8f. We synthesized both
 levels again from cd8a791 (``make build/l2c_bank/synth.v`` and
 ``build/l2c/synth.v``, 16,883 and 35,355 cells) and ran ``signoff run
---only gatesim -j 3`` on each, the top with the bank's views of the shared
-build copied in. Every run passed on both synthesized netlists from three
+--only gatesim -j 3`` on each, the top with the Liberty views of the routed
+bank (B16b) copied in, since its check reads them. Every run passed on both synthesized netlists from three
 random starts and from all ones (102 s for the bank, 121 s for the top). The
 items of the final netlists could not run, since there is no routed
 database of the new RTL (``there is no file build/l2c/final.odb``), and
