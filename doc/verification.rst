@@ -192,7 +192,7 @@ netlists, and checks coverage, mutants, equivalence, timing, layout and the
 power grid. Its mutant check applies from the first landing whose bench
 passes, and its coverage check from RTL freeze. A surviving mutant is
 answered with a better test, not an exclusion. A mutant that changes only
-what the Interface document leaves free (an order between banks, a cycle of
+what neither the Interface document nor the Specification fixes (a cycle of
 miss latency) or nothing at the ports stays listed in the run record with
 its reason. Coverage has one exclusion, the default arm of the bank's
 register read select, which no address reaches through the top's decode. CI
