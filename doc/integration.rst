@@ -119,45 +119,16 @@ Reset
 a flop on the cluster's clock and meet its 500 ps budget. A reset of one
 cycle is enough. The block registers ``rst_n`` at the west edge and passes it
 on through further stages at the top and in each bank, and each stage stays
-in reset until the stages that it reads have been cleared. After the reset each bank clears its
-tags, and no port accepts a transfer until the clear has ended.
+in reset until the stages that it reads have been cleared. After the reset
+each bank clears its tags, and no port accepts a transfer until the clear
+has ended.
 
 Let ``L`` be the first edge at which ``rst_n`` is sampled low and ``R`` the
 first edge at which it is sampled high again. The Interface document,
 section *Reset*, defines the contract, which comes to the following for each
 port.
 
-================================ ==================================== ====================================
-Port                             Into reset                           Out of reset
-================================ ==================================== ====================================
-``coreN_req_ready``              last transfer at ``L+2``, low from   first transfer at ``R+71``; a request
-                                 ``L+3``                              held valid through the reset is
-                                                                      taken then
-``fill_nb_``, ``fill_sb_``       ``valid`` may be high at ``L+1`` and low until the tag clear ends, then
-                                 ``L+2``, low from ``L+3``            only for requests taken after the
-                                                                      reset
-``mem_req_``, ``mem_wb_``        ``valid`` may be high at ``L+1`` and low until the tag clear ends, then
-                                 ``L+2``, low from ``L+3``            only for misses and evictions after
-                                                                      the reset
-``mem_rf_ready``                 last transfer at ``L+2``, low from   first transfer at ``R+71``
-                                 ``L+3``
-``reg_ack``                      last access at ``L+2``, low from     first access at ``R+71``
-                                 ``L+3``
-================================ ==================================== ====================================
-
-A reset abandons every request in flight, and no response for such a
-request appears afterwards. A transfer at edges ``L+1`` and ``L+2`` is
-abandoned too, even when ``rst_n`` is already high again after a reset of
-one or two cycles, so the cores and the fabric must not rely on it. A core that is not reset with the block must
-not wait for a response to a request that it sent before the reset.
-
-The fabric's end of the memory port must be reset by the same ``rst_n``,
-with the same timing. Both ends then discard outstanding read ids and any
-open writeback burst together, and no beat from before the reset may be
-sent after it. Without that reset a refill for an id from before the reset
-would be written into a line allocated after it, which is the Design Review's
-finding R2.
-
+================================ ==================================== =============================
 Memory port and the fabric
 --------------------------
 

@@ -36,6 +36,14 @@ the block. A flush acknowledgement must come after the last beat of every
 writeback of its bank that has already reached the memory port, because the
 bank started each of those before the acknowledgement.
 
+The Specification takes the banks' memory requests round robin into the
+request FIFO, which the Interface document does not show. The bench checks
+it where the ports fix the order: after a miss of bank ``b`` has been sent
+alone, one miss to each bank, accepted on one edge from four cores, must
+leave on ``mem_req_`` in the bank order ``b+1``, ``b+2``, ``b+3``, ``b``
+(modulo 4). The four idle banks raise their requests on the same cycle,
+since their pipelines are the same.
+
 Victim choice
 ~~~~~~~~~~~~~
 
@@ -86,8 +94,9 @@ Run                      Covers
                          one in falling order, and a miss after a flush miss and a
                          reserved opcode in one set. Then misses with clean and dirty
                          victims, store misses, two misses to one set on consecutive
-                         cycles, hits that pass a waiting miss, and a read that follows
-                         the eviction of the same line.
+                         cycles, misses of all four banks on one cycle, hits that pass
+                         a waiting miss, and a read that follows the eviction of the
+                         same line.
 ``test=errors``          Single and double errors injected into data, partial stores
                          over them, eviction of a poisoned dirty line, whose read-out
                          is counted and logged with its beat and word, and its refill
@@ -134,6 +143,12 @@ document states. A beat that transfers one edge before the first edge of a
 write to ``MEM_STATUS`` is therefore counted after the clear, and the
 register must read 1 afterwards.
 
+The bench's fabric is reset with the block, and discards transfers at edges
+``L+1`` and ``L+2`` as the Interface document requires of the fabric's end,
+also when ``rst_n`` is already high again there after a reset of one or two
+cycles. The refill beat that it holds through a reset is therefore taken at
+``R+71``, and ``MEM_STATUS`` must then read 1 with id 5.
+
 Figures
 -------
 
@@ -177,7 +192,7 @@ netlists, and checks coverage, mutants, equivalence, timing, layout and the
 power grid. Its mutant check applies from the first landing whose bench
 passes, and its coverage check from RTL freeze. A surviving mutant is
 answered with a better test, not an exclusion. A mutant that changes only
-what the Interface document leaves free (an order between banks, a cycle of
+what neither the Interface document nor the Specification fixes (a cycle of
 miss latency) or nothing at the ports stays listed in the run record with
 its reason. Coverage has one exclusion, the default arm of the bank's
 register read select, which no address reaches through the top's decode. CI
@@ -224,9 +239,12 @@ A check that cannot run, for a missing file or an unread report, fails.
 Status
 ------
 
-All eleven runs pass on the RTL. The mutant check catches 27 of 30 mutants
-over all modules and 18 of 20 in control logic, and the run record lists the
-survivors with their reasons.
+All eleven runs pass on commit cd8a791, at both levels, with resets from
+one cycle up. Coverage is 100% of lines and branches at both levels (top
+1,123 lines and 503 branches, bank 757 and 341). The mutant check catches 28 of 30 mutants over
+all modules and 18 of 20 in control logic at the top, and 28 of 30 and 19
+of 20 in the bank. The run record
+lists the survivors with their reasons.
 The Murphi models have run, and the table above gives the state of our own
 scripts. Until the design is signed off, each miss is listed with its figure
 among the pending items of sign-off.
