@@ -434,7 +434,9 @@ port flops had already. The Specification's *Reset* section gives the rule.
 Commit cd8a791 computes the top's term one stage earlier into a flop,
 ``q2 & (q3 | ~q4)``, so that the top's reset tree starts at a flop as it did
 at ``q3``, and drops ``q5``. Every run ends at the same edge as with
-fb7050e.
+fb7050e. The main line keeps fb7050e's gate (merged as 651134f), because the
+routed top T22 is built from it; the flop form goes in with the next build
+of the top.
 
 The fabric model had a fault of its own, which the two-cycle reset showed.
 It takes ``rst_n`` as its reset, so after a reset of one or two cycles it

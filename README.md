@@ -28,7 +28,7 @@ Figures are from the commit named in *Status* below; the run records in
 | Load-hit throughput, even spread from 8 cores | at least 0.9 lines/cycle | 0.960 | bench `test=workload` |
 | Throughput at queue depth 2, 4, 8 | at least 0.9 at each | 0.918, 0.937, 0.960 | `scripts/throughput_depths.sh` |
 | Coverage, lines and branches | at least 90% | top 100% and 100%, bank 100% and 100% (one exclusion) | `signoff run --only coverage` |
-| Mutants caught | at least 85% | top draw 28 of 30 (93%), control 18 of 20; bank draw 28 of 30 (93%), control 19 of 20 (cd8a791) | `signoff run --only mutants` |
+| Mutants caught | at least 85% | top draw 28 of 30 (93%), control 18 of 20; bank draw 28 of 30 (93%), control 19 of 20 (6310b49) | `signoff run --only mutants` |
 | Bank cells | about 22,000 | 16,906 at synthesis (depth 8 is the largest legal), 17,996 placed (with 696 port buffers), 23,788 routed (B15: 26,621) | synthesis, B16b |
 | Top's own cells | about 17,000 | 35,526 at synthesis, 47,717 placed (with 4,101 port buffers), 54,955 routed | synthesis, T21 |
 | Placed cells, 4 banks and top | about 105,000 | 119,701 placed (4 x 17,996 and 47,717); 150,107 routed (4 x 23,788 and 54,955) | B16b, T21 |
@@ -65,8 +65,10 @@ lists each miss with its figure.
 
 RTL freeze: declared at commit f986b8f. After freeze an RTL change needs a
 reason from a report, a review or a failing test. Since then only the reset
-pipeline has changed (commits fb7050e and cd8a791, for the failing
-one-cycle reset of `test=reset`); the runs above are built from f986b8f.
+pipeline has changed (commit 651134f, for the failing one-cycle reset of
+`test=reset`); the runs above are built from f986b8f. A later form that
+takes the top's stretched reset from a flop (cd8a791, the same function)
+waits for the next top build, since T22 is built from 651134f.
 
 Closed:
 - Specification in `doc/`: the interface with every port, register,
@@ -80,7 +82,7 @@ Closed:
   then per half of the die, and the writeback buffer takes one beat per half,
   so that few wires cross the middle of the die.
 - Testbench with reference model: eleven runs pass under `signoff run --only
-  bench`, with resets of one cycle and longer (commit cd8a791); coverage
+  bench`, with resets of one cycle and longer (commit 6310b49); coverage
   100% of lines and branches at both levels with one exclusion; mutants of
   the top's draw 28 of 30 and 18 of 20, of the bank's draw 28 of 30 and 19
   of 20.
