@@ -89,18 +89,18 @@ $(TOP)/%: export BLOCKS := l2c_bank
 $(TOP)/%: export BLOCK_DIR_l2c_bank := $(BANK)
 $(TOP)/%: export SDC_FUNC := constraints/l2c_func.sdc
 $(TOP)/%: export MAX_ROUTING_LAYER := M7
-# T21 packed the spine's logic into two clusters at the banks' pin ranges at
-# 55 to 80% (20 to 28 pins per um2), and its detailed router left 8,654
-# violations, most of them on M2 to M4 inside the clusters; the spine is 21%
-# full on average.
-$(TOP)/%: export PLACE_DENSITY := 0.40
+# T22 placed the top at 0.40 to spread the spine's two clusters (55 to 80%
+# at 0.60 in T21, where its router left most violations), but the longer
+# wires (1.76 against 1.56 mm) left 1,223 of overflow after twenty rounds of
+# global routing in the east cluster, where T21 had none.
+$(TOP)/%: export PLACE_DENSITY := 0.60
 $(TOP)/%: export PINS_TCL := flow/pins_top.tcl
 $(TOP)/%: export SRAM_CHANNEL_BUFFERS :=
 $(TOP)/%: export CLOCK_GATE_SPAN_UM := 80
 # T20 kept 3 of overflow in routable gcells after twenty rounds, in the north
 # strip at core 2's pin group, and went on to detailed routing with them.
 $(TOP)/%: export ROUTE_OVERFLOW_LIMIT := 3
-$(TOP)/%: export ROUTE_LAYER_ADJUST := M2 0.3
+$(TOP)/%: export ROUTE_LAYER_ADJUST :=
 $(TOP)/%: export ROUTE_ROUNDS := 20
 # T20's ingress registers were clocked up to 60 ps after the mean arrival
 # that the port budgets count from, and each core input took about seven hold
@@ -205,6 +205,9 @@ $(TOP)/%: ROUTE_THREADS := 14
 # fifteen passes after it took under 10 minutes each, 48 in all: 34 were
 # left after the twentieth (B16b), 14 after the seventeenth.
 $(BANK)/%: export ROUTE_END_ITER := 19
+# T21's router took 54 and 57 minutes for its first two passes on 14
+# threads, and the top stops after its third so that it reaches a GDS and
+# its routed ECO within a session; its leftovers are listed.
 $(TOP)/%: export ROUTE_END_ITER := 2
 %/route.md5: %/grt.odb flow/route.tcl $(OPENROAD_COMMON) FORCE
 	$(call stamp,$(ROUTE_THREADS) $(ROUTE_END_ITER))

@@ -74,3 +74,78 @@ The path that failed the top's setup, the writeback ready register to bank
 2's ``wb_ready`` (-82.3 ps at SS in T21), did not fail for want of budget on
 the bank's side: its launch register was clocked 98 ps after the top's mean
 (678 ps against 580 ps), which is the clock structure's miss below.
+
+Top: static IR drop
+-------------------
+
+T21's sign-off read 6.57% of drop on VDD and 7.20% on VSS, against the
+top's 2%. The feed points came from ``scripts/power_sources.tcl``: the
+package has one 16 um bump of each rail every 50 um (VDD at x = 25 + 50i,
+VSS 25 um east of it, both at y = 25 + 50j), and a bump feeds only the M9
+straps under its pad. T21's M9 ran as VDD and VSS pairs every 21.6 um, a
+pitch that beats against the bumps' 50 um: only the columns at x = 25.6,
+68.8, 176.8, 220.0, ... um found a VDD strap under them, so the fed columns
+stood 43.2 and 108 um apart, and the VSS columns likewise at other places.
+The drop was worst in the middle of the wide gaps, on VDD at the refill
+buffer's SRAMs (x 554 um, 32 um beyond the last fed column) and on VSS at
+bank 0 (x 145 um). That is also why VSS and VDD differed: their gaps lay in
+different places.
+
+The M9 straps now follow the bumps: two 2 um straps (the widest that M9
+allows) under each bump column of each rail, 6 um either side of its center,
+so that every bump feeds its rail, and M8 runs every 10.8 um in place of
+21.6 to carry the current across the 25 um to the nearest column
+(``flow/pdn_top.tcl``). pdngen takes the first strap of a pair as VSS, takes
+the offset as the strap's center, and drops a strap within about 2 um of
+another of its net, which the script allows for. The feed points were
+generated again from the new grid: 432 on VDD and 396 on VSS (T21: 144 and
+144).
+
+Top: slew at the buffer SRAMs
+-----------------------------
+
+The 270 pins over the kit's 320 ps at SS in T21 were led by the writeback
+buffer's ``wmask_in`` pins at 554 ps. Synthesis gave the 256 write-mask pins
+of the four buffer SRAMs, which the RTL ties high, one ``TIEHIx1`` cell. The
+floorplan now gives each pin a tie cell of its own (``repair_tie_fanout``,
+256 TIEHI and 8 TIELO cells), and the placer puts each beside its pin.
+
+Top: density of the spine
+-------------------------
+
+T21's detailed router stopped after its third pass, which had been set to
+bring the top to a GDS within a session (the first two passes took 54 and
+57 minutes on 14 threads), with 8,654 violations: Lef58EolKeepOut on M2
+(1,968), M4 (984) and M3 (791), spacing on M3 (904), shorts on M2, M3 and M4
+(1,435), and 1,357 with VDD or VSS among the nets. 7,300 of them lie in the
+spine between x 120 and 460 um. The spine's logic stood in two clusters
+around the banks' pin ranges at 55 to 80% of the area of each 10 x 5 um bin,
+with 1,000 to 1,400 cell pins per bin (20 to 28 per um2), while the spine as
+a whole is 21% full and its parts at x 0 to 100 and 240 to 340 um held
+almost nothing.
+
+Run T22 placed the top at a density of 0.40 in place of 0.60, with global
+routing keeping 0.3 of M2 free as in the bank, since M2 carries the pin
+access. The clusters spread, but the wires grew from 1.56 to 1.76 mm, and
+twenty rounds of global routing left 1,223 of overflow in routable gcells,
+all but a few on the horizontal layers (M2 295, M4 589, M6 311) at x 360 to
+400 um, y 120 to 180 um, the middle of the east cluster, where T21 had
+none::
+
+    M2             1078155        445597           41.33%             7 /  0 / 295
+    M4             1262809        532684           42.18%             8 /  0 / 589
+    M6             1828577        348217           19.04%             6 /  0 / 311
+    route: global overflow 1223 in routable gcells, 19 in gcells of no capacity
+
+T22 stopped there, and the density went back to 0.60 with M2 at the
+default (run T23). Its other changes (the grid, the tie cells and the
+netlist of 651134f) stay.
+
+=============================== ============ ============
+Top, placed and global route    T21          T22
+=============================== ============ ============
+Placement density               0.60         0.40
+Setup after placement (ps)      -29.1        -96.3
+Wire after global route (mm)    1.56         1.76
+Overflow, routable gcells       0            1,223
+=============================== ============ ============
