@@ -59,6 +59,7 @@ $(BANK)/%: export MAX_ROUTING_LAYER := M5
 $(BANK)/%: export PLACE_DENSITY := 0.40
 $(BANK)/%: export PINS_TCL := flow/pins_bank.tcl
 $(BANK)/%: export CLOCK_GATE_SPAN_UM :=
+$(BANK)/%: export CLOCK_STRUCTURE_TCL :=
 $(BANK)/%: export ROUTE_OVERFLOW_LIMIT := 0
 $(BANK)/%: export ROUTE_LAYER_ADJUST := M2 0.3
 $(BANK)/%: export ROUTE_ROUNDS := 10
@@ -91,6 +92,10 @@ $(TOP)/%: export MAX_ROUTING_LAYER := M7
 $(TOP)/%: export PLACE_DENSITY := 0.60
 $(TOP)/%: export PINS_TCL := flow/pins_top.tcl
 $(TOP)/%: export CLOCK_GATE_SPAN_UM := 80
+# The top's clock runs from its west-edge pin to the die's center and from
+# there by H-trees along the spine and both edge strips (the Specification,
+# section Clock distribution).
+$(TOP)/%: export CLOCK_STRUCTURE_TCL := flow/clock_top.tcl
 # T20 kept 3 of overflow in routable gcells after twenty rounds, in the north
 # strip at core 2's pin group, and went on to detailed routing with them.
 $(TOP)/%: export ROUTE_OVERFLOW_LIMIT := 3
@@ -165,8 +170,8 @@ $(TOP)/place.md5: $(TOP)/pdn.odb $(PLACE_SCRIPTS) flow/pins_top.tcl $(TOP_SDC) F
 # Clock tree, both corners loaded for hold
 $(BANK)/cts.md5: $(BANK)/place.odb flow/cts.tcl flow/scan_reorder.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
 	$(call stamp,$(HOLD_MARGIN_PS) $(ROUTE_CORNERS) $(CTS_DELAY_DERATE) $(CLOCK_GATE_SPAN_UM) $(HOLD_DELAY_CELLS))
-$(TOP)/cts.md5: $(TOP)/place.odb flow/cts.tcl flow/cts_ports.tcl flow/scan_reorder.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(TOP_SDC) $(BANK_VIEWS) FORCE
-	$(call stamp,$(HOLD_MARGIN_PS) $(ROUTE_CORNERS) $(CTS_DELAY_DERATE) $(CLOCK_GATE_SPAN_UM) $(PORT_CLOCK_TUNING) $(HOLD_DELAY_CELLS))
+$(TOP)/cts.md5: $(TOP)/place.odb flow/cts.tcl flow/clock_top.tcl flow/cts_ports.tcl flow/scan_reorder.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(TOP_SDC) $(BANK_VIEWS) FORCE
+	$(call stamp,$(HOLD_MARGIN_PS) $(ROUTE_CORNERS) $(CTS_DELAY_DERATE) $(CLOCK_GATE_SPAN_UM) $(PORT_CLOCK_TUNING) $(HOLD_DELAY_CELLS) $(CLOCK_STRUCTURE_TCL))
 
 %/cts.odb: %/cts.md5
 	CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/cts.tcl -log $*/cts.log

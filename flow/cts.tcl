@@ -95,16 +95,33 @@ if {$::env(CLOCK_GATE_SPAN_UM) ne ""} {
   puts "cts: $copies clock gate copies for groups wider than $::env(CLOCK_GATE_SPAN_UM) um"
 }
 
+# A hardened block's insertion at SS, from its timing view
+proc block_insertion {name} {
+  set view [open $::env(BLOCK_DIR_$name)/${name}_SS.lib]
+  set text [read $view]
+  close $view
+  if {![regexp {max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> insertion]} {
+    error "cts: no clock insertion in the timing view of $name"
+  }
+  return $insertion
+}
+
 # Tree
 # The tree builder puts the clock gates, whose own trees give them an
 # insertion delay, on a tree of their own, and by default clusters them in
 # groups of four up to about the die's width across (561.6 um at the top):
 # the top's gates then saw 393 to 682 ps and its registers 252 ps of skew
 # (T15). They are clustered as the registers are, ten within 50 um.
+# A level with a clock structure of its own (CLOCK_STRUCTURE_TCL) builds it
+# there and runs the tree builder only below its taps.
 set buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $buffers -sink_clustering_enable \
-  -macro_clustering_size 10 -macro_clustering_max_diameter 50 \
-  -delay_buffer_derate $::env(CTS_DELAY_DERATE) -repair_clock_nets
+if {$::env(CLOCK_STRUCTURE_TCL) ne ""} {
+  source $::env(CLOCK_STRUCTURE_TCL)
+} else {
+  clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $buffers -sink_clustering_enable \
+    -macro_clustering_size 10 -macro_clustering_max_diameter 50 \
+    -delay_buffer_derate $::env(CTS_DELAY_DERATE) -repair_clock_nets
+}
 
 # Ungated tree: the clock net and every net behind the tree's buffers, not
 # behind a clock gate
@@ -146,17 +163,6 @@ foreach net [lrange $ungated 1 end] {
 }
 if {[llength $macro_pins] && ![llength $sources]} {
   error "cts: no ungated tree net for the macro clock pins"
-}
-
-# A hardened block's insertion at SS, from its timing view
-proc block_insertion {name} {
-  set view [open $::env(BLOCK_DIR_$name)/${name}_SS.lib]
-  set text [read $view]
-  close $view
-  if {![regexp {max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> insertion]} {
-    error "cts: no clock insertion in the timing view of $name"
-  }
-  return $insertion
 }
 
 set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
