@@ -396,6 +396,87 @@ or more flops with a common enable, using ``ICGx1`` behind a wrapper. The
 gate's test enable is tied to ``scan_en``, so the gated clocks run during
 shift.
 
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The top's clock is a built structure down to 20 taps, and the tree builder
+works only below the taps and the clock gates. A trunk of ``BUFx12f``
+repeaters runs from the clock pin (west edge, 176.6 um up) along the spine
+to the die's center at (291.7, 155.5) um. There it splits into a bank
+branch and a register tree:
+
+================ ============================================================
+Branch           Route
+================ ============================================================
+trunk            one buffer at the pin, four stages of 78 um to the center
+bank branch      three stages of 67 um to x = 91.5 and x = 492.0 um, where
+                 one buffer drives the north and south banks' pins, 22.7 um
+                 above and below the spine's center line
+register tree    a root buffer at the center, then three H-trees: along the
+                 spine, and along each edge strip through a 124 um riser in
+                 the channel between west and east banks
+H-tree           two stages to the quarters of the die's width, one to the
+                 eighths, one to the taps at odd sixteenths (36.5 to 547.0 um)
+================ ============================================================
+
+The strips' two middle taps have no register nearest to them and are
+dropped. Every register and
+clock gate is connected to the nearest tap of its row (spine or strip), and
+each clock gate is moved to the center of its registers first. The trees
+below the taps are built by ``clock_tree_synthesis -clk_nets`` with the tap
+nets and every gated net. The bank and SRAM clock pins are off that list,
+and each SRAM pin gets a buffer of its own from a leaf net, as before.
+
+Stage delay. Clock wires are estimated on M5, 19.3 ohm/um and 0.172 fF/um
+(the kit's figures for the layer). A chain of ``BUFx12f_ASAP7_75t_L``
+stages on the placed top, with placement parasitics, gives:
+
+============ ============ ============ ================
+Stage (um)   SS (ps)      FF (ps)      Slew at SS (ps)
+============ ============ ============ ================
+60           34.1         22.8         31
+80           42.1         29.1         45
+100          50.8         36.1         61
+120          60.6         44.1         80
+150          76.4         57.5         114
+============ ============ ============ ================
+
+Beyond 80 um the delay is about 0.51 ps/um at SS and 0.36 ps/um at FF, and
+longer stages gain nothing but slew, so stages are at most 100 um. The
+riser to a strip is the one 124 um stage, since the channel holds no rows.
+
+Target insertion. The banks set it. A bank's own clock insertion, from its
+timing view, is 333.7 ps at SS and 232.2 ps at FF. The path to the farthest
+bank pin is 12.6 ps through the pin's driver model, 312 um of trunk, 200 um
+of bank branch and 22.7 um to the pin (20.2 fF), 534 um in all, and it
+measures 351 ps at SS and 233 ps at FF. The bank's registers are therefore
+clocked at about 685 ps at SS at the earliest, and the top's registers must be
+clocked then too. With no delay added, the register tree's taps land at 498
+to 627 ps (spine) and 610 to 662 ps (strips) at SS. The strips' path has
+the riser as one stage more, and the taps differ further in the depth of the
+tree below them.
+
+Each tap's registers are measured at SS once the tree below the taps is
+built, and the early ones are delayed by ``BUFx4`` stages (about 26 ps at
+SS and 15 ps at FF each), toward the later of the latest tap and the banks'
+bound: first at the register root, then at the root of each row, then at
+each tap. The target came out at 687 ps at SS, set by the banks, with the
+taps' means at 676 to 699 ps. The tree builder does not balance a clock
+gate's tree against the ungated registers of its tap, so each clock gate
+and each leaf buffer of ungated registers whose registers come early is
+delayed in the same way. The port registers' clock groups are then tuned
+toward the mean as before, and the bank pins get delay only if they land
+more than 10 ps early.
+
+The skew limit is sign-off's for the port registers: at every corner
+within 5% of the period, 50 ps, of the registers' mean arrival. Taps and
+clock gates are aimed at half a delay stage (13 ps) around the target,
+which leaves the rest for the trees below them and the port tuning. The
+banks can be aligned at one corner only. The bank path's ratio of FF to SS
+delay (0.66) is above the register tree's (0.62, lowered by the delay
+buffers), so with the banks aligned at SS their registers come about 33 ps
+after the top's at FF.
+
 Reset
 -----
 
