@@ -159,7 +159,14 @@ Open:
   at FF, shift setup +1,318.0 ps.
 - The top's clock tree: registers at SS 473 to 709 ps, 2% to 98% skew
   125 ps (T21), and the east banks' clock pins 131 ps after their target
-  at SS (T19), because the clock enters at the west edge.
+  at SS (T19), because the clock enters at the west edge. The top now has
+  a clock structure of its own (trunk, bank branch and H-trees to 20
+  taps). Its tree stage on T21's placement (T21c, `runs/clock.rst`)
+  clocks the registers at 638 to 734 ps at SS (2% to 98% skew 63 ps), the
+  port registers within 56.8 ps of the mean and the bank pins within 10 ps
+  of their target at SS (33 ps late at FF); it has not been routed or
+  signed off yet, and its setup slack is -188.3 ps on the register
+  block's paths to the east banks.
 - A probe of the bench found that a one-cycle reset leaves a fill bus valid
   before the tag clear ends, against the Interface document (pending).
 - The bank is 23% under the planned cell count at synthesis and the top
