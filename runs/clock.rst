@@ -73,6 +73,13 @@ register block's ``csr_addr`` registers at the west end to the east banks,
 the east banks' late clock gave them about 138 ps. Setup TNS grew for the
 same reason and was not broken down further.
 
+The bank's stage still takes the stock tree (its ``CLOCK_STRUCTURE_TCL`` is
+empty). Run again with the changed ``cts.tcl`` on B16's placed bank, it
+built the same tree and SRAM feeds as B16, line for line in the log. At two
+threads instead of B16's four, the timing repair after the tree placed 135
+more cells, with the same 33 hold cells and the same worst setup slack
+(-16.9 ps).
+
 A first build without the clock gates' balance (tap delays only) left the
 registers at 555 to 732 ps at SS (2% to 98% skew 88.5 ps) and the port
 registers up to 90 ps from the mean after the port tuning, with 99 beyond
