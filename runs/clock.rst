@@ -93,3 +93,22 @@ stay 57 ps early at SS, because the port tuning fed their clock gate from
 a strip node ahead of the delay buffers. The banks are aligned at SS and
 come 33 ps late at FF. The number of port registers beyond 30 ps at SS grew
 from 68 to 100, all within 50 ps but two.
+
+The structure was also run on T22's placement (T22b, at a placement
+density of 0.40), beside the stock tree on the same placement (T22a). The
+tree-stage reports (``cts_report.txt``) give:
+
+================================== ============== ==============
+Tree stage on T22's placement      T22a (stock)   T22b (structure)
+================================== ============== ==============
+Setup WNS / TNS (ps)               -146.6 / -5,587 -205.6 / -19,056
+Hold WNS (ps)                      -26.5          -15.7
+Registers at SS, min to max (ps)   434.2 to 604.6 572.8 to 753.2
+Register skew at SS, 2% to 98%     61.6 ps        59.6 ps
+Register skew at FF, 2% to 98%     59.4 ps        31.0 ps
+================================== ============== ==============
+
+Setup loses about 60 ps again on the paths into the east banks, so the top
+keeps the stock tree (``CLOCK_STRUCTURE_TCL`` is empty for it) until those
+paths have been repaired. T22's placement itself was given up at global
+route (``runs/closure.rst``), so neither tree was routed.
