@@ -149,3 +149,28 @@ Setup after placement (ps)      -29.1        -96.3
 Wire after global route (mm)    1.56         1.76
 Overflow, routable gcells       0            1,223
 =============================== ============ ============
+
+Top: memory of the full sign-off run
+------------------------------------
+
+T21's full run (``signoff run signoff/l2c.toml --record -j 4``, started at
+19:29 on the day of T21) held its memory in the ``signoff`` process itself,
+not in a tool that it starts. A monitor wrote ``free`` and the largest
+processes every minute::
+
+    19:52:52 20 GB used; python3 16.8G
+    20:17:54 46 GB used; python3 44.9G
+    20:52:56 47 GB used; python3 44.0G
+    20:57:57 20 GB used; python3 18.4G
+    21:02:57  5 GB used; python3  2.8G
+
+The process grew while lvs ran and fell within two minutes of lvs's end
+(``OPEN lvs 6 of 7 items passed, 5441 s``, at 21:00); from 20:13 on it had
+taken the whole of the 48 GB and ran on swap, about 94 GB in all. drc, which
+ran until 22:31, and routing stayed in their own tools at under 13 GB. The
+bank's full run (B16b, one short) peaked at 3.0 GB in the same process. The
+top's extracted layout held 568 shorts, VDD to VSS among them, so the
+supply nets were merged into one net with the signals that touched them;
+that is the likely cause of the size, and a top without shorts is the fix
+that the design can give. This has not yet been shown on a clean top, so
+the item stays open with its figures.
