@@ -58,6 +58,16 @@ $(BANK)/%: export MAX_ROUTING_LAYER := M5
 # violations, most of them on M2 (B11); at 0.40 they spread over most of it.
 $(BANK)/%: export PLACE_DENSITY := 0.40
 $(BANK)/%: export PINS_TCL := flow/pins_bank.tcl
+# Outline trials: the bank's height, cells in each slice's tag and ECC
+# column, or the tag and ECC SRAMs gathered at the middle. At 107.73 um
+# (54%) none of the three left the global route without overflow (B17u1 to
+# B17u3), so the bank keeps its 122.58 um.
+BANK_HEIGHT ?= 122.58
+BANK_COLUMN_CELLS ?= 0
+BANK_CENTER_SRAMS ?= 0
+$(BANK)/%: export BANK_HEIGHT := $(BANK_HEIGHT)
+$(BANK)/%: export BANK_COLUMN_CELLS := $(BANK_COLUMN_CELLS)
+$(BANK)/%: export BANK_CENTER_SRAMS := $(BANK_CENTER_SRAMS)
 $(BANK)/%: export CLOCK_GATE_SPAN_UM :=
 $(BANK)/%: export ROUTE_OVERFLOW_LIMIT := 0
 $(BANK)/%: export ROUTE_LAYER_ADJUST := M2 0.3
@@ -128,7 +138,7 @@ $(TOP)/scan.md5: $(TOP)/synth.v flow/scan.tcl $(OPENROAD_COMMON) $(BANK_VIEWS) F
 
 # Floorplan
 $(BANK)/floorplan.md5: $(BANK)/scan.odb flow/floorplan_bank.tcl $(OPENROAD_COMMON) FORCE
-	$(call stamp,)
+	$(call stamp,$(BANK_HEIGHT) $(BANK_COLUMN_CELLS) $(BANK_CENTER_SRAMS))
 $(TOP)/floorplan.md5: $(TOP)/scan.odb flow/floorplan_top.tcl $(OPENROAD_COMMON) FORCE
 	$(call stamp,)
 

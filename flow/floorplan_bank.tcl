@@ -13,9 +13,10 @@ set block [ord::get_db_block]
 # (each half's read data of two ways, the write data to all four, the
 # addresses), and at 0.25 adjustment M2 and M4 give about 28 tracks per um,
 # so the band is 38 um tall. At 104.76 um (a 20 um band, 54% utilization)
-# global routing did not converge (run B7).
+# global routing did not converge (run B7). BANK_HEIGHT sets another height
+# for trials of a shorter bank; at 107.73 um none of B17u1 to B17u3 routed.
 set width 280.8
-set height 122.58
+set height $::env(BANK_HEIGHT)
 set core_top [expr {$height - 0.27}]
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0.27 $width $core_top" \
   -site asap7sc7p5t
@@ -67,17 +68,56 @@ if {[llength $data_rams] != 8 || [llength $ecc_rams] != 4 || [llength $tag_rams]
   error "floorplan: expected 8 data, 4 ECC and 4 tag SRAMs"
 }
 
-foreach name $tag_rams {
-  set way [index_of $name]
-  set x [snap [expr {$way * $slice_width}] 0.054]
-  place_macro -macro_name $name -location "$x $macro_bottom" -orientation MY
+# Two trial arrangements of the tag and ECC SRAMs for a shorter bank. With
+# BANK_COLUMN_CELLS set, the tag SRAM sits right under the ECC SRAM instead of
+# at the foot of the column, so that the column below them opens onto the
+# band and takes cells (B17u2, see the rows below).
+set column_cells $::env(BANK_COLUMN_CELLS)
+set ecc_bottom [snap [expr {$core_top - 42.0}] 0.048]
+set tag_bottom [expr {$column_cells ? [snap [expr {$ecc_bottom - 1.0 - 6.0}] 0.048] : $macro_bottom}]
+# With BANK_CENTER_SRAMS set, the four tag SRAMs and the four ECC SRAMs
+# stand together between the two halves' data pairs, so that the tag compare
+# and the check bits' way select need no wire along the band (B17u3). Two
+# columns of two ECC SRAMs and one column of four tag SRAMs face two channels
+# of their own. The western one takes the pins of the tags and of ways 0 and
+# 1's ECC SRAMs, the eastern one those of ways 2 and 3.
+set center_srams $::env(BANK_CENTER_SRAMS)
+if {$center_srams && $column_cells} {
+  error "floorplan: BANK_CENTER_SRAMS and BANK_COLUMN_CELLS exclude each other"
 }
-
-foreach name $ecc_rams {
-  set way [index_of $name]
-  set x [snap [expr {$way * $slice_width + $column_width - 8.36}] 0.054]
-  set y [snap [expr {$core_top - 42.0}] 0.048]
-  place_macro -macro_name $name -location "$x $y" -orientation MY
+set pair_width [expr {2 * $data_width + $channel}]
+if {$center_srams} {
+  set pair_x [list 0 [expr {$pair_width + 1.0}] [expr {$width - 2 * $pair_width - 1.0}] [expr {$width - $pair_width}]]
+  set ecc_west [snap [expr {2 * $pair_width + 2.0}] 0.054]
+  set tag_x [snap [expr {$ecc_west + 8.36 + 26.0}] 0.054]
+  set ecc_east [snap [expr {$tag_x + $column_width + 1.0}] 0.054]
+  puts "floorplan: ECC and tag channels [format %.2f [expr {$tag_x - $ecc_west - 8.36}]] and\
+    [format %.2f [expr {[lindex $pair_x 2] - $ecc_east - 8.36}]] um"
+  foreach name $tag_rams {
+    set y [snap [expr {$macro_bottom + 6.0 * [index_of $name]}] 0.048]
+    place_macro -macro_name $name -location "$tag_x $y" -orientation R0
+  }
+  foreach name $ecc_rams {
+    set way [index_of $name]
+    set x [expr {$way < 2 ? $ecc_west : $ecc_east}]
+    set y [snap [expr {$macro_bottom + 42.0 * ($way % 2)}] 0.048]
+    place_macro -macro_name $name -location "$x $y" -orientation MY
+  }
+} else {
+  set pair_x {}
+  foreach slice {0 1 2 3} {
+    lappend pair_x [expr {$slice * $slice_width + $column_width + $column_gap}]
+  }
+  foreach name $tag_rams {
+    set way [index_of $name]
+    set x [snap [expr {$way * $slice_width}] 0.054]
+    place_macro -macro_name $name -location "$x $tag_bottom" -orientation MY
+  }
+  foreach name $ecc_rams {
+    set way [index_of $name]
+    set x [snap [expr {$way * $slice_width + $column_width - 8.36}] 0.054]
+    place_macro -macro_name $name -location "$x $ecc_bottom" -orientation MY
+  }
 }
 
 foreach name $data_rams {
@@ -92,7 +132,7 @@ foreach name $data_rams {
 set pairs {0 {0 2} 1 {4 6} 2 {1 3} 3 {5 7}}
 foreach slice {0 1 2 3} {
   lassign [dict get $pairs $slice] lower upper
-  set x [snap [expr {$slice * $slice_width + $column_width + $column_gap}] 0.054]
+  set x [snap [lindex $pair_x $slice] 0.054]
   place_macro -macro_name $data($lower) -location "$x $macro_bottom" -orientation MY
   set x [snap [expr {$x + $data_width + $channel}] 0.054]
   place_macro -macro_name $data($upper) -location "$x $macro_bottom" -orientation R0
@@ -105,10 +145,27 @@ foreach slice {0 1 2 3} {
 # channels and gaps carry the SRAMs' nets straight down to the band on M3
 # and M5.
 set band_top [ord::microns_to_dbu [expr {$macro_bottom - 1.0}]]
+set column_top [ord::microns_to_dbu [expr {$tag_bottom - 1.0}]]
 foreach row [$block getRows] {
-  if {[[$row getBBox] yMax] > $band_top} {
-    odb::dbRow_destroy $row
+  set box [$row getBBox]
+  if {[$box yMax] <= $band_top} {
+    continue
   }
+  # Column rows run from the west neighbour's data SRAM to the keep-out of
+  # the slice's own data pair, under the tag SRAM.
+  if {$column_cells && [$box yMax] <= $column_top} {
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    foreach slice {0 1 2 3} {
+      set left [ord::microns_to_dbu [expr {$slice * $slice_width}]]
+      set right [ord::microns_to_dbu [expr {$slice * $slice_width + $column_width + $column_gap - 1.0}]]
+      set left [expr {int(ceil(double($left) / $site_width)) * $site_width}]
+      set sites [expr {($right - $left) / $site_width}]
+      odb::dbRow_create $block "[$row getName]_column$slice" $site $left [$box yMin] \
+        [$row getOrient] HORIZONTAL $sites $site_width
+    }
+  }
+  odb::dbRow_destroy $row
 }
 
 foreach inst [$block getInsts] {

@@ -34,6 +34,23 @@ for inst in top.each_inst():
         kind = "cell"
     canvas.shapes(kinds[kind][0]).insert(inst.bbox())
 
+# Global-route overflow from the router's congestion report, if one is given:
+# red in routable gcells, violet in gcells of no capacity (over the SRAMs).
+if "congestion" in globals():
+    import re
+    kinds["overflow"] = (picture.layer(5, 0), "#e02020", 0)
+    kinds["blocked"] = (picture.layer(6, 0), "#a040c0", 0)
+    capacity = 0
+    for line in open(congestion):
+        found = re.search(r"capacity:(\d+)", line)
+        if found:
+            capacity = int(found.group(1))
+        found = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", line)
+        if found:
+            x1, y1, x2, y2 = (round(float(value) / source.dbu) for value in found.groups())
+            kind = "overflow" if capacity > 0 else "blocked"
+            canvas.shapes(kinds[kind][0]).insert(pya.Box(x1, y1, x2, y2))
+
 view = pya.LayoutView()
 index = view.create_layout(True)
 view.cellview(index).layout().assign(picture)
