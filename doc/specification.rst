@@ -490,9 +490,14 @@ die                                      181,489 um2        583.5 x 311.0 um, 1.
 At 54% the bank would be 107.5 um tall, which leaves a logic band of 22 um
 under the 84 um SRAMs. The band carries every horizontal wire between the
 way slices, and a 20 um band did not route (run B7), so the bank keeps its
-38 um band and is 122.58 um tall, at 47.6%. The width is four way slices of
-70.2 um. The die's height is two banks, the spine and the two strips with
-the core's half rows (2 x 122.58 + 45.36 + 2 x 10.26 + 0.54 = 311.04 um),
+38 um band and is 122.58 um tall, at 47.6%. A 107.73 um bank with the same
+floorplan, with cells in the tag and ECC columns, or with the tag and ECC
+SRAMs gathered between the halves still left overflow at global route (runs
+B17u1 to B17u3). Its 22 um band has about 790 horizontal tracks at the
+router's reservations, and 560 to 710 nets cross it between the slices.
+The width is four way slices of 70.2 um. The die's height is two banks, the
+spine and the two strips with the core's half rows
+(2 x 122.58 + 45.36 + 2 x 10.26 + 0.54 = 311.04 um),
 and its width is two banks, the 11.52 um channel and 5.18 um at each end
 (583.49 um). The spine grew from 30.24 um to 45.36 um because global routing
 left overflow where the banks' pin clusters face each other across it (run

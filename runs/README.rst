@@ -18,54 +18,57 @@ hold over every mode and corner. The RTL column gives the commit of the RTL; run
 landing used the flow scripts of the working tree at that time. T10 was
 stopped in placement when its RTL changed.
 
-==== ========== ========= ======= ========= =========== ====== ========= ====== ============ ======================================
-Run  Level      Stage     RTL     WNS (ps)  TNS (ps)    Hold   Overflow  DRC    Area (um2)   Note
-==== ========== ========= ======= ========= =========== ====== ========= ====== ============ ======================================
-B1   l2c_bank   placed    draft   -210      -30,635     0.3    —         —      29,265       first bank RTL, depth 4
-B2   l2c_bank   placed    draft   -259      -42,132     0.3    —         —      29,265       tag SRAM to select register worst
-B3   l2c_bank   placed    draft   -179      -23,922     0.3    —         —      29,265       setup repair after placement added
-B4   l2c_bank   placed    2531f6d -154      -15,725     0.4    —         —      29,265       depth 8; wb_pending to SRAM address
-B5   l2c_bank   placed    655c641 -18       -82         0.4    —         —      29,265       wb_pending registered
-B6   l2c_bank   placed    c4963cc -11.1     -27.2       0.2    —         —      29,265       reproduced exactly in a clean copy
-T1   l2c        placed    ef04930 -225      -23,752     0.6    —         —      151,551      core input to ingress age bit worst
-T2   l2c        placed    2531f6d -282      -22,166     0.4    —         —      151,551      ingress to grant 564 ps
-T3   l2c        placed    c4963cc -230      -809        0.5    —         —      151,551      core valid to ready worst
-T4   l2c        repair    67d6fb4 —         —           —      —         —      151,551      port fences: repair_design stalled
-T5   l2c        placed    67d6fb4 -164      -20,018     0.5    —         —      151,551      fences removed; data pins to entries
-T6   l2c        placed    67d6fb4 -165.6    -20,674     0.5    —         —      151,551      row pieces in keep-outs removed
-T7   l2c        placed    faf923b -108.4    —           —      —         —      151,551      port register stage; valid to ready
-T8   l2c        global    faf923b —         —           —      —         —      172,345      port cells held FIRM: RSZ-2008
-T9   l2c        placed    faf923b -551.9    —           0.4    —         —      172,345      port cells moved after placement
-T11  l2c        placed    0a1e6ba -112.6    -601        0.3    —         —      172,345      ready selected by valid
-T12  l2c        placed    7b5d6f1 -52.0     -252        0.3    —         —      172,345      ready no longer reads valid
-T13  l2c        placed    7b5d6f1 -82.4     -385        0.3    —         —      172,345      bank views of B10 (new pin places)
-T13  l2c        tree      7b5d6f1 -344.3    -3,599      -55.9  —         —      172,345      banks on the tree: 324 to 780 ps
-T14  l2c        tree      7b5d6f1 -323.2    -11,558     -64.1  —         —      172,345      banks fed early; gates span the die
-T15  l2c        global    e6c2830 -312.2    -4,590      -31.0  14,300    —      172,345      gates copied; center of the die full
-B7   l2c_bank   global    2ee6881 —         —           —      no end    —      29,265       20 um band: stopped in global route
-B8   l2c_bank   global    2ee6881 +1.5      0.0         -9.8   77,130    —      34,269       38 um band; cells beside SRAMs
-B9   l2c_bank   global    2ee6881 +4.0      0.0         -17.5  16,149    —      34,269       rows only in the band; data by way
-B10  l2c_bank   detailed  7b5d6f1 +6.2      0.0         -26.0  6,511     23,926 34,269       data by half; stopped in routing
-B11  l2c_bank   detailed  a4201e1 +25.8     0.0         -23.1  0         15,849 34,269       pins over 198 um; first pass only
-B12  l2c_bank   final     a4201e1 -54.9     —           -8.1   0         30     34,269       density 0.40; routed, ECO, GDS
-B13  l2c_bank   global    a4201e1 -232.5    -1,029      10.0   0         —      34,269       slew limit, strip blocked: withdrawn
-T16  l2c        placed    c55c798 -126.8    -1,095      0.3    —         —      172,345      crossbar select per column
-T17  l2c        tree      f986b8f -75.7     -11,660     -23.2  —         —      172,345      writeback beat per half
-T18  l2c        global    f986b8f -74.2     -2,000      -10.7  5,793     —      172,345      fill pins over the banks' fill pins
-T19  l2c        tree      f986b8f -72.6     -2,476      -13.2  —         —      172,345      bank clocks tuned by measurement
-T20  l2c        global    f986b8f -102.7    -13,266     -18.7  16        —      181,167      spine 168 rows
-T20  l2c        final     f986b8f -122.5    —           -23.0  3         19,778 181,167      three passes; ECO, GDS
-T20r l2c        final     f986b8f -122.5    —           -23.0  3         19,778 181,167      patches kept; sign-off stopped
-B14  l2c_bank   global    f986b8f -12.7     —           25.0   0         —      34,269       port buffers; stopped in routing
-T21a l2c        tree      f986b8f -137.6    -7,237      -26.1  —         —      181,167      port clocks tuned; 15,088 hold buffers
-T21  l2c        global    f986b8f -55.4     -172        -10.6  0         —      181,167      hold delay cells; 4,615 at the tree
-B15  l2c_bank   detailed  f986b8f —         —           —      0         1,371  34,269       B14 again; stopped after 18 passes
-B15  l2c_bank   final     f986b8f -63.9     —           8.9    0         1,793  34,269       five passes; ECO, GDS, sign-off
-T21  l2c        final     f986b8f -78.9     —           -36.8  0         8,654  181,167      three passes; ECO, GDS
-T21  l2c        sign-off  f986b8f -82.3     —           -51.1  0         8,654  181,167      full run: SIGNOFF FAIL, 20 passed
-B16  l2c_bank   final     f986b8f -55.4     —           17.0   0         682    34,269       hold delay cells; sign-off OPEN
-B16b l2c_bank   final     f986b8f -55.3     —           15.2   0         34     34,269       twenty passes; drc clean
-==== ========== ========= ======= ========= =========== ====== ========= ====== ============ ======================================
+===== ========== ========= ======= ========= =========== ====== ========= ====== ============ ======================================
+Run   Level      Stage     RTL     WNS (ps)  TNS (ps)    Hold   Overflow  DRC    Area (um2)   Note
+===== ========== ========= ======= ========= =========== ====== ========= ====== ============ ======================================
+B1    l2c_bank   placed    draft   -210      -30,635     0.3    —         —      29,265       first bank RTL, depth 4
+B2    l2c_bank   placed    draft   -259      -42,132     0.3    —         —      29,265       tag SRAM to select register worst
+B3    l2c_bank   placed    draft   -179      -23,922     0.3    —         —      29,265       setup repair after placement added
+B4    l2c_bank   placed    2531f6d -154      -15,725     0.4    —         —      29,265       depth 8; wb_pending to SRAM address
+B5    l2c_bank   placed    655c641 -18       -82         0.4    —         —      29,265       wb_pending registered
+B6    l2c_bank   placed    c4963cc -11.1     -27.2       0.2    —         —      29,265       reproduced exactly in a clean copy
+T1    l2c        placed    ef04930 -225      -23,752     0.6    —         —      151,551      core input to ingress age bit worst
+T2    l2c        placed    2531f6d -282      -22,166     0.4    —         —      151,551      ingress to grant 564 ps
+T3    l2c        placed    c4963cc -230      -809        0.5    —         —      151,551      core valid to ready worst
+T4    l2c        repair    67d6fb4 —         —           —      —         —      151,551      port fences: repair_design stalled
+T5    l2c        placed    67d6fb4 -164      -20,018     0.5    —         —      151,551      fences removed; data pins to entries
+T6    l2c        placed    67d6fb4 -165.6    -20,674     0.5    —         —      151,551      row pieces in keep-outs removed
+T7    l2c        placed    faf923b -108.4    —           —      —         —      151,551      port register stage; valid to ready
+T8    l2c        global    faf923b —         —           —      —         —      172,345      port cells held FIRM: RSZ-2008
+T9    l2c        placed    faf923b -551.9    —           0.4    —         —      172,345      port cells moved after placement
+T11   l2c        placed    0a1e6ba -112.6    -601        0.3    —         —      172,345      ready selected by valid
+T12   l2c        placed    7b5d6f1 -52.0     -252        0.3    —         —      172,345      ready no longer reads valid
+T13   l2c        placed    7b5d6f1 -82.4     -385        0.3    —         —      172,345      bank views of B10 (new pin places)
+T13   l2c        tree      7b5d6f1 -344.3    -3,599      -55.9  —         —      172,345      banks on the tree: 324 to 780 ps
+T14   l2c        tree      7b5d6f1 -323.2    -11,558     -64.1  —         —      172,345      banks fed early; gates span the die
+T15   l2c        global    e6c2830 -312.2    -4,590      -31.0  14,300    —      172,345      gates copied; center of the die full
+B7    l2c_bank   global    2ee6881 —         —           —      no end    —      29,265       20 um band: stopped in global route
+B8    l2c_bank   global    2ee6881 +1.5      0.0         -9.8   77,130    —      34,269       38 um band; cells beside SRAMs
+B9    l2c_bank   global    2ee6881 +4.0      0.0         -17.5  16,149    —      34,269       rows only in the band; data by way
+B10   l2c_bank   detailed  7b5d6f1 +6.2      0.0         -26.0  6,511     23,926 34,269       data by half; stopped in routing
+B11   l2c_bank   detailed  a4201e1 +25.8     0.0         -23.1  0         15,849 34,269       pins over 198 um; first pass only
+B12   l2c_bank   final     a4201e1 -54.9     —           -8.1   0         30     34,269       density 0.40; routed, ECO, GDS
+B13   l2c_bank   global    a4201e1 -232.5    -1,029      10.0   0         —      34,269       slew limit, strip blocked: withdrawn
+T16   l2c        placed    c55c798 -126.8    -1,095      0.3    —         —      172,345      crossbar select per column
+T17   l2c        tree      f986b8f -75.7     -11,660     -23.2  —         —      172,345      writeback beat per half
+T18   l2c        global    f986b8f -74.2     -2,000      -10.7  5,793     —      172,345      fill pins over the banks' fill pins
+T19   l2c        tree      f986b8f -72.6     -2,476      -13.2  —         —      172,345      bank clocks tuned by measurement
+T20   l2c        global    f986b8f -102.7    -13,266     -18.7  16        —      181,167      spine 168 rows
+T20   l2c        final     f986b8f -122.5    —           -23.0  3         19,778 181,167      three passes; ECO, GDS
+T20r  l2c        final     f986b8f -122.5    —           -23.0  3         19,778 181,167      patches kept; sign-off stopped
+B14   l2c_bank   global    f986b8f -12.7     —           25.0   0         —      34,269       port buffers; stopped in routing
+T21a  l2c        tree      f986b8f -137.6    -7,237      -26.1  —         —      181,167      port clocks tuned; 15,088 hold buffers
+T21   l2c        global    f986b8f -55.4     -172        -10.6  0         —      181,167      hold delay cells; 4,615 at the tree
+B15   l2c_bank   detailed  f986b8f —         —           —      0         1,371  34,269       B14 again; stopped after 18 passes
+B15   l2c_bank   final     f986b8f -63.9     —           8.9    0         1,793  34,269       five passes; ECO, GDS, sign-off
+T21   l2c        final     f986b8f -78.9     —           -36.8  0         8,654  181,167      three passes; ECO, GDS
+T21   l2c        sign-off  f986b8f -82.3     —           -51.1  0         8,654  181,167      full run: SIGNOFF FAIL, 20 passed
+B16   l2c_bank   final     f986b8f -55.4     —           17.0   0         682    34,269       hold delay cells; sign-off OPEN
+B16b  l2c_bank   final     f986b8f -55.3     —           15.2   0         34     34,269       twenty passes; drc clean
+B17u1 l2c_bank   global    f986b8f -84.6     —           -65.3  1,392     —      30,099       107.73 um, band 22 um; 18,855 in all
+B17u2 l2c_bank   global    f986b8f —         —           —      1,020     —      30,099       cells in tag and ECC columns; 30,425
+B17u3 l2c_bank   global    f986b8f -115.3    —           25.0   1,404     —      30,099       tag and ECC SRAMs at the middle; 6,831
+===== ========== ========= ======= ========= =========== ====== ========= ====== ============ ======================================
 
 Area is the core area of the level; the bank's cells, taps and macros fill
 54.4% of it in B6. Records of the runs that decided something:
@@ -74,3 +77,5 @@ Area is the core area of the level; the bank's cells, taps and macros fill
   depth is 8.
 - Placement: the bank's and the top's paths, the fixes and the pictures.
 - Bench, mutants and models: the function checks and what failed first.
+- Bank outline at 54%: the wires along the bank's band, and three
+  floorplans of a 107.73 um bank at global route (B17u1 to B17u3).

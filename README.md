@@ -35,7 +35,7 @@ Figures are from the commit named in *Status* below; the run records in
 | SRAMs | 68 | 68 (64 in banks, 4 at the top) | synthesis |
 | Channel between partitions | at most 12 um | 11.52 um | floorplan |
 | Outline | about twice as wide as tall, fixed at RTL freeze | 583.5 x 311.0 um (1.88:1), 181,489 um2; 182,000 um2 proposed for `die_area_um2` | T20 |
-| Bank utilization | 54% | 48.5% (3,643 um2 of cells and 12,992 um2 of SRAMs in 34,269 um2; pending: the logic band needs 38 um to route) | B16b sign-off |
+| Bank utilization | 54% | 48.5% (3,643 um2 of cells and 12,992 um2 of SRAMs in 34,269 um2; pending: the logic band needs 38 um to route); at 107.73 um (54%) the best of three floorplans left 1,404 of global overflow in routable gcells | B16b sign-off; B17u3 |
 | SLVT share | at most 35% of cells | bank 13.7%, top 6.9% (routed) | B16b, T21 |
 | Placed setup slack at SS, bank (ideal clock) | about -50 ps or better | +3.5 ps (B15), -17.4 ps (B12) | B15 |
 | Placed setup slack at SS, top (ideal clock) | about -50 ps or better | -29.1 ps (T21), -40.5 ps (T20) | T21 |
@@ -162,6 +162,12 @@ Open:
   at SS (T19), because the clock enters at the west edge.
 - A probe of the bench found that a one-cycle reset leaves a fill bus valid
   before the tag clear ends, against the Interface document (pending).
+- The bank's utilization: three floorplans of a 107.73 um bank, which
+  the die's bound of 164,500 um2 needs, left overflow at global route
+  (B17u1 to B17u3, `runs/outline.rst`; best 1,404 in routable gcells and
+  6,831 in all). Between the slices 560 to 710 nets cross its 22 um band,
+  which has about 790 tracks, so the bank stays 122.58 um tall at 48.5%
+  (`BANK_HEIGHT` sets the height for such trials).
 - The bank is 23% under the planned cell count at synthesis and the top
   about twice over it. Nothing is padded or cut.
 - CI passed in a clean clone of 9b99c5a in 21.8 minutes, beside the
