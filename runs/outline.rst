@@ -150,8 +150,8 @@ worse than a routable bank of the same floorplan would give. B16b had
 -31.5 ps at the same stage (-55.3 ps after its ECO). In B17u1 the hold
 repair stopped at -65.3 ps on a data SRAM's address (``RSZ-0064``, unable
 to repair all hold checks within margin), with 3 hold buffers. B17u2's
-repair was still in its first ``repair_design`` after 35 minutes, with
-24,963 nets to go, and has no figure here.
+repair had not finished its first ``repair_design`` iteration after 56
+minutes, with 24,963 nets to go, and was stopped, so it has no figure here.
 
 None of the three routes. The bank stays 122.58 um tall by default
 (``BANK_HEIGHT``), and the utilization stays on the pending list with the
@@ -166,7 +166,9 @@ B17u1 leaves out ``BANK_CENTER_SRAMS``, and B17u2 has
 three ran two at a time on two threads each. Without the lifted limit the
 global route stops with its congestion report, as the flow's rule wants.
 B17u1 and B17u2 were routed twice, first with the limit and then without
-it, and gave the same overflow both times.
+it, and gave the same overflow both times. The committed floorplan script
+gives the three floorplan databases byte for byte, and with the default
+settings the same database as before.
 
 What is left is under the inner data pairs, where each half's way select
 takes 256 read wires from each pair. Selecting between the two ways of a
