@@ -155,8 +155,9 @@ minutes, with 24,963 nets to go, and was stopped, so it has no figure here.
 
 None of the three routes. The bank stays 122.58 um tall by default
 (``BANK_HEIGHT``), and the utilization stays on the pending list with the
-best figure, B17u3's 1,404 of overflow in routable gcells and 6,831 in
-all. B17u3 is made by::
+best figure, B17u3's 6,831 of overflow in all, 1,404 of it in routable
+gcells (B17u2 left fewer there, 1,020, but 30,425 in all). B17u3 is made
+by::
 
     make build/l2c_bank/grt.odb BANK_HEIGHT=107.73 BANK_CENTER_SRAMS=1 \
       PLACE_DENSITY=0.55 ROUTE_OVERFLOW_LIMIT=1000000 THREADS=2
