@@ -687,10 +687,12 @@ square, about 9.5 mA. With the sheet resistances that sign-off uses (0.38 to
   per square, and the current crosses at most 25 um to a column of its rail:
   3.8 uA/um2 x 2.0 ohm x (50 um)^2 / 8, about 2.3 mV (0.3%).
 
-Together with the vias this leaves about 1% for the top, inside its 2%.
-T21's M9 pairs every 21.6 um met only two of every three bump columns, so
-its fed columns stood up to 108 um apart, and the same estimate gives about
-6% for that grid, near the 6.57% and 7.20% that its sign-off read.
+That is about 0.8% before the vias, inside the top's 2%. T21's M9 pairs
+every 21.6 um met only two of every three bump columns, so its fed columns
+stood up to 108 um apart, and the same estimate gives about 3.6% for that
+grid before the vias, where its sign-off read 6.57% and 7.20%. The estimate
+leaves out the vias and the uneven draw, so the figure that counts is
+sign-off's.
 
 ===================== ======== ========= ===========
 SRAM                  Power    Count     Total
