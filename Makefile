@@ -21,7 +21,7 @@ TOP := build/l2c
 design_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
 
 .PHONY: all bank top synth place views check-floorplan check-floorplan-bank check-floorplan-top \
-  check-floorplan-fails scan-sim scan-paths reset4 flat-sta refresh-top-abstract power-sources pin-order early ci clean FORCE
+  check-floorplan-fails route-violations-fails scan-sim scan-paths reset4 flat-sta refresh-top-abstract power-sources pin-order early ci clean FORCE
 all: bank top
 
 # A stage that fails leaves no output behind, so that it runs again.
@@ -216,6 +216,21 @@ $(TOP)/eco.md5: $(TOP)/route.odb flow/extract.tcl flow/eco.tcl $(OPENROAD_COMMON
 	THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/extract.tcl -log $*/extract.log
 	CORNERS="$(ROUTE_CORNERS)" THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl -log $*/eco.log
 
+# Slew, capacitance, setup and hold repair on the routed database, with the
+# touched nets routed again. It reads the SPEF that the ECO's recipe extracts.
+$(BANK)/eco_repair.md5: $(BANK)/eco.odb flow/eco_repair.tcl flow/eco_route.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
+	$(call stamp,$(HOLD_MARGIN_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS))
+$(TOP)/eco_repair.md5: $(TOP)/eco.odb flow/eco_repair.tcl flow/eco_route.tcl $(OPENROAD_COMMON) $(TOP_SDC) FORCE
+	$(call stamp,$(HOLD_MARGIN_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS))
+
+# The repair may leave no more router violations than the routed database
+# had. A database that leaves more is kept aside for a look, since make keeps
+# every database that a failed recipe wrote.
+%/eco_repair.odb: %/eco_repair.md5
+	CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/eco_repair.tcl -log $*/eco_repair.log
+	CORNERS="$(ROUTE_CORNERS)" THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco_route.tcl -log $*/eco_route.log
+	scripts/route_violations.sh $*/route_drc.rpt $*/eco_repair_drc.rpt || { mv $@ $*/eco_repair_failed.odb; exit 1; }
+
 # Rebuilds the top's routed database against the bank's current abstract,
 # for a top routed on an earlier one (flow/refresh_abstract.tcl). Run by hand,
 # never by default: a top built from the start has the current abstract.
@@ -226,9 +241,9 @@ $(TOP)/refresh.log: FORCE
 	REFRESH_STEP=read REFRESH_DB=$(TOP)/route.odb $(OPENROAD) flow/refresh_abstract.tcl -log $@
 
 # Final database, netlist, parasitics and GDS
-$(BANK)/final.md5: $(BANK)/eco.odb flow/final.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
+$(BANK)/final.md5: $(BANK)/eco_repair.odb flow/final.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
 	$(call stamp,$(ROUTE_CORNERS))
-$(TOP)/final.md5: $(TOP)/eco.odb flow/final.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(TOP_SDC) FORCE
+$(TOP)/final.md5: $(TOP)/eco_repair.odb flow/final.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(TOP_SDC) FORCE
 	$(call stamp,$(ROUTE_CORNERS))
 
 %/final.odb: %/final.md5
@@ -283,6 +298,13 @@ check-floorplan-fails: $(BANK)/place.odb
 	$(OPENROAD) tests/cases/bad_floorplan.tcl
 	! LEVEL=l2c_bank ODB=$(BANK)/bad_floorplan.odb MAX_ROUTING_LAYER=M5 SCAN_CHAINS=$(SCAN_CHAINS) \
 	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# The repair stage's router-violation check passes with one violation fewer
+# after the repair, and fails with one more or with a report missing.
+route-violations-fails:
+	scripts/route_violations.sh tests/cases/route_drc_after.rpt tests/cases/route_drc_before.rpt
+	! scripts/route_violations.sh tests/cases/route_drc_before.rpt tests/cases/route_drc_after.rpt
+	! scripts/route_violations.sh tests/cases/route_drc_before.rpt tests/cases/route_drc_missing.rpt
 
 # Scan shift through every chain of the final netlists, and the simulation's
 # own failure case on a bank netlist with one chain broken

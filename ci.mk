@@ -27,8 +27,9 @@ ci-top-early: $(TOP)/synth.v $(BANK_VIEWS)
 	signoff run signoff/l2c.toml --early $(TOP)/synth.v -j $(THREADS) --out $(CI_OUT)/ci_l2c_early
 
 # Floorplan and scan targets of the placed bank, the check's own failure
-# case, the four-state reset simulation with its failure cases, and the
+# case, the four-state reset simulation with its failure cases, the
+# repair stage's router-violation check on its failure cases, and the
 # scan-path proof's failure case
 ci-checks: $(BANK)/place.odb
-	$(MAKE) check-floorplan-bank check-floorplan-fails reset4
+	$(MAKE) check-floorplan-bank check-floorplan-fails route-violations-fails reset4
 	tests/scan_paths/fails.sh

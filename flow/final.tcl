@@ -1,6 +1,6 @@
 # Final database, netlist and parasitics, with the routed timing
 source $::env(FLOW_DIR)/common.tcl
-load_design $out/eco.odb
+load_design $out/eco_repair.odb
 
 write_db $out/final.odb
 write_def $out/final.def
