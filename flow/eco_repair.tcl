@@ -18,6 +18,9 @@ foreach {layer fraction} [concat M2-$top_layer 0.15 $::env(ROUTE_LAYER_ADJUST)] 
 # an estimate of their own. B16b's first repair left them without any (as
 # EST-0027 warns), and a write-data net that it buffered to the ECC SRAMs
 # came back from routing at 63 fF and 712 ps of slew, with setup at -143.5 ps.
+# The fillers go before the estimate: removed after it, they left the
+# estimator's state stale, and repair stopped with EST-0104.
+remove_fillers
 estimate_parasitics -placement
 foreach corner $corners {
   set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
@@ -59,7 +62,6 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 5
