@@ -65,6 +65,8 @@ T21  l2c        final     f986b8f -78.9     —           -36.8  0         8,654
 T21  l2c        sign-off  f986b8f -82.3     —           -51.1  0         8,654  181,167      full run: SIGNOFF FAIL, 20 passed
 B16  l2c_bank   final     f986b8f -55.4     —           17.0   0         682    34,269       hold delay cells; sign-off OPEN
 B16b l2c_bank   final     f986b8f -55.3     —           15.2   0         34     34,269       twenty passes; drc clean
+B16b l2c_bank   repair    f986b8f -143.5    -1,832      18.8   0         25     34,269       first repair; new nets unestimated
+B16b l2c_bank   repair    f986b8f -133.6    -1,569      23.7   0         25     34,269       369 nets routed again; ECC write data
 ==== ========== ========= ======= ========= =========== ====== ========= ====== ============ ======================================
 
 Area is the core area of the level; the bank's cells, taps and macros fill
@@ -74,3 +76,5 @@ Area is the core area of the level; the bank's cells, taps and macros fill
   depth is 8.
 - Placement: the bank's and the top's paths, the fixes and the pictures.
 - Bench, mutants and models: the function checks and what failed first.
+- Repair on the routed database: the repair stage on B16b, before and
+  after, and why the top was not run.

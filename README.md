@@ -89,8 +89,9 @@ Closed:
   pins on buffers of their own (a bank's pin tuned by measured arrival), the
   chains reordered by clock arrival, global route, repair against its
   parasitics, detailed route, an ECO by threshold-voltage swaps against
-  extracted parasitics, final database, netlist, SPEF and GDS, and the bank's
-  views one corner per session.
+  extracted parasitics, a repair of slew, setup and hold on the routed
+  database that routes only the touched nets again, final database,
+  netlist, SPEF and GDS, and the bank's views one corner per session.
 - Both levels are routed, streamed and signed off in full with
   `--record`: the bank (run B16b) and the top (run T21); see the verdicts
   and their failing items below. Routed layout pictures from the GDS:
@@ -147,6 +148,12 @@ Open:
   which ended FAIL. Every failed item is now a row of `signoff/pending`.
   The run needs more memory than the machine has: its own process grew
   to about 94 GB, and swap files were added for it (`runs/routing.rst`).
+- The repair stage on the routed database (`runs/eco.rst`) routed 369
+  touched nets of B16b again with 25 router violations left (34 before),
+  raised hold at FF from +15.2 to +23.7 ps and cut slew misses from 15 to
+  4, but setup at SS fell from -55.3 to -133.6 ps on the ECC SRAMs' write
+  data, whose net came back from routing heavier. It has not been run on
+  the top, whose route needs more memory and time than one session had.
 - Flat timing of T21 with B15 (final netlists and SPEF): functional
   setup -108.8 ps at SS (the writeback buffer's ready to bank 2's sweep
   logic, through three hold buffers at the bank's input) and hold
