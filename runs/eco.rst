@@ -144,6 +144,15 @@ sign-off, and 8,654 router violations.
 Not checked
 -----------
 
+``make build/l2c_bank/final.odb`` on the second repair (1.7 minutes)
+gave the same figures from its own extraction, with the functional
+constraints as sign-off reads them::
+
+    SS worst setup slack (ps)  -133.6
+    SS worst hold slack (ps)  51.3
+    FF worst setup slack (ps)  193.3
+    FF worst hold slack (ps)  23.7
+
 The repaired bank has not been streamed or signed off, so the kit's deck,
 LVS and sign-off's own timing have not seen the new wires. CI was not run
 on these commits; ``make route-violations-fails`` was run by hand and
