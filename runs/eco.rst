@@ -118,7 +118,8 @@ estimate did not foresee that, so the cause lies in how the net was routed
 again rather than in the repair's parasitics. The next step is to keep the
 repair off nets whose loads are SRAM pins (they have no slew limit, so
 ``repair_design`` gains nothing there), or to give such nets a minimum
-layer before the incremental global route, and to run the stage again.
+layer before the incremental global route, and to run the stage again;
+the third attempt below tried the first of these.
 
 The four slew misses that stay are the inputs of two port buffers and two
 of their neighbours, on nets that a BUFx24 drives across about 150 um
@@ -126,6 +127,18 @@ of their neighbours, on nets that a BUFx24 drives across about 150 um
 and leaves them, with ``RSZ-0075 makeBufferedNet failed`` for their
 drivers. The SRAM pins have no slew limit in their views, so neither
 repair nor sign-off's slew check counts the write-data nets above.
+
+A third attempt, not committed, held every net that reaches an SRAM pin
+out of the repair (2,151 nets marked dont_touch for the repair only).
+``repair_design`` then found 3 slew violations instead of 39, so 36 of
+those were nets to SRAM pins. The repair's estimate was -10.7 ps at SS on
+2 endpoints, with 10 setup buffers, 120 resized cells, 16 hold cells, 123
+cells legalized (none moved over 1.1 um) and 286 nets to route again. Hold
+repair left the tag SRAM's ``wd_in[7]`` at +15.2 ps, under its 25 ps
+margin, since its net was held (``RSZ-0064``). Its router passed 1,126,
+95, 62, 35 and 35 violations after passes 0 to 4, and the session was
+stopped in the fifth pass when it reached 14.0 GB, the limit of this
+work. Its timing after routing is therefore unknown.
 
 Top (T21)
 ---------
@@ -152,6 +165,10 @@ constraints as sign-off reads them::
     SS worst hold slack (ps)  51.3
     FF worst setup slack (ps)  193.3
     FF worst hold slack (ps)  23.7
+
+The routing session's memory on the bank (13.3 to 14.0 GB on 8 threads)
+sits at the limit of this work, so a later run needs fewer threads or more
+memory.
 
 The repaired bank has not been streamed or signed off, so the kit's deck,
 LVS and sign-off's own timing have not seen the new wires. CI was not run

@@ -152,8 +152,11 @@ Open:
   touched nets of B16b again with 25 router violations left (34 before),
   raised hold at FF from +15.2 to +23.7 ps and cut slew misses from 15 to
   4, but setup at SS fell from -55.3 to -133.6 ps on the ECC SRAMs' write
-  data, whose net came back from routing heavier. It has not been run on
-  the top, whose route needs more memory and time than one session had.
+  data, whose net came back from routing heavier. Holding nets to SRAM
+  pins out of the repair gave -10.7 ps by the repair's own estimate, but
+  that run was stopped in routing at the 14 GB memory limit. The stage has
+  not been run on the top, whose route needs more memory and time than one
+  session had.
 - Flat timing of T21 with B15 (final netlists and SPEF): functional
   setup -108.8 ps at SS (the writeback buffer's ready to bank 2's sweep
   logic, through three hold buffers at the bank's input) and hold
