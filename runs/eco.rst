@@ -34,7 +34,7 @@ parasitics of two corners), against the 14 GB that this work had.
 Bank (B16b)
 -----------
 
-Both repairs ran on B16b's ``eco.odb``, 4 threads for the repair session
+The first two repairs ran on B16b's ``eco.odb``, 4 threads for the repair session
 and 8 for routing, beside other people's runs on the machine. The first ran
 before the placement estimate below was added, and the second with the
 flow of the commit that adds this record.
@@ -121,11 +121,11 @@ repair off nets whose loads are SRAM pins (they have no slew limit, so
 layer before the incremental global route, and to run the stage again;
 the third attempt below tried the first of these.
 
-The four slew misses that stay are the inputs of two port buffers and two
-of their neighbours, on nets that a BUFx24 drives across about 150 um
-(``net8496``: 36 fF of wire); ``repair_design`` reports them among its 39
-and leaves them, with ``RSZ-0075 makeBufferedNet failed`` for their
-drivers. The SRAM pins have no slew limit in their views, so neither
+The four slew misses that stay are the inputs of four placement buffers.
+Two of them, ``place2477`` and ``place2478``, sit on ``net8496``, which a
+BUFx24 drives across about 150 um (36 fF of wire). ``repair_design`` leaves
+all four as they were, and it warns ``RSZ-0075 makeBufferedNet failed``
+for drivers on those paths; the other two nets were not looked at. The SRAM pins have no slew limit in their views, so neither
 repair nor sign-off's slew check counts the write-data nets above.
 
 A third attempt, not committed, held every net that reaches an SRAM pin
