@@ -65,6 +65,8 @@ T21   l2c        final     f986b8f -78.9     —           -36.8  0         8,65
 T21   l2c        sign-off  f986b8f -82.3     —           -51.1  0         8,654  181,167      full run: SIGNOFF FAIL, 20 passed
 B16   l2c_bank   final     f986b8f -55.4     —           17.0   0         682    34,269       hold delay cells; sign-off OPEN
 B16b  l2c_bank   final     f986b8f -55.3     —           15.2   0         34     34,269       twenty passes; drc clean
+B16b  l2c_bank   repair    f986b8f -143.5    -1,832      18.8   0         25     34,269       first repair; new nets unestimated
+B16b  l2c_bank   repair    f986b8f -133.6    -1,569      23.7   0         25     34,269       369 nets routed again; ECC write data
 T21c  l2c        tree      f986b8f -188.3    -16,565     -17.4  —         —      181,167      clock structure; banks aligned
 B17u1 l2c_bank   global    f986b8f -84.6     —           -65.3  1,392     —      30,099       107.73 um, band 22 um; 18,855 in all
 B17u2 l2c_bank   global    f986b8f —         —           —      1,020     —      30,099       cells in tag and ECC columns; 30,425
@@ -84,3 +86,5 @@ Area is the core area of the level; the bank's cells, taps and macros fill
   clock against T21's stock tree.
 - Bank outline at 54%: the wires along the bank's band, and three
   floorplans of a 107.73 um bank at global route (B17u1 to B17u3).
+- Repair on the routed database: the repair stage on B16b, before and
+  after, and why the top was not run.
