@@ -174,3 +174,31 @@ supply nets were merged into one net with the signals that touched them;
 that is the likely cause of the size, and a top without shorts is the fix
 that the design can give. This has not yet been shown on a clean top, so
 the item stays open with its figures.
+
+Top: clock to the north strip, hold at core 3's inputs
+------------------------------------------------------
+
+T21's sign-off missed hold at FF by 51.1 ps on 824 endpoints, core 2's and
+3's data inputs to their ingress registers. T23, built with the stock tree,
+shows the cause more plainly at global route: the clock of core 3's
+ingress registers runs from a buffer in the spine over bank 1 to a leaf
+buffer in the north strip, one unbuffered wire of 72 fF, since no buffer can
+stand over a bank. At FF, with global-route parasitics::
+
+     3   72.3    9.3   16.2  282.7 ^ wire30168/Y (BUFx16f_ASAP7_75t_SL)
+     3   28.2   40.4  264.8  547.5 ^ clkbuf_leaf_10_clk/Y (BUFx8_ASAP7_75t_L)
+                 13.5    2.3  622.3 ^ g_core[3].u_ingress.in_request[22]$_DFFE_PP_/CLK
+                             -449.0   data arrival time
+    hold slack -185.9 ps (before hold repair)
+
+The register's clock arrives 233 ps after the register nearest the mean,
+which the input budgets count from. The stock tree builder does not know
+that the banks hold no rows, so it puts a branch point in the spine and
+leaves the strip's leaves at the end of wires across a bank. The top's clock
+structure (``flow/clock_top.tcl``, ``runs/clock.rst``) takes each strip's
+clock once up a 124 um riser in the channel between the west and east banks
+and then along the strip as an H-tree to its taps, so that every strip
+register sits behind the same crossing; on T21's
+placement it put every core's ingress registers within 8 ps of the mean at
+FF. It stays off until its setup loss on the paths into the east banks is
+repaired, so this run's hold rests on delay cells.
