@@ -40,10 +40,33 @@ egress register in the far edge strip, about 330 um away. That gives
 100 + 330 = 430 ps, rounded to 450 ps, and the bank keeps 1,000 - 30 - 450 =
 520 ps from its clock to the pin.
 
-The minimum (hold) side of every group is 0 ps at present. It means that
-the bank must hold its inputs against a path of no delay from the top's
-register, and that its outputs may not change before the clock edge at the
-top's register. The scan chain ends take half the cycle (500 ps) in the
+The minimum (hold) side of an input is the earliest time at which the top's
+side can change it, counted from the same mean arrival. It is taken from the
+routed top, not from the floorplan, because it rests on the top's shortest
+launch and wire: the earliest arrival at each input over the four bank
+instances at FF in T21, less 15 ps for a change of the top's clock tree,
+rounded down to 5 ps and not below 0. The bank pads an input for hold only
+for what lies beyond it.
+
+============================== ================ ============
+Inputs                         Earliest at FF   Minimum side
+============================== ================ ============
+``cmd_*``                      -6.9 ps          0
+``csr_wdata``, ``csr_write``   12.4 ps          0
+``mreq_ready``, ``rf_valid``   16.5 ps          0
+``rf_beat``                    24.8 ps          5 ps
+``csr_req``                    27.9 ps          10 ps
+``rf_avail``, ``wb_*``         30.8 ps          15 ps
+``rf_data``                    42.5 ps          25 ps
+``csr_addr``                   44.0 ps          25 ps
+``rf_err``                     77.4 ps          60 ps
+``rst_n``                      150.8 ps         135 ps
+============================== ================ ============
+
+The outputs keep a minimum of 0, so they may not change before the clock
+edge at the top's register. Both modes use the same minimum sides, since
+the top's side is the same in scan shift, and flat timing of the two levels
+is the check that the top keeps to them. The scan chain ends take half the cycle (500 ps) in the
 ``func`` mode, where they carry no data, and every port has 3,000 ps in the
 ``shift`` mode at 100 MHz.
 
@@ -119,7 +142,7 @@ and will be replaced by those of the release run.
      - in
      - 450
      - 520
-     - 0
+     - 0 to 60
      - +3.0
      - +48.2
      - -82.3
@@ -140,7 +163,7 @@ and will be replaced by those of the release run.
      - in
      - 450
      - 520
-     - 0
+     - 0 to 25
      - +17.3
      - +34.2
      - +78.7
@@ -160,7 +183,7 @@ and will be replaced by those of the release run.
      - in
      - 150
      - 820
-     - 0
+     - 135
      - +554.0
      - +54.4
      - +229.2
