@@ -71,6 +71,13 @@ T21c  l2c        tree      f986b8f -188.3    -16,565     -17.4  —         — 
 B17u1 l2c_bank   global    f986b8f -84.6     —           -65.3  1,392     —      30,099       107.73 um, band 22 um; 18,855 in all
 B17u2 l2c_bank   global    f986b8f —         —           —      1,020     —      30,099       cells in tag and ECC columns; 30,425
 B17u3 l2c_bank   global    f986b8f -115.3    —           25.0   1,404     —      30,099       tag and ECC SRAMs at the middle; 6,831
+B17   l2c_bank   global    651134f -89.4     —           25.0   0         —      34,269       SRAM channel buffers; 30 rounds
+B17   l2c_bank   final     651134f -113.2    —           19.7   0         45     34,269       sign-off FAIL: clocks; 4 LVS shorts
+B17r  l2c_bank   repair    651134f —         —           —      —         —      34,269       repair stage stopped: RSZ-0074
+T22a  l2c        tree      651134f -146.6    -5,587      -26.5  —         —      181,167      density 0.40; grid under the bumps
+T22b  l2c        tree      651134f -205.6    -19,056     -15.7  —         —      181,167      T22a's placement, clock structure
+T22   l2c        global    651134f —         —           —      1,223     —      181,167      density 0.40: stopped in global route
+T23   l2c        global    651134f -222.3    —           -145.9 0         —      181,167      density 0.60; hold cells capped
 ===== ========== ========= ======= ========= =========== ====== ========= ====== ============ ======================================
 
 Area is the core area of the level; the bank's cells, taps and macros fill

@@ -39,6 +39,44 @@ The overflow check also read a stale congestion report: the router writes
 the file only when congestion is left, so B16b's report stood in for the
 next run's. The report is now removed before the route.
 
+Run B17 is the bank with these buffers, the inputs' minimum sides below and
+the reset change of 651134f. With ten rounds its global route kept 7 of
+overflow in routable gcells on M4 in the band at x 76 and 103 um, since the
+address wires now run along the band to each channel's foot; thirty rounds
+cleared it (``ROUTE_ROUNDS``). The routes over the SRAMs are gone, but the
+run is not better as a whole:
+
+======================================== ============== ==============
+Bank                                     B16b           B17
+======================================== ============== ==============
+Overflow over the SRAMs, global route    206            0
+Overflow in routable gcells              0              0 (30 rounds)
+Placed setup (ideal clock, ps)           +3.5           +23.7
+Setup after global-route repair (ps)     -31.5          -89.4
+Router violations after 20 passes        34             45
+LVS shorts (sign-off)                    1              4
+Setup at SS after the ECO (ps)           -55.3          -113.2
+Hold at FF after the ECO (ps)            +15.2          +19.7
+Hold cells                               4,589          4,665
+======================================== ============== ==============
+
+The leftovers and the four shorts moved to the SRAMs' pin edges at the
+band's top: the lowest read-data pins of data SRAM 4 (x 106 um, y 37 to
+39 um), of data SRAM 3 (x 193 um) and of data SRAM 5 (x 246 um). The
+channel buffers stand 1 um below the SRAMs' bottom edge, at the middle of
+each channel's mouth, which is where the read data leaves the channel, so
+the fix crowded the very place that the read data needs. Their place is the
+next change (lower in the band, or left to the placer). The setup loss is on
+the queue's read pointer to the data SRAMs' address pins: after the
+global-route repair the worst path reaches the pin through a 146 ps wire
+from the band (``place2759``), with the launching register's clock 117 ps
+after the SRAM's. It was not broken down further, so the part that the
+channel buffers take from it is not known.
+
+The minimum sides of the inputs did not lower the number of hold cells
+(4,665 against 4,589): the largest groups, the command inputs, keep a
+minimum of 0, and the rest of the hold cells lie on inner paths.
+
 Bank: minimum side of the input budgets
 ---------------------------------------
 
