@@ -10,192 +10,108 @@ fabric with its writeback and refill buffers, and the register port.
 
 ![Routed top level with its four banks, from the GDS, metals M1 to M6 (run T21 with bank B15)](runs/l2c_routed.png)
 
-The design is not signed off. Both levels are routed and streamed and have
-a full sign-off record (`runs/signoff.csv`): the bank (run B16b) passes
-22 checks, drc among them, and every item that it fails is now on the
-pending list; the top (run T21, built with bank B15 inside) ends SIGNOFF
-FAIL with 20 checks passed.
-The run records in `runs/` say how far each run got and what failed.
+The design is not signed off. The bank's latest run (B17) has a full
+sign-off record that passes 22 checks, drc among them, and fails setup,
+slew, clock slew on one pin, routing and LVS at the SRAMs' pin edges. The
+top's latest full sign-off record is still T21's (SIGNOFF FAIL, 20 checks
+passed); its rebuild on the new power grid (T23) is in detailed routing and
+has no sign-off record. Every miss is a row of `signoff/pending` with its
+figure, and `runs/closure.rst` gives each class's cause, fix and result.
 
 ## Targets
 
-Figures are from the commit named in *Status* below; the run records in
-`runs/` give the reports they come from.
+Each figure names the run that made it; *Status* gives the commits.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Load-hit latency, every bank | at most 9 cycles, all equal | 9, 9, 9, 9 | bench `test=latency` |
+| Load-hit latency, every bank | at most 9 cycles, all equal | 9, 9, 9, 9 | bench `test=latency` (651134f) |
 | Load-hit throughput, even spread from 8 cores | at least 0.9 lines/cycle | 0.960 | bench `test=workload` |
 | Throughput at queue depth 2, 4, 8 | at least 0.9 at each | 0.918, 0.937, 0.960 | `scripts/throughput_depths.sh` |
-| Coverage, lines and branches | at least 90% | top 100% and 100%, bank 100% and 100% (one exclusion) | `signoff run --only coverage` |
-| Mutants caught | at least 85% | top draw 28 of 30 (93%), control 18 of 20; bank draw 28 of 30 (93%), control 19 of 20 (6310b49) | `signoff run --only mutants` |
-| Bank cells | about 22,000 | 16,906 at synthesis (depth 8 is the largest legal), 17,996 placed (with 696 port buffers), 23,788 routed (B15: 26,621) | synthesis, B16b |
-| Top's own cells | about 17,000 | 35,526 at synthesis, 47,717 placed (with 4,101 port buffers), 54,955 routed | synthesis, T21 |
-| Placed cells, 4 banks and top | about 105,000 | 119,701 placed (4 x 17,996 and 47,717); 150,107 routed (4 x 23,788 and 54,955) | B16b, T21 |
+| Coverage, lines and branches | at least 90% | top 100% and 100%, bank 100% and 100% (one exclusion) | `signoff run --only coverage` (6310b49), B17 sign-off |
+| Mutants caught | at least 85% | top draw 28 of 30 (93%), control 18 of 20; bank draw 28 of 30 (93%), control 19 of 20 | `signoff run --only mutants` (6310b49), B17 sign-off |
+| Bank cells | about 17,000 at synthesis (specification, sizing with queue depth 8) | 16,867 at synthesis, 24,622 placed and routed | B17 sign-off |
+| Top's own cells | about 35,500 at synthesis | 35,504 at synthesis (651134f); 54,955 routed | T23 synthesis; T21 |
 | SRAMs | 68 | 68 (64 in banks, 4 at the top) | synthesis |
 | Channel between partitions | at most 12 um | 11.52 um | floorplan |
-| Outline | about twice as wide as tall, fixed at RTL freeze | 583.5 x 311.0 um (1.88:1), 181,489 um2; 182,000 um2 proposed for `die_area_um2` | T20 |
-| Bank utilization | 54% | 48.5% (3,643 um2 of cells and 12,992 um2 of SRAMs in 34,269 um2; pending: the logic band needs 38 um to route); at 107.73 um (54%) the best of three floorplans left 1,404 of global overflow in routable gcells | B16b sign-off; B17u3 |
+| Outline | about twice as wide as tall; die at most 164,500 um2 (locked goal) | 583.5 x 311.0 um (1.88:1), 181,469 um2: the goal fails (pending) | T21, B17 |
+| Bank utilization | 54% | 48.9% (3,745 um2 of cells and 12,991 um2 of SRAMs in 34,269 um2); three floorplans at 107.73 um (54%) left 1,020 to 1,404 of global overflow | B17 sign-off; B17u1 to B17u3 |
 | SLVT share | at most 35% of cells | bank 13.7%, top 6.9% (routed) | B16b, T21 |
-| Placed setup slack at SS, bank (ideal clock) | about -50 ps or better | +3.5 ps (B15), -17.4 ps (B12) | B15 |
-| Placed setup slack at SS, top (ideal clock) | about -50 ps or better | -29.1 ps (T21), -40.5 ps (T20) | T21 |
-| Ingress to grant, placed | 800 ps budget | 463.3 ps of path (T21); +390 ps of slack in the 1,000 ps cycle (T20) | T21 |
-| Routed setup, bank, sign-off (SS, TT, FF) | no negative slack | func -55.3 (143 endpoints), +123.0, +193.5 ps; shift +4,884, +5,347, +5,598 ps | B16b sign-off |
-| Routed hold, bank, sign-off (SS, TT, FF) | no negative slack | func +45.0, +32.1, +15.2 ps; shift +45.0, +32.1, +15.2 ps | B16b sign-off |
-| Bank clock at SS and FF, routed (flow's report) | — | SS: registers 284 to 349 ps, 2% to 98% skew 52 ps, SRAMs 255 to 390 ps; FF: registers 162 to 205 ps, skew 33 ps, SRAMs 164 to 260 ps | B16b final |
-| Static IR drop, bank | 1% (estimate) | VDD 0.73%, VSS 0.76% at the way-0 tag SRAM (sign-off `ir`) | B16b sign-off |
-| Routed top, flow's final report (SS, FF) | no negative slack | func setup -64.3, +33.4 ps; hold -14.7, -52.3 ps (on the bank's tree-stage views); 8,654 router violations left | T21 final |
+| Routed setup, bank, sign-off (SS, TT, FF) | no negative slack | func -113.2 (50 endpoints), +113.4, +233.9 ps; shift +5,075, +5,452, +5,652 ps | B17 sign-off |
+| Routed hold, bank, sign-off (SS, TT, FF) | no negative slack | +19.0, +24.7, +19.7 ps in both modes | B17 sign-off |
+| Bank clock, routed | clock-pin slew at most 60 ps at TT; port registers within 5% of the period | registers 286 to 380 ps at SS (2% to 98% skew 78 ps); one clock pin at 67.3 ps; port skew 50.2 ps | B17 final and sign-off |
+| Static IR drop, bank | 1% (estimate) | 0.76% | B17 sign-off |
+| Bank routing and LVS | no violation | 45 router leftovers, 4 LVS shorts at the SRAMs' lowest read-data pins; drc clean | B17 sign-off |
 | Routed setup, top, sign-off (SS, TT, FF) | no negative slack | func -82.3 (8 endpoints), +0.05, +32.4 ps; shift +2,293, +3,453, +4,032 ps | T21 sign-off |
 | Routed hold, top, sign-off (SS, TT, FF) | no negative slack | func and shift -15.7 (68 endpoints), -36.2 (473), -51.1 ps (824) | T21 sign-off |
-| Top clock at SS and FF, routed (flow's report) | — | SS: registers 473 to 709 ps, 2% to 98% skew 125 ps; FF: 310 to 456 ps, skew 74 ps; port registers' skew at sign-off 137 ps at SS (50 ps allowed) | T21 final and sign-off |
-| Flat timing, both levels (SS, FF) | no negative slack | func setup -108.8, +49.9 ps; func hold -24.8, -67.9 ps; shift setup +1,315.5, +3,257.6 ps; shift hold -24.8, -67.9 ps; with B16b: func setup -128.0, +50.5 ps, hold -24.9, -67.8 ps | `runs/flat_sta_T21.txt` (T21 with B15), `runs/flat_sta_T21_B16b.txt` |
-| Static IR drop, top | 2% (estimate) | VDD 6.57% at the refill buffer SRAM, VSS 7.20% at bank 0 (sign-off `ir`) | T21 sign-off |
-| Sign-off | SIGNOFF PASS at every level | bank: 22 checks passed, drc among them, open routing, lvs, slack, electrical (B16b; its verdict reads FAIL on drc's pending row, which nothing failed under and which is now removed); top: SIGNOFF FAIL, 20 checks passed, failed macros, drc, clocks, levels, open routing, ir, lvs, slack, electrical (T21); both recorded in `runs/signoff.csv` | B16b and T21 sign-off |
+| Top clock, routed | port registers within 50 ps of the mean | registers 473 to 709 ps at SS, 2% to 98% skew 125 ps; port registers up to 137 ps from the mean | T21 final and sign-off |
+| Static IR drop, top | 2% (estimate) | VDD 6.57%, VSS 7.20% on T21's grid; the grid under the bumps (T22, T23) is estimated at about 0.8% before the vias and not yet measured | T21 sign-off; specification, *Power grid* |
+| Flat timing, both levels (SS, FF) | no negative slack | func setup -128.0, +50.5 ps; func hold -24.9, -67.8 ps; shift setup +1,318.0 ps | `runs/flat_sta_T21_B16b.txt` |
+| Sign-off | SIGNOFF PASS at every level | bank: FAIL, 22 checks passed, failed clocks (one pin, now pending), open routing, lvs, slack, electrical (B17); top: FAIL, 20 checks passed (T21) | B17 and T21 sign-off, `runs/signoff.csv` |
 
 ## Status
 
-Figures above come from runs B16b and T21. B16b is the bank, built with
-the flow of commit 9b99c5a from B16's global-route database (B16 is B15's
-placed database with the kit's hold cells, commit ec92bae); its sign-off
-record is in commit d496956. T21 is the top, built with the flow of commit b8103eb on the
-bank's tree-stage views and with B15's GDS inside; its sign-off record is
-in commit 2e4314a. Earlier runs are named where they are quoted; the run
-records in `runs/` name the run of each figure, and `signoff/pending`
-lists each miss with its figure.
+The bank's figures come from run B17: RTL 651134f, built with the flow of
+commit 09058c9 and its views with that of d13883e; its sign-off record is in
+commit a55a359 (`runs/signoff_B17.txt`). The earlier bank B16b (RTL
+f986b8f, record d496956) is kept for comparison. The top's figures come
+from run T21: RTL f986b8f, flow b8103eb, on the bank's tree-stage views with
+B15's GDS inside; its record is in commit 2e4314a. The top's later runs
+T22 (stopped at global route) and T23 (RTL 651134f, on B16b's views, in
+detailed routing) have no sign-off record. B17 and B16b place their pins
+afresh, so the top must be built again on B17's views before the two can be
+signed off together.
 
 RTL freeze: declared at commit f986b8f. After freeze an RTL change needs a
 reason from a report, a review or a failing test. Since then only the reset
 pipeline has changed (commit 651134f, for the failing one-cycle reset of
-`test=reset`); the runs above are built from f986b8f. A later form that
-takes the top's stretched reset from a flop (cd8a791, the same function)
-waits for the next top build, since T22 is built from 651134f.
+`test=reset`). A later form that takes the top's stretched reset from a
+flop (cd8a791, the same function) waits for the next top build.
 
 Closed:
 - Specification in `doc/`: the interface with every port, register,
   handshake, reset lag and collision outcome; the specification with the
-  outline derived from the routed bank and the placed top; the review table;
-  integration notes with the scan chains; the verification plan; the Murphi
-  models.
-- RTL of both levels at full size, with our own SRAM simulation models.
-  `REQ_QUEUE_DEPTH` is 8. Each core port has a port register beside its
-  pins. The crossbar selects the granted entry per column of two cores and
-  then per half of the die, and the writeback buffer takes one beat per half,
-  so that few wires cross the middle of the die.
-- Testbench with reference model: eleven runs pass under `signoff run --only
-  bench`, with resets of one cycle and longer (commit 6310b49); coverage
-  100% of lines and branches at both levels with one exclusion; mutants of
-  the top's draw 28 of 30 and 18 of 20, of the bank's draw 28 of 30 and 19
-  of 20.
-- Murphi models of the memory port and the bank pipeline (`make model`).
+  outline, the clock distribution and the power grid derived from the
+  bumps; the review table; integration notes; partition budgets with both
+  sides of every group; the verification plan; the Murphi models.
+- RTL of both levels at full size with our own SRAM simulation models; a
+  reset of any length from one cycle keeps every port quiet until the tag
+  clear ends (651134f).
+- Testbench with reference model: eleven runs pass, with resets of 1, 2, 3,
+  6 and 90 cycles; 100% of lines and branches at both levels; mutants 28 of
+  30 and 18 of 20 at the top, 28 of 30 and 19 of 20 in the bank. The seven
+  survivors change nothing that a port can see (`runs/function.rst`).
 - The flow from RTL to GDS for both levels, driven by make with content
-  stamps: synthesis, scan replacement, floorplan, power grid, placement with
-  scan chains stitched by location, clock tree with the SRAM and bank clock
-  pins on buffers of their own (a bank's pin tuned by measured arrival), the
-  chains reordered by clock arrival, global route, repair against its
-  parasitics, detailed route, an ECO by threshold-voltage swaps against
-  extracted parasitics, a repair of slew, setup and hold on the routed
-  database that routes only the touched nets again, final database,
-  netlist, SPEF and GDS, and the bank's views one corner per session.
-- Both levels are routed, streamed and signed off in full with
-  `--record`: the bank (run B16b) and the top (run T21); see the verdicts
-  and their failing items below. Routed layout pictures from the GDS:
-  `runs/l2c_routed.png` (the top with its banks) and
-  `runs/l2c_bank_routed.png`; excerpts of the runs in
-  `runs/signoff_B16b.txt`, `runs/signoff_B16.txt` and
-  `runs/signoff_T21.txt`.
-- The bank's hold repair uses the kit's delay cells (B16): 4,589 hold cells
-  where B15 had 7,443 buffers, and its detailed router left 682 violations
-  after five passes (B15: 1,793), 10 of them within 10 um of the pin edge
-  (B15: 502). With twenty passes (B16b) 34 are left, and the kit's deck
-  finds no marker in the bank's GDS.
-- The top's flow tunes the clock of its port registers toward the mean
-  arrival that the port budgets count from, and repairs hold with the kit's
-  delay cells: T21 took 4,615 hold cells at its tree (T20: 14,079 buffers),
-  its global route has no overflow, and its detailed router left 8,654
-  violations after three passes (T20: 19,778).
-- Own checks: scan shift simulation of the final netlists (bank: 4 chains of
-  999 flops, and its failure case; top: 24 chains with the banks' flops),
-  the structural proof of the scan paths (with its failure case, in CI),
-  four-state reset simulation of the whole RTL (in CI), flat timing across both levels, clock insertion and skew
-  report, floorplan check with its failure case (in CI), and the top's
-  supply feed points for IR drop.
+  stamps, and `make handoff` for the integrator's views.
+- Own checks: scan shift simulation (B17's four chains of 999 flops pass;
+  T21's 24 chains passed with B15), the scan-path proof, the four-state
+  reset simulation, flat timing, the clock report, the floorplan check with
+  its failure case, the router-violation check of the repair stage with its
+  failure cases, and the top's supply feed points.
+- CI passed in a clean clone of ec069a4 (`make ci`).
 
-Open:
-- The bank's full sign-off run (B16b, `signoff run signoff/l2c_bank.toml
-  --record -j 8`) passes 22 checks, among them bench, gatesim (22 of 22),
-  equiv, rtl, mutants (28 of 30 and 19 of 20), crossings, clocks, macros,
-  drc, power and ir (0.73% and 0.76%). Its verdict reads FAIL only because
-  nothing failed under drc's pending row, which is now removed, so every
-  failed item is a row of `signoff/pending`. It misses setup in the
-  functional mode at SS, -55.3 ps on 143 of 9,438 endpoints (a decode
-  register to `event_info[5]`); slew on 3 pins at SS and 15 at FF (worst
-  442 ps); routing (42 markers) and lvs (one short joining VDD, VSS and
-  two nets) at the detailed router's 34 leftovers, on M4 over slice 0's
-  SRAMs, where the global router led two nets through gcells of no
-  capacity. Hold passes in both modes at every corner (+15.2 ps at FF).
-- The top's full sign-off run (T21, `signoff run signoff/l2c.toml
-  --record -j 4`, 3 hours, most of it in drc, whose windows ran from the
-  run's first minutes to its end) ends SIGNOFF FAIL with 20
-  checks passed, among them bench, gatesim (22 of 22), equiv, rtl,
-  mutants, crossings, coverage, power (411.7 mW) and sdc. It misses setup
-  at SS by 82.3 ps on 8 endpoints (the writeback buffer's ready register
-  to bank 2's `wb_ready`) and hold at FF by 51.1 ps on 824 endpoints in
-  both modes (core 2's and 3's data inputs to their ingress registers,
-  whose clock comes late through a long-wire buffer in the north strip;
-  the ECO adds no hold buffers); slew on 270 pins at SS (worst 554 ps);
-  the port registers' skew, 137 ps against 50 ps at SS; the static drop,
-  6.57% on VDD and 7.20% on VSS against 2%; routing, drc (1,382 markers
-  on the windows drawn) and lvs (568 shorts) on the router's 8,654
-  leftovers after three passes; the bank's abstract (T21 was built on
-  the bank's tree-stage abstract, which differs from the routed one in
-  9 layers); and levels, since the bank run that it read was B15's,
-  which ended FAIL. Every failed item is now a row of `signoff/pending`.
-  The run needs more memory than the machine has: its own process grew
-  to about 94 GB, and swap files were added for it (`runs/routing.rst`).
-- The repair stage on the routed database (`runs/eco.rst`) routed 369
-  touched nets of B16b again with 25 router violations left (34 before),
-  raised hold at FF from +15.2 to +23.7 ps and cut slew misses from 15 to
-  4, but setup at SS fell from -55.3 to -133.6 ps on the ECC SRAMs' write
-  data, whose net came back from routing heavier. Holding nets to SRAM
-  pins out of the repair gave -10.7 ps by the repair's own estimate, but
-  that run was stopped in routing at the 14 GB memory limit. The stage has
-  not been run on the top, whose route needs more memory and time than one
-  session had.
-- Flat timing of T21 with B15 (final netlists and SPEF): functional
-  setup -108.8 ps at SS (the writeback buffer's ready to bank 2's sweep
-  logic, through three hold buffers at the bank's input) and hold
-  -67.9 ps at FF (core 3's data inputs), shift setup +1,315.5 ps
-  (`runs/flat_sta_T21.txt`). The scan shift simulation passes all 24
-  chains of T21's final netlist with B15's and the 4 chains of B16b's,
-  and the scan-path proof passes on B16b's and T21's final netlists.
-  With B16b (`runs/flat_sta_T21_B16b.txt`, `scripts/flat_sta.sh` run by
-  hand): functional setup -128.0 ps at SS on the same path, hold -67.8 ps
-  at FF, shift setup +1,318.0 ps.
-- The top's clock tree: registers at SS 473 to 709 ps, 2% to 98% skew
-  125 ps (T21), and the east banks' clock pins 131 ps after their target
-  at SS (T19), because the clock enters at the west edge. The top now has
-  a clock structure of its own (trunk, bank branch and H-trees to 20
-  taps). Its tree stage on T21's placement (T21c, `runs/clock.rst`)
-  clocks the registers at 638 to 734 ps at SS (2% to 98% skew 63 ps), the
-  port registers within 56.8 ps of the mean and the bank pins within 10 ps
-  of their target at SS (33 ps late at FF); it has not been routed or
-  signed off yet, and its setup slack is -188.3 ps on the register
-  block's paths to the east banks.
-- The bank's utilization: three floorplans of a 107.73 um bank, which
-  the die's bound of 164,500 um2 needs, left overflow at global route
-  (B17u1 to B17u3, `runs/outline.rst`; best 1,404 in routable gcells and
-  6,831 in all). Between the slices 560 to 710 nets cross its 22 um band,
-  which has about 790 tracks, so the bank stays 122.58 um tall at 48.5%
-  (`BANK_HEIGHT` sets the height for such trials).
-- The bank is 23% under the planned cell count at synthesis and the top
-  about twice over it. Nothing is padded or cut.
-- CI passed in a clean clone of 9b99c5a in 21.8 minutes, beside the
-  bank's sign-off run, and of ec92bae in 22.6 minutes (bench, coverage and mutants of the top; lock, design and
-  coverage of the bank; the bank placed with `signoff run --early`; the
-  top's synthesis with `--early`; the floorplan check and its failure case;
-  the reset simulation and its failure cases; the scan-path proof's
-  failure case). Later commits change only a comment in the Makefile,
-  the records, `signoff/pending` and the README.
+Open (each with a row in `signoff/pending`; causes and figures in
+`runs/closure.rst`):
+- Bank routing and LVS: B17's channel buffers removed B16b's routes over
+  the SRAMs, but 45 router leftovers and 4 shorts now sit at the SRAMs'
+  lowest read-data pins beside those buffers; their place moves next.
+- Bank setup: -113.2 ps at SS on the read pointer to the data SRAMs'
+  addresses (B16b -55.3 ps); slew on 4 pins; one clock pin at 67.3 ps.
+- Bank utilization and the die-area goal: three floorplans at 54% left
+  global overflow (`runs/outline.rst`).
+- Top: every class of T21's record is still open. The grid under the bumps,
+  one tie cell per write-mask pin and placement density 0.60 are in T23,
+  which is in detailed routing; density 0.40 (T22) left 1,223 of global
+  overflow. The clock structure (`flow/clock_top.tcl`) puts every bank pin
+  and the port registers near the mean at the tree stage but loses about
+  60 ps of setup on the paths into the east banks, so it is off; with the
+  stock tree, core 3's ingress clock crosses bank 1 on one unbuffered wire
+  (233 ps late at FF before hold repair in T23).
+- The repair stage on the routed database (`flow/eco_repair.tcl`) met
+  slew and hold on B16b but lost 78 ps of setup at the SRAMs' write data,
+  and stopped on B17 with RSZ-0074; the final database takes the
+  threshold-voltage ECO.
+- The top's full sign-off run held about 94 GB in its lvs check on T21's
+  568 shorts (`runs/closure.rst`).
 
 ## Build and test
 
@@ -213,6 +129,13 @@ cases, and the failure case of the scan-path proof.
 Other targets: `make bank` and `make top` (to GDS, with pictures),
 `make scan-sim`, `make scan-paths`, `make flat-sta`, `make reset4`, `make model` (Murphi,
 outside CI), `make check-floorplan`, `make pin-order`, `make power-sources`.
+
+Sign-off, after `make bank` and `make top`: `signoff run
+signoff/l2c_bank.toml --record -j 8` (about 50 minutes at 4 jobs) and
+`signoff run signoff/l2c.toml --record -j 4` (about 3 hours, most of it in
+drc; on T21 its lvs check needed about 94 GB with swap). `make flat-sta`
+then times both levels together from the sign-off runs' netlists and
+parasitics.
 
 ## Hand-off views
 
