@@ -21,7 +21,7 @@ TOP := build/l2c
 design_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
 
 .PHONY: all bank top synth place views check-floorplan check-floorplan-bank check-floorplan-top \
-  check-floorplan-fails route-violations-fails scan-sim scan-paths reset4 flat-sta refresh-top-abstract power-sources pin-order handoff early ci clean FORCE
+  check-floorplan-fails route-violations-fails scan-sim scan-paths reset4 flat-sta refresh-top-abstract power-sources pin-order handoff signoff signoff-bank signoff-top early ci clean FORCE
 all: bank top
 
 # A stage that fails leaves no output behind, so that it runs again.
@@ -373,6 +373,15 @@ reset4:
 flat-sta: $(BANK)/final.odb $(TOP)/final.odb
 	TOP_NETLIST=$(TOP)/final.v BANK_NETLIST=$(BANK)/final.v TOP_SPEF=$(TOP)/final.spef \
 	  BANK_SPEF=$(BANK)/final.spef scripts/flat_sta.sh build/flat_sta/report.txt
+
+# Release run from an empty build/: both levels to GDS with the bank's views,
+# the full sign-off of each level, and the project's own scripts. Run it as
+# make -k signoff, so that every step runs even when one before it fails.
+signoff: signoff-bank signoff-top scan-sim scan-paths reset4 flat-sta check-floorplan check-floorplan-fails
+signoff-bank: bank
+	signoff run signoff/l2c_bank.toml --record -j $(THREADS)
+signoff-top: top
+	signoff run signoff/l2c.toml --record -j $(THREADS)
 
 early: $(BANK)/place.odb $(TOP)/place.odb
 	signoff run signoff/l2c_bank.toml --early $(BANK)/place.odb

@@ -130,7 +130,10 @@ Other targets: `make bank` and `make top` (to GDS, with pictures),
 `make scan-sim`, `make scan-paths`, `make flat-sta`, `make reset4`, `make model` (Murphi,
 outside CI), `make check-floorplan`, `make pin-order`, `make power-sources`.
 
-Sign-off, after `make bank` and `make top`: `signoff run
+The release run, `make -k signoff`, builds both levels to GDS, runs the
+full sign-off of each level and then the project's own scripts (scan shift
+simulation, scan-path proof, four-state reset simulation, flat timing and
+the floorplan check). By hand, after `make bank` and `make top`: `signoff run
 signoff/l2c_bank.toml --record -j 8` (about 50 minutes at 4 jobs) and
 `signoff run signoff/l2c.toml --record -j 4` (about 3 hours, most of it in
 drc; on T21 its lvs check needed about 94 GB with swap). `make flat-sta`
