@@ -179,14 +179,25 @@ T22 stopped there, and the density went back to 0.60 with M2 at the
 default (run T23). Its other changes (the grid, the tie cells and the
 netlist of 651134f) stay.
 
-=============================== ============ ============
-Top, placed and global route    T21          T22
-=============================== ============ ============
-Placement density               0.60         0.40
-Setup after placement (ps)      -29.1        -96.3
-Wire after global route (mm)    1.56         1.76
-Overflow, routable gcells       0            1,223
-=============================== ============ ============
+T23 is that run, on B16b's views. Its global route has no overflow after
+twenty rounds (M2 36%, M4 36%, M7 27% used), as T21's had none. Its timing
+at global route is worse than T21's: setup -222.3 ps at SS (the register
+port's ``reg_addr`` inputs to ``u_regs.drop_id_q``, T21 -55.4 ps) and hold
+-145.9 ps at FF after the repair stopped at its limit of delay cells
+(RSZ-0064, 557 inserted), on core 2's and 3's inputs, whose clock crosses
+bank 1 (below). Its detailed route, three passes on 14 threads, started at
+05:02 and had not finished its first pass 90 minutes later, when this
+round had to land, so T23 has no routed result, and the density's effect
+on the router's leftovers is still to be seen.
+
+=============================== ============ ============ ============
+Top, placed and global route    T21          T22          T23
+=============================== ============ ============ ============
+Placement density               0.60         0.40         0.60
+Setup after placement (ps)      -29.1        -96.3        -85.7
+Wire after global route (mm)    1.56         1.76         1.60
+Overflow, routable gcells       0            1,223        0
+=============================== ============ ============ ============
 
 Top: memory of the full sign-off run
 ------------------------------------
