@@ -95,3 +95,6 @@ Area is the core area of the level; the bank's cells, taps and macros fill
   floorplans of a 107.73 um bank at global route (B17u1 to B17u3).
 - Repair on the routed database: the repair stage on B16b, before and
   after, and why the top was not run.
+- Closure of both levels: each violation class of B16b's and T21's
+  sign-off records, its cause, the fix and the run that judged it (B17,
+  T22, T23), and the memory of the top's full sign-off run.
