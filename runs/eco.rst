@@ -176,3 +176,14 @@ on these commits; ``make route-violations-fails`` was run by hand and
 passed. The first repair's make was stopped by a signal from outside
 during its routing session, so make did not run its router check; the
 routing session ran on and wrote the counts above.
+
+On B17 the stage was run with the nets to SRAM pins held out of the repair
+(``make -o build/l2c_bank/route.odb BANK_FINAL_SOURCE=eco_repair
+build/l2c_bank/final.odb`` on a copy, with that change to
+``flow/eco_repair.tcl`` uncommitted). Its repair stopped before routing::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place2757/Y'
+    and net 'net2757' at grid (216315, 36765): found route to 1 pins, expected 2
+
+The final database of B17 therefore comes from the threshold-voltage ECO,
+as the Makefile's default ``FINAL_SOURCE`` gives.
