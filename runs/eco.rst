@@ -171,9 +171,9 @@ sits at the limit of this work, so a later run needs fewer threads or more
 memory.
 
 The repaired bank has not been streamed or signed off, so the kit's deck,
-LVS and sign-off's own timing have not seen the new wires. CI was not run
-on these commits; ``make route-violations-fails`` was run by hand and
-passed. The first repair's make was stopped by a signal from outside
+LVS and sign-off's own timing have not seen the new wires. CI later ran
+``make route-violations-fails`` among its checks and passed (clean clone
+of 84dcc14). The first repair's make was stopped by a signal from outside
 during its routing session, so make did not run its router check; the
 routing session ran on and wrote the counts above.
 
