@@ -87,7 +87,8 @@ Closed:
   reset simulation, flat timing, the clock report, the floorplan check with
   its failure case, the router-violation check of the repair stage with its
   failure cases, and the top's supply feed points.
-- CI passed in a clean clone of ec069a4 (`make ci`).
+- CI passed in clean clones of 84dcc14 and ba31ad6 (`make ci`); later
+  commits change only records.
 
 Open (each with a row in `signoff/pending`; causes and figures in
 `runs/closure.rst`):
