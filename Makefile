@@ -14,6 +14,11 @@ export PORT_CONES_TO_STRIPS :=
 export PLACE_PADDING_SITES :=
 export SRAM_OUTPUT_BUFFERS :=
 export CTS_CLUSTER_DIAMETER_UM :=
+export CLOCK_BALANCE :=
+export CLOCK_BALANCE_PERCENTILE := 75
+export CLOCK_BALANCE_TOLERANCE_PS := 10
+export CLOCK_LEAF_SLEW_PS := 60
+export ECO_SLEW_TARGET_PS := 290
 ROUTE_CORNERS := SS FF
 PYTHON := $(or $(PYTHON_EXE),python3)
 
@@ -32,7 +37,7 @@ all: bank top
 # A stage that fails leaves no output behind, so that it runs again.
 .DELETE_ON_ERROR:
 # Stage outputs are kept even where only a pattern rule names them.
-.PRECIOUS: %.md5 %.odb %/grt.odb %/route.md5 %/grt.md5 %/global_route.odb %/groute.md5 %/eco.md5 %/eco.odb
+.PRECIOUS: %.md5 %.odb %/grt.odb %/route.md5 %/grt.md5 %/balance.odb %/balance.md5 %/global_route.odb %/groute.md5 %/eco.md5 %/eco.odb
 
 # Content stamps
 # A stage depends on the stamp of its inputs, and the stamp is rewritten
@@ -119,6 +124,12 @@ $(BANK)/%: export HOLD_DELAY_CELLS := 1
 # the channels, while their read data had over 400 ps of slack (B17). The
 # tag SRAMs, with both sides within 5 ps in B17, stay at the mean.
 $(BANK)/%: export SRAM_CLOCK_LATE := fakeram_256x128 60 fakeram7_256x32 60
+# The tree is balanced again on global-route parasitics (flow/clock_balance.tcl):
+# B22's gate groups spread from 356 to 469 ps at SS after routing, and its
+# worst setup path (-52.1 ps) ran from a register clocked 42 ps after its
+# capture register. The global route's estimate came within 5 ps of the
+# routed arrivals.
+$(BANK)/%: export CLOCK_BALANCE := 1
 
 # Top level, with the placed bank as a hardened block
 TOP_RTL ?= $(call design_files,designs/l2c.json)
@@ -251,10 +262,19 @@ $(TOP)/groute.md5: $(TOP)/cts.odb flow/groute.tcl $(OPENROAD_COMMON) $(TOP_SDC) 
 %/global_route.odb: %/groute.md5
 	CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/groute.tcl -log $*/groute.log
 
+# Clock tree balance on global-route parasitics (CLOCK_BALANCE = 1)
+$(BANK)/balance.md5: $(BANK)/global_route.odb flow/clock_balance.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
+	$(call stamp,$(ROUTE_CORNERS) $(ROUTE_LAYER_ADJUST) $(CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(CLOCK_LEAF_SLEW_PS) $(SRAM_CLOCK_LATE))
+$(TOP)/balance.md5: $(TOP)/global_route.odb flow/clock_balance.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(TOP_SDC) FORCE
+	$(call stamp,$(ROUTE_CORNERS) $(ROUTE_LAYER_ADJUST) $(CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(CLOCK_LEAF_SLEW_PS) $(SRAM_CLOCK_LATE))
+
+%/balance.odb: %/balance.md5
+	CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/clock_balance.tcl -log $*/balance.log
+
 # Repair against global-route parasitics, and fillers
-$(BANK)/grt.md5: $(BANK)/global_route.odb flow/grt.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
+$(BANK)/grt.md5: $(BANK)/balance.odb flow/grt.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
 	$(call stamp,$(HOLD_MARGIN_PS) $(ROUTE_CORNERS) $(ROUTE_LAYER_ADJUST) $(HOLD_DELAY_CELLS))
-$(TOP)/grt.md5: $(TOP)/global_route.odb flow/grt.tcl $(OPENROAD_COMMON) $(TOP_SDC) FORCE
+$(TOP)/grt.md5: $(TOP)/balance.odb flow/grt.tcl $(OPENROAD_COMMON) $(TOP_SDC) FORCE
 	$(call stamp,$(HOLD_MARGIN_PS) $(ROUTE_CORNERS) $(ROUTE_LAYER_ADJUST) $(HOLD_DELAY_CELLS))
 
 %/grt.odb: %/grt.md5
@@ -262,7 +282,8 @@ $(TOP)/grt.md5: $(TOP)/global_route.odb flow/grt.tcl $(OPENROAD_COMMON) $(TOP_SD
 
 # Detailed route, on its own thread count: the router's result depends on it.
 ROUTE_THREADS := 8
-$(TOP)/%: ROUTE_THREADS := 14
+# The top routes on 10 threads, which leaves five cores for a bank run beside it.
+$(TOP)/%: ROUTE_THREADS := 10
 # B15's router, left to its 64 passes, still had 1,371 violations after 18
 # of them (478 after the 17th) at 10 to 15 minutes a pass, most of them
 # in a few windows, so the bank stopped after its fifth pass (1,793 there).
@@ -296,9 +317,9 @@ $(TOP)/eco.md5: $(TOP)/route.odb flow/extract.tcl flow/eco.tcl $(OPENROAD_COMMON
 # Slew, capacitance, setup and hold repair on the routed database, with the
 # touched nets routed again. It reads the SPEF that the ECO's recipe extracts.
 $(BANK)/eco_repair.md5: $(BANK)/eco.odb flow/eco_repair.tcl flow/eco_route.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
-	$(call stamp,$(HOLD_MARGIN_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS))
+	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS))
 $(TOP)/eco_repair.md5: $(TOP)/eco.odb flow/eco_repair.tcl flow/eco_route.tcl $(OPENROAD_COMMON) $(TOP_SDC) FORCE
-	$(call stamp,$(HOLD_MARGIN_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS))
+	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS))
 
 # The repair may leave no more router violations than the routed database
 # had. A database that leaves more is kept aside for a look, since make keeps
@@ -319,11 +340,10 @@ $(TOP)/refresh.log: FORCE
 
 # Final database, netlist, parasitics and GDS
 # The final database comes from the threshold-voltage ECO (eco) or from the
-# repair stage (eco_repair). The repair stage stays out of the default for
-# now: on B16b it met slew and hold but lost 78 ps of setup at SS on the ECC
-# SRAMs' write data, whose pins carry no slew limit in their views
-# (runs/eco.rst).
-BANK_FINAL_SOURCE ?= eco
+# repair stage (eco_repair). The bank takes the repair stage, which now
+# buffers only the nets over the slew figure and repairs hold only where it
+# fails (runs/eco.rst). The top stays on the ECO until its route is clean.
+BANK_FINAL_SOURCE ?= eco_repair
 TOP_FINAL_SOURCE ?= eco
 $(BANK)/%: export FINAL_SOURCE := $(BANK_FINAL_SOURCE)
 $(TOP)/%: export FINAL_SOURCE := $(TOP_FINAL_SOURCE)

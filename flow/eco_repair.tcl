@@ -1,5 +1,5 @@
-# Slew, capacitance, setup and hold repair on the routed database, up to the
-# global route of the nets that the edits touch
+# Slew repair, and hold repair where hold fails, on the routed database, up
+# to the global route of the nets that the edits touch
 source $::env(FLOW_DIR)/common.tcl
 load_design $out/eco.odb
 set block [ord::get_db_block]
@@ -62,29 +62,95 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
+# Slew: each net with a load over ECO_SLEW_TARGET_PS at any corner gets one
+# buffer at the centre of its loads over 80% of that figure, and the buffer
+# drives them. The stock repair_design is not used here: on B16b it
+# buffered the ECC SRAMs' write data, whose pins have no slew limit, and
+# setup lost 78 ps; on B17 it stopped with RSZ-0074. B22's misses were the
+# scan enables of 19 registers 75 um from the long-wire buffer that drives
+# them (362 ps at SS): a buffer among the loads leaves the long wire one
+# input to drive.
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100 -max_passes 5
-if {$::env(HOLD_DELAY_CELLS) eq "1"} {
-  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+set target $::env(ECO_SLEW_TARGET_PS)
+set slew_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set far {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} continue
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) * 1.0}]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > 0.8 * $target} {
+      lappend far $iterm
+    }
+  }
+  if {$worst > $target} {
+    lappend slew_nets [list $net $far $worst]
+  }
 }
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20} message]} {
-  puts "eco_repair: hold repair stopped: $message"
+set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set slew_buffers 0
+foreach item $slew_nets {
+  lassign $item net far worst
+  set x 0
+  set y 0
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set x [expr {$x / [llength $far]}]
+  set y [expr {$y / [llength $far]}]
+  set buffer [odb::dbInst_create $block $buffer_master eco_slew_$slew_buffers]
+  set output [odb::dbNet_create $block eco_slew_net_$slew_buffers]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  puts "eco_repair: [$net getName] ([format %.1f $worst] ps) buffers [llength $far] loads at\
+    [format %.1f [ord::dbu_to_microns $x]] [format %.1f [ord::dbu_to_microns $y]] um"
+  incr slew_buffers
 }
+puts "eco_repair: $slew_buffers slew buffers"
 
-# Hold repair can leave a few endpoints short (RSZ-0064), and each of them
-# gets a delay cell of its own in front of it.
-set delay_cell [expr {$::env(HOLD_DELAY_CELLS) eq "1" ? "HB2xp67_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+# Hold, only where it fails: hold passed after the routed ECO in B19 and B22.
+set hold_failing 0
+foreach corner $corners {
+  set path [lindex [find_timing_paths -path_delay min -corner $corner -group_path_count 1] 0]
+  if {[get_property $path slack] < 0} {
+    set hold_failing 1
+  }
+}
 set delay_cells 0
-foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
-  set pin [get_property $path endpoint]
-  if {[get_property $pin is_port]} continue
-  insert_buffer -buffer_cell $delay_cell -load_pins [get_full_name $pin] \
-    -buffer_name eco_hold_$delay_cells -net_name eco_hold_net_$delay_cells
-  incr delay_cells
+if {$hold_failing} {
+  if {$::env(HOLD_DELAY_CELLS) eq "1"} {
+    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+  }
+  if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 5} message]} {
+    puts "eco_repair: hold repair stopped: $message"
+  }
+  # Hold repair can leave a few endpoints short (RSZ-0064), and each of them
+  # gets a delay cell of its own in front of it.
+  set delay_cell [expr {$::env(HOLD_DELAY_CELLS) eq "1" ? "HB2xp67_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_full_name $pin] \
+      -buffer_name eco_hold_$delay_cells -net_name eco_hold_net_$delay_cells
+    incr delay_cells
+  }
+  set_flow_dont_use
 }
 puts "eco_repair: $delay_cells delay cells on endpoints that hold repair left"
-set_flow_dont_use
 
 # Legalization
 # Unchanged cells are locked, so only new and resized cells move.

@@ -1,6 +1,6 @@
 # Repair against global-route parasitics, and fillers
 source $::env(FLOW_DIR)/common.tcl
-load_design $out/global_route.odb
+load_design $out/balance.odb
 set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
