@@ -19,6 +19,7 @@ export CLOCK_BALANCE_PERCENTILE := 75
 export CLOCK_BALANCE_TOLERANCE_PS := 10
 export CLOCK_LEAF_SLEW_PS := 60
 export ECO_SLEW_TARGET_PS := 290
+export ECO_CLOCK_BALANCE :=
 ROUTE_CORNERS := SS FF
 PYTHON := $(or $(PYTHON_EXE),python3)
 
@@ -263,9 +264,9 @@ $(TOP)/groute.md5: $(TOP)/cts.odb flow/groute.tcl $(OPENROAD_COMMON) $(TOP_SDC) 
 	CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/groute.tcl -log $*/groute.log
 
 # Clock tree balance on global-route parasitics (CLOCK_BALANCE = 1)
-$(BANK)/balance.md5: $(BANK)/global_route.odb flow/clock_balance.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
+$(BANK)/balance.md5: $(BANK)/global_route.odb flow/clock_balance.tcl flow/clock_units.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
 	$(call stamp,$(ROUTE_CORNERS) $(ROUTE_LAYER_ADJUST) $(CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(CLOCK_LEAF_SLEW_PS) $(SRAM_CLOCK_LATE))
-$(TOP)/balance.md5: $(TOP)/global_route.odb flow/clock_balance.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(TOP_SDC) FORCE
+$(TOP)/balance.md5: $(TOP)/global_route.odb flow/clock_balance.tcl flow/clock_units.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(TOP_SDC) FORCE
 	$(call stamp,$(ROUTE_CORNERS) $(ROUTE_LAYER_ADJUST) $(CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(CLOCK_LEAF_SLEW_PS) $(SRAM_CLOCK_LATE))
 
 %/balance.odb: %/balance.md5
@@ -316,10 +317,10 @@ $(TOP)/eco.md5: $(TOP)/route.odb flow/extract.tcl flow/eco.tcl $(OPENROAD_COMMON
 
 # Slew, capacitance, setup and hold repair on the routed database, with the
 # touched nets routed again. It reads the SPEF that the ECO's recipe extracts.
-$(BANK)/eco_repair.md5: $(BANK)/eco.odb flow/eco_repair.tcl flow/eco_route.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
-	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS))
-$(TOP)/eco_repair.md5: $(TOP)/eco.odb flow/eco_repair.tcl flow/eco_route.tcl $(OPENROAD_COMMON) $(TOP_SDC) FORCE
-	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS))
+$(BANK)/eco_repair.md5: $(BANK)/eco.odb flow/eco_repair.tcl flow/eco_route.tcl flow/clock_units.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
+	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS))
+$(TOP)/eco_repair.md5: $(TOP)/eco.odb flow/eco_repair.tcl flow/eco_route.tcl flow/clock_units.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(TOP_SDC) FORCE
+	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS))
 
 # The repair may leave no more router violations than the routed database
 # had. A database that leaves more is kept aside for a look, since make keeps

@@ -122,6 +122,24 @@ foreach item $slew_nets {
 }
 puts "eco_repair: $slew_buffers slew buffers"
 
+# Clock balance on the routed parasitics (ECO_CLOCK_BALANCE = 1)
+# T27's registers at SS were 40 ps apart (2% to 98%) at the tree stage and
+# 130 ps after routing: against the global route's estimate, the edge strips'
+# registers came 40 to 50 ps earlier and the spine's 18 ps later. Units
+# that arrive early get buffers in front of their driver, up to the target
+# percentile of the routed arrivals.
+set clock_buffers 0
+if {$::env(ECO_CLOCK_BALANCE) eq "1"} {
+  source $::env(FLOW_DIR)/clock_units.tcl
+  set values [cb_summary "routed"]
+  set clock_target [lindex $values [expr {int($::env(CLOCK_BALANCE_PERCENTILE) / 100.0 * ([llength $values] - 1))}]]
+  puts "clock balance: target [format %.1f $clock_target] ps at $cb_corner"
+  set clock_buffers [cb_balance_routed $clock_target 17.5 \
+    [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] eco_clock]
+  sta::worst_slack_cmd max
+  cb_summary "after the routed balance ($clock_buffers buffers, wires of the nets above the units not yet routed)"
+}
+
 # Hold, only where it fails: hold passed after the routed ECO in B19 and B22.
 set hold_failing 0
 foreach corner $corners {
