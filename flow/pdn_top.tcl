@@ -17,7 +17,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
+# M8 every 5.4 um (T27: 10.8 um): see the next paragraph.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 5.4 -offset 2.0
 
 # M9 under the bumps
 # The package has a bump of each rail every 50 um, VDD at x = 25 + 50k and
@@ -30,9 +31,18 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2
 # current across the 25 um to the nearest column of each rail. pdngen takes
 # the first strap of a pair as VSS and the offset as a strap's center, so
 # each rail's straps are given on their own, and it drops a strap that lies
-# within about 2 um of another of the same net.
+# within about 2 um of another of the same net (straps 4 um apart, 2 um
+# between edges, were dropped).
+# T27 on that grid (two straps a column, M8 every 10.8 um) dropped 2.54% on
+# VDD and 2.81% on VSS, at the four buffer SRAMs at the spine's east end
+# (x 517 to 554 um, y 155 um), which draw 5.5 mW each midway between two
+# bump rows; everywhere else the drop stayed under 3.6 mV (0.5%). Most of
+# the current there ran along the M9 straps (up to 4.8 mA in one) and the
+# M8 straps beside them. The same routed database with four M9 straps under
+# each pad and M8 every 5.4 um dropped 1.63% and 1.72% (sign-off's ir check;
+# M8 and M9 carry no signal wires at the top).
 foreach {net column} {VDD 25.0 VSS 50.0} {
-  foreach step {-6.0 6.0} {
+  foreach step {-6.5 -2.2 2.2 6.5} {
     add_pdn_stripe -grid top -layer M9 -nets $net -width 2.0 -pitch 50.0 -offset [expr {$column + $step}]
   }
 }

@@ -276,6 +276,40 @@ another of its net, which the script allows for. The feed points were
 generated again from the new grid: 432 on VDD and 396 on VSS (T21: 144 and
 144).
 
+The first measurement of that grid is T27's: sign-off's ``ir`` check alone
+(``signoff run signoff/l2c.toml --only ir``) on T27's routed database read
+2.54% on VDD and 2.81% on VSS. Binned by 40 um, the drop stayed under
+3.6 mV (0.5%) everywhere but at the four buffer SRAMs at the spine's east
+end (x 517 to 554 um, y 155 um), 17.8 mV on VDD at the refill buffer's
+lower SRAM and 19.7 mV on VSS at the writeback buffer's upper one. Each of
+them draws 5.5 mW (sign-off's power table), and they stand midway between
+two bump rows (y 125 and 175 um). The largest currents there ran along the
+M9 straps from the pads toward the SRAMs (up to 4.8 mA in one 2 um strap)
+and along the M8 straps beside them; at 0.4 ohm a square, 10 um of such a
+strap loses about 10 mV at that current.
+
+Run T27g tried the fix on the same database: the grid removed
+(``pdngen -ripup``) and built again from ``flow/pdn_top.tcl`` with four M9
+straps under each pad in place of two (centers 6.5 and 2.2 um either side
+of the column) and M8 every 5.4 um in place of 10.8, the feed points
+generated again from it (1,656 in place of 828), and the ``ir`` check run
+again. M8 and M9 carry no signal wire at the top, so nothing else changes.
+
+=============================== ============ ============
+Top static drop (sign-off ir)   T27          T27g
+=============================== ============ ============
+VDD                             2.54%        1.63%
+VSS                             2.81%        1.72%
+Worst point                     the buffer SRAMs at y 155 um
+=============================== ============ ============
+
+Both pass the top's 2%. The grid of T27g is now the flow's
+(``flow/pdn_top.tcl``) and its feed points are the ``[power]`` table of
+``signoff/l2c.toml``; no top has been built on it from the floorplan yet,
+and the kit's deck has not been run on its M8 and M9, so the pending row
+stays until a full build's sign-off passes. T28, routed on the grid before
+it, must not be judged against the new table.
+
 Top: slew at the buffer SRAMs
 -----------------------------
 
