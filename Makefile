@@ -184,6 +184,11 @@ $(TOP)/%: export ROUTE_ROUNDS := 20
 # buffers (1,678 on the ports, 14,079 in all).
 $(TOP)/%: export PORT_CLOCK_TUNING := 1
 $(TOP)/%: export HOLD_DELAY_CELLS := 1
+# The top's clock is balanced again on the routed database (flow/eco_repair.tcl):
+# T27's registers spread from 40 ps (2% to 98%) at the tree stage to 130 ps
+# after routing, and the global route's estimate missed the routed arrivals
+# by -63 to +33 ps per leaf, by region.
+$(TOP)/%: export ECO_CLOCK_BALANCE := 1
 
 bank: $(BANK)/final.gds $(BANK)/place.png $(BANK)/final.png $(BANK)/final_gds.png $(BANK_VIEWS)
 top: $(TOP)/final.gds $(TOP)/place.png $(TOP)/final.png $(TOP)/final_gds.png
@@ -343,9 +348,9 @@ $(TOP)/refresh.log: FORCE
 # The final database comes from the threshold-voltage ECO (eco) or from the
 # repair stage (eco_repair). The bank takes the repair stage, which now
 # buffers only the nets over the slew figure and repairs hold only where it
-# fails (runs/eco.rst). The top stays on the ECO until its route is clean.
+# fails (runs/eco.rst). The top takes it as well, with its clock balance.
 BANK_FINAL_SOURCE ?= eco_repair
-TOP_FINAL_SOURCE ?= eco
+TOP_FINAL_SOURCE ?= eco_repair
 $(BANK)/%: export FINAL_SOURCE := $(BANK_FINAL_SOURCE)
 $(TOP)/%: export FINAL_SOURCE := $(TOP_FINAL_SOURCE)
 $(BANK)/final.md5: $(BANK)/$(BANK_FINAL_SOURCE).odb flow/final.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE

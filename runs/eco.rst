@@ -7,12 +7,11 @@ faster flavour doesn't close. The repair stage runs after it and before
 the final database, in two sessions of one make recipe:
 
 - ``flow/eco_repair.tcl`` reads ``eco.odb`` with the extracted
-  ``route.spef`` at SS and FF, repairs slew and capacitance
-  (``repair_design``), setup (sizing, buffering, pin swaps) and hold (the
-  kit's delay cells at the bank and the top), locks every cell whose
-  footprint is unchanged, legalizes the new and resized cells, destroys
-  the wires of every net whose pins changed or moved, and ends the global
-  router's incremental mode (``eco_grt.odb``);
+  ``route.spef`` at SS and FF, repairs slew, hold where it fails, and at
+  the top the clock's balance (see *The repair stage from commit 5487dde*
+  below), locks every cell whose footprint is unchanged, legalizes the new
+  and resized cells, destroys the wires of every net whose pins changed or
+  moved, and ends the global router's incremental mode (``eco_grt.odb``);
 - ``flow/eco_route.tcl`` routes those nets with the detailed router on the
   routed database, places the fillers, connects the supplies, writes
   ``eco_repair.odb``, and then extracts it and reports timing against the
@@ -187,3 +186,31 @@ build/l2c_bank/final.odb`` on a copy, with that change to
 
 The final database of B17 therefore comes from the threshold-voltage ECO,
 as the Makefile's default ``FINAL_SOURCE`` gives.
+
+The repair stage from commit 5487dde
+------------------------------------
+
+The first form of the stage ran the stock ``repair_design`` and
+``repair_timing`` on the routed database. On B16b that lost 78 ps of setup
+(above), and on B17 ``repair_design`` stopped with RSZ-0074 before any
+edit. B22's only slew misses were 33 pins at up to 362 ps at SS: the scan
+enables of 19 registers 75 um from the long-wire buffer that drives them,
+and a few data pins near 340 ps. The stage now makes only these edits:
+
+- slew: each net with a load over ``ECO_SLEW_TARGET_PS`` (290 ps, the kit's
+  320 ps less 30) at any corner gets one ``BUFx6f`` at the center of its
+  loads over 80% of that figure, and the buffer drives them, so that the
+  long wire drives one input;
+- hold: ``repair_timing -hold`` with no margin and at most 5% more cells,
+  and a delay cell in front of each endpoint it leaves, only when hold
+  fails at a corner (B19 and B22 passed hold after the threshold-voltage
+  ECO);
+- clock balance (``ECO_CLOCK_BALANCE``, the top): each register-only
+  subtree of the clock whose routed mean arrival lies more than 10 ps
+  before the 75th percentile of the registers' arrivals gets buffers in
+  front of its driver's input, so that its own wires stay
+  (``flow/clock_units.tcl``).
+
+The bank's and the top's final databases now come from this stage. The
+figures of its first runs (B23, T28) follow in ``runs/closure.rst``.
+
