@@ -72,4 +72,18 @@ set_io_pin_constraint -region "right:$spine_bottom-$spine_top" -pin_names [ports
 set west_pins [concat clk rst_n [ports_like reg_*] [ports_like scan_*]]
 set_io_pin_constraint -region "left:$spine_bottom-$spine_top" -pin_names $west_pins
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+# Pins clear of the M6 straps
+# The grid's M6 straps (flow/pdn_top.tcl: 0.288 um wide and 0.096 um apart,
+# a pair every 5.4 um from 0.5 um above the core's bottom edge at 0.27 um)
+# run to the die's west and east edges, where the pins on M6 stand. T28's
+# detailed router left its last 4 violations there: M6 spacing between the
+# strap ends at x = 0 and the pins of reg_addr and reg_req. The west and
+# east edges keep each pair and 0.1 um either side of it free of pins.
+set excludes {}
+for {set low [expr {0.27 + 0.5 - 0.144 - 0.1}]} {$low < $height} {set low [expr {$low + 5.4}]} {
+  set high [expr {$low + 2 * 0.288 + 0.096 + 0.2}]
+  foreach edge {left right} {
+    lappend excludes -exclude [format "%s:%.3f-%.3f" $edge $low $high]
+  }
+}
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks {*}$excludes
