@@ -123,6 +123,7 @@ for {set round 0} {$round < 2} {incr round} {
     set net [$cb_block findNet $unit]
     set sinks [expr {[llength $loads] ? $loads : [cb_sinks $unit]}]
     set mean [cb_mean $sinks]
+    if {$mean eq ""} continue
     set deficit [expr {$target - $mean}]
     if {$deficit <= $cb_tolerance} continue
     set count [expr {max(1, int(round($deficit / $stage_delay)))}]

@@ -102,7 +102,12 @@ proc cb_sinks {name} {
   return $sinks
 }
 
+# The mean arrival of the given clock pins; "" for none (the top has clock
+# nets without a register below them).
 proc cb_mean {iterms} {
+  if {![llength $iterms]} {
+    return ""
+  }
   set total 0.0
   foreach iterm $iterms {
     set total [expr {$total + [cb_arrival [cb_sta_pin $iterm]]}]
@@ -135,9 +140,12 @@ proc cb_split_unit {name} {
   }
   set means {}
   foreach child $children {
-    lappend means [cb_mean [cb_sinks $child]]
+    set mean [cb_mean [cb_sinks $child]]
+    if {$mean ne ""} {
+      lappend means $mean
+    }
   }
-  if {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means] <= $::cb_tolerance} {
+  if {[llength $means] < 2 || [tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means] <= $::cb_tolerance} {
     return [list [list $name {}]]
   }
   set units {}
@@ -214,6 +222,7 @@ proc cb_balance_routed {target stage_delay master prefix} {
     lassign $item unit loads
     set sinks [expr {[llength $loads] ? $loads : [cb_sinks $unit]}]
     set mean [cb_mean $sinks]
+    if {$mean eq ""} continue
     set deficit [expr {$target - $mean}]
     if {$deficit <= $::cb_tolerance} continue
     if {[llength $loads]} {

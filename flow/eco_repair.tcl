@@ -63,13 +63,15 @@ foreach inst [$block getInsts] {
 
 # Repair
 # Slew: each net with a load over ECO_SLEW_TARGET_PS at any corner gets one
-# buffer at the centre of its loads over 80% of that figure, and the buffer
-# drives them. The stock repair_design is not used here: on B16b it
-# buffered the ECC SRAMs' write data, whose pins have no slew limit, and
-# setup lost 78 ps; on B17 it stopped with RSZ-0074. B22's misses were the
+# buffer midway between its driver and the centre of its loads over 80% of
+# that figure, and the buffer drives those loads. Midway halves the wire on
+# each side; at the loads' centre, a net of one far load kept its whole
+# wire in front of the buffer (T28's first repair). The stock repair_design
+# is not used here: on B16b it buffered the ECC SRAMs' write data, whose
+# pins have no slew limit, and setup lost 78 ps; on B17 it stopped with
+# RSZ-0074. B22's misses were the
 # scan enables of 19 registers 75 um from the long-wire buffer that drives
-# them (362 ps at SS): a buffer among the loads leaves the long wire one
-# input to drive.
+# them (362 ps at SS).
 global_route -start_incremental
 set target $::env(ECO_SLEW_TARGET_PS)
 set slew_nets {}
@@ -104,8 +106,9 @@ foreach item $slew_nets {
     incr x $load_x
     incr y $load_y
   }
-  set x [expr {$x / [llength $far]}]
-  set y [expr {$y / [llength $far]}]
+  lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+  set x [expr {($x / [llength $far] + $driver_x) / 2}]
+  set y [expr {($y / [llength $far] + $driver_y) / 2}]
   set buffer [odb::dbInst_create $block $buffer_master eco_slew_$slew_buffers]
   set output [odb::dbNet_create $block eco_slew_net_$slew_buffers]
   $buffer setLocation $x $y
