@@ -565,3 +565,37 @@ the top's GDS depends on the bank's, and a bank built as a prerequisite of
 the top inherited the top's own settings (``PORT_CONES_TO_STRIPS``), so its
 placement stopped on finding no strips. The bank now sets each of the top's
 own settings empty for itself.
+
+Top: detailed routing to convergence (T28)
+------------------------------------------
+
+T28 is T27's global route (``grt.odb``, on B19's routed views) routed with
+the route stage of commit 25075ad: twenty passes in one session
+(``ROUTE_END_ITER``), on 10 threads, beside a bank run on 8. Its ECO and
+final stages read B22's routed views, whose pins are B19's. The router's
+count after each pass (``route.log``)::
+
+    28216 6175 4919 331 160 75 73 73 42 42 42 15 14 14 4 4 4 4 4 4
+
+The fourth pass took the count from 4,919 to 331: the passes after the
+third rip up with higher costs on the violations, which a three-pass route
+never reaches. The route took 95 minutes (T27's three passes 47 minutes on
+14 threads) and held 19.3 GB at its peak. The four that are left are all
+M6 spacing at the die's west edge (x = 0, y 141.0 to 141.8 um), between
+the grid's M6 strap ends and the pins of ``reg_addr[3]``, ``reg_addr[7]``
+and ``reg_req``: the core spans the die's width, so the M6 straps run to
+the edge where the pin placer put M6 pins. The pin placer now keeps each
+strap pair and 0.1 um either side of it free of pins on the west and east
+edges (``flow/pins_top.tcl``); on T28's grid that left no M6 pin within
+0.1 um of a strap, against 15 without it.
+
+T28's threshold-voltage ECO (``eco.log``, extracted routed database)::
+
+    eco: routed setup -98.8 ps, hold -31.6 ps
+    eco: round 0, 315 cells to SLVT, setup -12.3 ps
+    eco: round 1, 3 cells to SLVT, setup 1.2 ps
+    eco: setup 1.2 ps, hold -31.6 ps after swaps
+
+Setup at SS meets after the swaps on a clean route. Hold misses by
+31.6 ps, and the registers at SS spread from 654 to 798 ps (2% to 98%:
+131 ps, the repair stage's log), as in T27.
