@@ -143,6 +143,18 @@ if {$::env(ECO_CLOCK_BALANCE) eq "1"} {
   cb_summary "after the routed balance ($clock_buffers buffers, wires of the nets above the units not yet routed)"
 }
 
+# The edits above leave the estimator's state stale, and T28's hold repair
+# then stopped with EST-0104: every net is estimated again from placement,
+# and the extracted parasitics are read over the estimates, so that only the
+# new nets keep an estimate.
+if {$slew_buffers || $clock_buffers} {
+  estimate_parasitics -placement
+  foreach corner $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    read_spef {*}$scope $out/route.spef
+  }
+}
+
 # Hold, only where it fails: hold passed after the routed ECO in B19 and B22.
 set hold_failing 0
 foreach corner $corners {
