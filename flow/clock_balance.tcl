@@ -108,59 +108,12 @@ set values [cb_summary "after the leaf split"]
 # 2. Balance, in rounds
 set target [lindex $values [expr {int($::env(CLOCK_BALANCE_PERCENTILE) / 100.0 * ([llength $values] - 1))}]]
 puts "clock balance: target [format %.1f $target] ps at $cb_corner"
-set stage_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-# A BUFx12f stage beside its neighbour, as the tree builder's delay buffers
-# stand, took 17 to 18 ps at SS in B22.
-set stage_delay 17.5
 for {set round 0} {$round < 2} {incr round} {
   global_route -start_incremental
-  set root [cb_walk]
-  set added 0
-  foreach item [cb_units [$root getName]] {
-    # A unit is a net and the loads that the chain takes: every load of the
-    # net, or only its registers.
-    lassign $item unit loads
-    set net [$cb_block findNet $unit]
-    set sinks [expr {[llength $loads] ? $loads : [cb_sinks $unit]}]
-    set mean [cb_mean $sinks]
-    if {$mean eq ""} continue
-    set deficit [expr {$target - $mean}]
-    if {$deficit <= $cb_tolerance} continue
-    set count [expr {max(1, int(round($deficit / $stage_delay)))}]
-    if {![llength $loads]} {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend loads $iterm
-        }
-      }
-    }
-    set driver [[$net getFirstOutput] getInst]
-    lassign [$driver getLocation] x y
-    cb_chain $net $loads $count $stage_master $x $y clkbuf_balance
-    incr added $count
-    puts "clock balance: round $round, unit $unit ([llength $sinks] registers) at [format %.1f $mean] ps: $count buffers"
-  }
-  # SRAM clock pins, to the target plus their offset
-  dict for {name pins} $::cb_macros {
-    foreach iterm $pins {
-      set master [[[$iterm getInst] getMaster] getName]
-      set offset [expr {[dict exists $::env(SRAM_CLOCK_LATE) $master] ? [dict get $::env(SRAM_CLOCK_LATE) $master] : 0}]
-      set arrival [cb_arrival [cb_sta_pin $iterm]]
-      set deficit [expr {$target + $offset - $arrival}]
-      if {$deficit <= $cb_tolerance} continue
-      set count [expr {max(1, int(round($deficit / $stage_delay)))}]
-      set net [$cb_block findNet $name]
-      set driver [[$net getFirstOutput] getInst]
-      lassign [$driver getLocation] x y
-      cb_chain $net [list $iterm] $count $stage_master $x $y clkbuf_balance
-      incr added $count
-      puts "clock balance: round $round, [[$iterm getInst] getName] at [format %.1f $arrival] ps,\
-        target [format %.1f [expr {$target + $offset}]] ps: $count buffers"
-    }
-  }
+  set added [cb_balance $target clkbuf_balance 1 $::env(SRAM_CLOCK_LATE)]
   cb_legalize_and_route
-  cb_summary "after balance round $round ($added buffers)"
+  cb_summary "after balance round $round ($added cells)"
   if {!$added} break
 }
-puts "clock balance: $cb_count balance buffers, $splits leaf splits"
+puts "clock balance: $cb_count balance cells, $splits leaf splits"
 write_db $out/balance.odb

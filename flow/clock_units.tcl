@@ -155,18 +155,18 @@ proc cb_split_unit {name} {
   return $units
 }
 
-# A chain of buffers between a net's driver and the given loads, placed at
+# A chain of cells between a net's driver and the given loads, placed at
 # the given point; the loads move to the chain's output.
-proc cb_chain {net loads count master x y prefix} {
+proc cb_chain {net loads masters x y prefix} {
   set upstream $net
-  for {set index 0} {$index < $count} {incr index} {
-    set buffer [odb::dbInst_create $::cb_block $master ${prefix}_$::cb_count]
+  foreach master $masters {
+    set cell [odb::dbInst_create $::cb_block $master ${prefix}_$::cb_count]
     set output [odb::dbNet_create $::cb_block ${prefix}_net_$::cb_count]
     $output setSigType CLOCK
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $upstream
-    [$buffer findITerm Y] connect $output
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $upstream
+    [$cell findITerm Y] connect $output
     set upstream $output
     incr ::cb_count
   }
@@ -174,6 +174,97 @@ proc cb_chain {net loads count master x y prefix} {
     $load disconnect
     $load connect $upstream
   }
+}
+
+# Delay cells for a deficit: the kit's hold buffers, whose delay at SS into
+# a clock buffer's input (about 1.5 fF, 20 ps of slew) is about 66, 53, 42
+# and 30 ps (HB4xp67 to HB1xp67, Liberty of the slow corner). B23 used
+# BUFx12f stages of 17.5 ps, four or five to a unit, at the unit's driver:
+# five of them stood at the foot of data SRAM 3's pin edge, where the
+# router left 219 of its 260 violations (B22: 31).
+set cb_delays {HB4xp67_ASAP7_75t_L 66.0 HB3xp67_ASAP7_75t_L 53.0 HB2xp67_ASAP7_75t_L 42.0 HB1xp67_ASAP7_75t_L 30.0}
+proc cb_cells {deficit} {
+  set masters {}
+  while {$deficit > $::cb_tolerance} {
+    set chosen ""
+    dict for {name delay} $::cb_delays {
+      if {$delay <= $deficit + $::cb_tolerance / 2.0} {
+        set chosen $name
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      set chosen [lindex $::cb_delays end-1]
+    }
+    lappend masters [[ord::get_db] findMaster $chosen]
+    set deficit [expr {$deficit - [dict get $::cb_delays $chosen]}]
+  }
+  return $masters
+}
+
+# One round of balance. Each unit more than the tolerance before the target
+# gets delay cells in front of its driver's input, so that the unit's own
+# net keeps its wires and only the net above it changes. Registers on a
+# mixed net have no driver of their own: with with_subsets, the cells go
+# between the net and those registers; otherwise they are left as they are.
+# With macro_offsets (a dict of macro master and offset in ps), each macro
+# clock pin of such a master, and every other macro pin at offset 0, gets
+# cells in front of it up to the target plus its offset.
+# Returns the number of cells added.
+proc cb_balance {target prefix with_subsets macro_offsets} {
+  set root [cb_walk]
+  set added 0
+  foreach item [cb_units [$root getName]] {
+    lassign $item unit loads
+    set sinks [expr {[llength $loads] ? $loads : [cb_sinks $unit]}]
+    set mean [cb_mean $sinks]
+    if {$mean eq ""} continue
+    set deficit [expr {$target - $mean}]
+    if {$deficit <= $::cb_tolerance} continue
+    set masters [cb_cells $deficit]
+    set net [$::cb_block findNet $unit]
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    if {[llength $loads]} {
+      if {!$with_subsets} {
+        puts "clock balance: unit of [llength $loads] registers on $unit at [format %.1f $mean] ps left as it is"
+        continue
+      }
+      cb_chain $net $loads $masters $x $y $prefix
+    } else {
+      set input [$driver findITerm A]
+      if {$input eq "NULL"} {
+        set input [$driver findITerm CLK]
+      }
+      cb_chain [$input getNet] [list $input] $masters $x $y $prefix
+    }
+    incr added [llength $masters]
+    puts "clock balance: unit $unit ([llength $sinks] registers) at [format %.1f $mean] ps:\
+      [llength $masters] cells before [$driver getName]"
+  }
+  if {$macro_offsets eq "none"} {
+    return $added
+  }
+  dict for {name pins} $::cb_macros {
+    foreach iterm $pins {
+      set master [[[$iterm getInst] getMaster] getName]
+      # A hardened block's pin is tuned to its own insertion (flow/cts.tcl).
+      if {$master in $::env(BLOCKS)} continue
+      set offset [expr {[dict exists $macro_offsets $master] ? [dict get $macro_offsets $master] : 0}]
+      set arrival [cb_arrival [cb_sta_pin $iterm]]
+      set deficit [expr {$target + $offset - $arrival}]
+      if {$deficit <= $::cb_tolerance} continue
+      set masters [cb_cells $deficit]
+      set net [$::cb_block findNet $name]
+      set driver [[$net getFirstOutput] getInst]
+      lassign [$driver getLocation] x y
+      cb_chain $net [list $iterm] $masters $x $y $prefix
+      incr added [llength $masters]
+      puts "clock balance: [[$iterm getInst] getName] at [format %.1f $arrival] ps,\
+        target [format %.1f [expr {$target + $offset}]] ps: [llength $masters] cells"
+    }
+  }
+  return $added
 }
 
 proc cb_legalize_and_route {} {
@@ -207,38 +298,4 @@ proc cb_summary {label} {
   puts [format "clock balance: %s, %s registers %d, min %.1f, 2%% %.1f, mean %.1f, 98%% %.1f, max %.1f ps; worst clock pin slew %.1f ps at %s" \
     $label $::cb_corner $count [lindex $values 0] $low $mean $high [lindex $values end] $worst $worst_pin]
   return $values
-}
-
-
-# Balance on the routed database: each unit more than the tolerance before
-# the target gets buffers in front of its driver's input, so that the unit's
-# own net keeps its wires and only the net above it is routed again. A unit
-# of registers on a mixed net has no driver of its own and is left as it is.
-# Returns the number of buffers added.
-proc cb_balance_routed {target stage_delay master prefix} {
-  set root [cb_walk]
-  set added 0
-  foreach item [cb_units [$root getName]] {
-    lassign $item unit loads
-    set sinks [expr {[llength $loads] ? $loads : [cb_sinks $unit]}]
-    set mean [cb_mean $sinks]
-    if {$mean eq ""} continue
-    set deficit [expr {$target - $mean}]
-    if {$deficit <= $::cb_tolerance} continue
-    if {[llength $loads]} {
-      puts "clock balance: unit of [llength $loads] registers on $unit at [format %.1f $mean] ps left as it is"
-      continue
-    }
-    set driver [[[$::cb_block findNet $unit] getFirstOutput] getInst]
-    set input [$driver findITerm A]
-    if {$input eq "NULL"} {
-      set input [$driver findITerm CLK]
-    }
-    set count [expr {max(1, int(round($deficit / $stage_delay)))}]
-    lassign [$driver getLocation] x y
-    cb_chain [$input getNet] [list $input] $count $master $x $y $prefix
-    incr added $count
-    puts "clock balance: unit $unit ([llength $sinks] registers) at [format %.1f $mean] ps: $count buffers before [$driver getName]"
-  }
-  return $added
 }

@@ -137,8 +137,7 @@ if {$::env(ECO_CLOCK_BALANCE) eq "1"} {
   set values [cb_summary "routed"]
   set clock_target [lindex $values [expr {int($::env(CLOCK_BALANCE_PERCENTILE) / 100.0 * ([llength $values] - 1))}]]
   puts "clock balance: target [format %.1f $clock_target] ps at $cb_corner"
-  set clock_buffers [cb_balance_routed $clock_target 17.5 \
-    [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] eco_clock]
+  set clock_buffers [cb_balance $clock_target eco_clock 0 none]
   sta::worst_slack_cmd max
   cb_summary "after the routed balance ($clock_buffers buffers, wires of the nets above the units not yet routed)"
 }
