@@ -18,6 +18,7 @@ export CLOCK_BALANCE :=
 export CLOCK_BALANCE_PERCENTILE := 75
 export CLOCK_BALANCE_TOLERANCE_PS := 10
 export CLOCK_LEAF_SLEW_PS := 60
+export CLOCK_BALANCE_MACRO_LATE :=
 export ECO_SLEW_TARGET_PS := 290
 export ECO_CLOCK_BALANCE :=
 ROUTE_CORNERS := SS FF
@@ -131,6 +132,12 @@ $(BANK)/%: export SRAM_CLOCK_LATE := fakeram_256x128 60 fakeram7_256x32 60
 # capture register. The global route's estimate came within 5 ps of the
 # routed arrivals.
 $(BANK)/%: export CLOCK_BALANCE := 1
+# The balance's targets for the data and ECC SRAMs: 100 ps after the
+# registers' target. With the tree stage's 60 ps (B23), the balance raised
+# the ungated registers that drive their address by about 70 ps, and the
+# sweep set's registers to the data SRAMs' address failed by 55.4 ps at SS,
+# while their read data kept 525 ps of slack (ECC SRAMs: -24.4 and 493 ps).
+$(BANK)/%: export CLOCK_BALANCE_MACRO_LATE := fakeram_256x128 100 fakeram7_256x32 100
 
 # Top level, with the placed bank as a hardened block
 TOP_RTL ?= $(call design_files,designs/l2c.json)
@@ -270,9 +277,9 @@ $(TOP)/groute.md5: $(TOP)/cts.odb flow/groute.tcl $(OPENROAD_COMMON) $(TOP_SDC) 
 
 # Clock tree balance on global-route parasitics (CLOCK_BALANCE = 1)
 $(BANK)/balance.md5: $(BANK)/global_route.odb flow/clock_balance.tcl flow/clock_units.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
-	$(call stamp,$(ROUTE_CORNERS) $(ROUTE_LAYER_ADJUST) $(CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(CLOCK_LEAF_SLEW_PS) $(SRAM_CLOCK_LATE))
+	$(call stamp,$(ROUTE_CORNERS) $(ROUTE_LAYER_ADJUST) $(CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(CLOCK_LEAF_SLEW_PS) $(CLOCK_BALANCE_MACRO_LATE))
 $(TOP)/balance.md5: $(TOP)/global_route.odb flow/clock_balance.tcl flow/clock_units.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(TOP_SDC) FORCE
-	$(call stamp,$(ROUTE_CORNERS) $(ROUTE_LAYER_ADJUST) $(CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(CLOCK_LEAF_SLEW_PS) $(SRAM_CLOCK_LATE))
+	$(call stamp,$(ROUTE_CORNERS) $(ROUTE_LAYER_ADJUST) $(CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(CLOCK_LEAF_SLEW_PS) $(CLOCK_BALANCE_MACRO_LATE))
 
 %/balance.odb: %/balance.md5
 	CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/clock_balance.tcl -log $*/balance.log

@@ -22,7 +22,7 @@
 #    below the target, which is the CLOCK_BALANCE_PERCENTILE percentile of
 #    the registers' arrivals. A unit whose children's means spread by more
 #    than the tolerance is balanced child by child. Each SRAM clock pin
-#    gets the target plus its SRAM_CLOCK_LATE offset the same way. A
+#    gets the target plus its CLOCK_BALANCE_MACRO_LATE offset the same way. A
 #    subtree can only be made later, so units above the target stay.
 #
 # Edits are made in odb, inside an incremental global route, and the
@@ -110,7 +110,7 @@ set target [lindex $values [expr {int($::env(CLOCK_BALANCE_PERCENTILE) / 100.0 *
 puts "clock balance: target [format %.1f $target] ps at $cb_corner"
 for {set round 0} {$round < 2} {incr round} {
   global_route -start_incremental
-  set added [cb_balance $target clkbuf_balance 1 $::env(SRAM_CLOCK_LATE)]
+  set added [cb_balance $target clkbuf_balance 1 $::env(CLOCK_BALANCE_MACRO_LATE)]
   cb_legalize_and_route
   cb_summary "after balance round $round ($added cells)"
   if {!$added} break

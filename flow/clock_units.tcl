@@ -202,6 +202,14 @@ proc cb_cells {deficit} {
   return $masters
 }
 
+# Cells for a deficit whose last cell drives clock pins: delay cells and a
+# BUFx8 of about 20 ps at the end.
+proc cb_driving_cells {deficit} {
+  set masters [cb_cells [expr {$deficit - 20.0}]]
+  lappend masters [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  return $masters
+}
+
 # One round of balance. Each unit more than the tolerance before the target
 # gets delay cells in front of its driver's input, so that the unit's own
 # net keeps its wires and only the net above it changes. Registers on a
@@ -230,6 +238,9 @@ proc cb_balance {target prefix with_subsets macro_offsets} {
         puts "clock balance: unit of [llength $loads] registers on $unit at [format %.1f $mean] ps left as it is"
         continue
       }
+      # Here the chain drives the registers, so it ends in a clock buffer
+      # (B24's first balance drove them from a delay cell: 158 ps of slew).
+      set masters [cb_driving_cells $deficit]
       cb_chain $net $loads $masters $x $y $prefix
     } else {
       set input [$driver findITerm A]
@@ -254,11 +265,19 @@ proc cb_balance {target prefix with_subsets macro_offsets} {
       set arrival [cb_arrival [cb_sta_pin $iterm]]
       set deficit [expr {$target + $offset - $arrival}]
       if {$deficit <= $::cb_tolerance} continue
-      set masters [cb_cells $deficit]
       set net [$::cb_block findNet $name]
       set driver [[$net getFirstOutput] getInst]
       lassign [$driver getLocation] x y
-      cb_chain $net [list $iterm] $masters $x $y $prefix
+      # The macro's own clock buffer (flow/cts.tcl) keeps driving its pin,
+      # and the cells go in front of that buffer.
+      set input [$driver findITerm A]
+      if {[llength [$net getITerms]] == 2 && $input ne "NULL"} {
+        set masters [cb_cells $deficit]
+        cb_chain [$input getNet] [list $input] $masters $x $y $prefix
+      } else {
+        set masters [cb_driving_cells $deficit]
+        cb_chain $net [list $iterm] $masters $x $y $prefix
+      }
       incr added [llength $masters]
       puts "clock balance: [[$iterm getInst] getName] at [format %.1f $arrival] ps,\
         target [format %.1f [expr {$target + $offset}]] ps: [llength $masters] cells"
