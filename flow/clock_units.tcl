@@ -176,26 +176,30 @@ proc cb_chain {net loads masters x y prefix} {
   }
 }
 
-# Delay cells for a deficit: the kit's hold buffers, whose delay at SS into
-# a clock buffer's input (about 1.5 fF, 20 ps of slew) is about 66, 53, 42
-# and 30 ps (HB4xp67 to HB1xp67, Liberty of the slow corner). B23 used
-# BUFx12f stages of 17.5 ps, four or five to a unit, at the unit's driver:
-# five of them stood at the foot of data SRAM 3's pin edge, where the
-# router left 219 of its 260 violations (B22: 31).
-set cb_delays {HB4xp67_ASAP7_75t_L 66.0 HB3xp67_ASAP7_75t_L 53.0 HB2xp67_ASAP7_75t_L 42.0 HB1xp67_ASAP7_75t_L 30.0}
+# Delay cells for a deficit: the kit's hold buffers. Into a clock buffer's
+# input (about 1.5 fF, 20 ps of slew) Liberty gives them about 66, 53, 42
+# and 30 ps at SS (HB4xp67 to HB1xp67). In place they added about a
+# quarter more, with the slower slew that they hand to the next cell (B24's
+# first balance: an HB1xp67 in front of a clock gate of 215 registers moved
+# them by 39 ps), so the figures here are Liberty's times 1.25. The largest
+# cell that stays within the tolerance above the deficit is taken, until
+# the deficit is within the tolerance, so that no unit is pushed more than
+# the tolerance past the target. B23 used BUFx12f stages of 17.5 ps, four
+# or five to a unit, at the unit's driver: five of them stood at the foot of
+# data SRAM 3's pin edge, where the router left 219 of its 260 violations
+# (B22: 31).
+set cb_delays {HB4xp67_ASAP7_75t_L 82.0 HB3xp67_ASAP7_75t_L 66.0 HB2xp67_ASAP7_75t_L 52.0 HB1xp67_ASAP7_75t_L 38.0}
 proc cb_cells {deficit} {
   set masters {}
   while {$deficit > $::cb_tolerance} {
     set chosen ""
     dict for {name delay} $::cb_delays {
-      if {$delay <= $deficit + $::cb_tolerance / 2.0} {
+      if {$delay <= $deficit + $::cb_tolerance} {
         set chosen $name
         break
       }
     }
-    if {$chosen eq ""} {
-      set chosen [lindex $::cb_delays end-1]
-    }
+    if {$chosen eq ""} break
     lappend masters [[ord::get_db] findMaster $chosen]
     set deficit [expr {$deficit - [dict get $::cb_delays $chosen]}]
   }
@@ -230,6 +234,7 @@ proc cb_balance {target prefix with_subsets macro_offsets} {
     set deficit [expr {$target - $mean}]
     if {$deficit <= $::cb_tolerance} continue
     set masters [cb_cells $deficit]
+    if {![llength $masters]} continue
     set net [$::cb_block findNet $unit]
     set driver [[$net getFirstOutput] getInst]
     lassign [$driver getLocation] x y
@@ -273,6 +278,7 @@ proc cb_balance {target prefix with_subsets macro_offsets} {
       set input [$driver findITerm A]
       if {[llength [$net getITerms]] == 2 && $input ne "NULL"} {
         set masters [cb_cells $deficit]
+        if {![llength $masters]} continue
         cb_chain [$input getNet] [list $input] $masters $x $y $prefix
       } else {
         set masters [cb_driving_cells $deficit]
