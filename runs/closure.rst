@@ -599,3 +599,60 @@ T28's threshold-voltage ECO (``eco.log``, extracted routed database)::
 Setup at SS meets after the swaps on a clean route. Hold misses by
 31.6 ps, and the registers at SS spread from 654 to 798 ps (2% to 98%:
 131 ps, the repair stage's log), as in T27.
+
+Bank: clock balance on the global route (B23, B24)
+--------------------------------------------------
+
+B22's setup miss at SS (-52.1 ps, ``alloc_line`` to ``u_plru.state``) was a
+clock miss: the launch register sat behind a clock gate at 398 ps and the
+capture register on the ungated tree at 356 ps. Per clock gate, the
+registers' mean arrivals at SS ranged from 356 to 469 ps after routing
+(``final.odb`` with ``final.spef``), and they had ranged from 330 to
+408 ps at the tree stage on placement estimates. Measured on the global
+route's estimate of the same database (``grt.odb``), 30 of the 31 groups
+came within 5 ps of their routed figure (one within 10 ps), so the tree can
+be mended once its nets have global routes.
+
+``flow/clock_balance.tcl`` is that stage, between the global route and the
+repair on its parasitics (``balance.odb``): it splits each leaf net whose
+registers see over 60 ps of clock slew at SS (a second driver for the far
+half of its sinks), then delays every register-only subtree (a unit) that
+arrives more than 10 ps before the 75th percentile of the registers'
+arrivals, and the data and ECC SRAMs to that figure plus their offset.
+The units and the balance live in ``flow/clock_units.tcl``.
+
+======================================== ============ ============ ============
+Bank, global-route estimate at SS        B22          B23          B24
+======================================== ============ ============ ============
+Registers, 2% to 98% (ps)                348.8-444.3  410.9-444.1  402.2-444.6
+Spread, 2% to 98% (ps)                   95.5         33.2         42.4
+Worst register clock-pin slew (ps)       107.4        58.3         58.3
+Cells added                              —            129 BUFx12f  45 delay cells
+Setup after the global-route repair      -20.9        -8.7         see below
+Router violations after 20 passes        31           260          see below
+======================================== ============ ============ ============
+
+B23 put four or five ``BUFx12f`` stages of about 17.5 ps at the output of
+each early unit's driver. Five of them stood at x 193 to 196 um, y 26 to
+37 um, at the foot of data SRAM 3's pin edge, where B22 had left 31 router
+violations; B23's router left 260, 219 of them there (M2 and M4
+end-of-line and spacing rules, shorts, on data SRAMs 3's and 1's read data
+and VSS). Its threshold-voltage ECO read -55.4 ps of setup at SS and
++13.8 ps of hold at FF: the worst path was now the sweep set's registers
+to the data SRAMs' address (-55.4 ps, 8 endpoints), since the balance had
+raised those ungated registers by about 70 ps and the data SRAMs by 28 ps,
+while the SRAMs' read data kept 525 ps of slack (ECC SRAMs: -24.4 and
+493 ps). ``alloc_line`` to ``u_plru.state`` improved to -37.3 ps. B23 was
+stopped there.
+
+B24 changes three things. Each unit gets one or two of the kit's delay
+cells (``HB1xp67`` to ``HB4xp67``) in front of its driver's input in place
+of the ``BUFx12f`` stages, so that the unit's own net is left alone and
+the cells are small (45 cells in place of 129). A chain that drives clock
+pins itself ends in a ``BUFx8`` (the first try drove registers from a
+delay cell, with 158 ps of slew). The balance's target for the data and
+ECC SRAMs is 100 ps after the registers' (``CLOCK_BALANCE_MACRO_LATE``).
+The delay cells are counted at 1.25 times their Liberty delay, since in
+place, with the slower slew that they hand on, an ``HB1xp67`` in front of
+a clock gate moved its 215 registers by 39 ps, and no cell is added that
+would push a unit more than the tolerance past the target.
