@@ -59,6 +59,7 @@ foreach net [$block getNets] {
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set footprint([$inst getName]) "[$master getWidth] [$master getHeight]"
+  set place_before([$inst getName]) [$inst getLocation]
 }
 
 # Repair
@@ -215,7 +216,48 @@ foreach net [$block getNets] {
     incr rewired
   }
 }
-puts "eco_repair: $rewired nets to route again"
+# The nets of the cells beside each new or moved cell lose their wires too.
+# T28's first routing of this stage stopped in its third pass with DRT-1231
+# (a pin without an access point) on the scan input of an ingress register
+# beside the new delay cells, a net that the edits had not touched.
+set bin [ord::microns_to_dbu 5.0]
+set margin [ord::microns_to_dbu 1.0]
+set near [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists place_before($name)] && $place_before($name) eq [$inst getLocation]} continue
+  set box [$inst getBBox]
+  for {set bx [expr {([$box xMin] - $margin) / $bin}]} {$bx <= ([$box xMax] + $margin) / $bin} {incr bx} {
+    for {set by [expr {([$box yMin] - $margin) / $bin}]} {$by <= ([$box yMax] + $margin) / $bin} {incr by} {
+      dict lappend near "$bx $by" [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  set key "[expr {([$box xMin] + [$box xMax]) / 2 / $bin}] [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]"
+  if {![dict exists $near $key]} continue
+  set beside 0
+  foreach area [dict get $near $key] {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      set beside 1
+      break
+    }
+  }
+  if {!$beside} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
+    incr neighbours
+  }
+}
+puts "eco_repair: $rewired nets to route again, $neighbours of them on cells beside a new or moved cell"
 
 # Global route of those nets, and the guides of every net for the next session
 global_route -end_incremental -allow_congestion
