@@ -19,7 +19,12 @@ export CLOCK_BALANCE_PERCENTILE := 75
 export CLOCK_BALANCE_TOLERANCE_PS := 10
 export CLOCK_LEAF_SLEW_PS := 60
 export CLOCK_BALANCE_MACRO_LATE :=
-export ECO_SLEW_TARGET_PS := 290
+# The repair stage's slew figure: the kit's 320 ps less 5. The flow's
+# extraction gave sign-off's figure to the picosecond on B22 (361.71 ps at
+# SS). At 290 ps, B24's repair also buffered nets between 290 and 320 ps,
+# among them a tag SRAM's read data behind its channel-foot buffer, and
+# setup at SS fell from -41.0 to -67.6 ps on that path.
+export ECO_SLEW_TARGET_PS := 315
 export ECO_CLOCK_BALANCE :=
 ROUTE_CORNERS := SS FF
 PYTHON := $(or $(PYTHON_EXE),python3)

@@ -88,6 +88,11 @@ B21   l2c_bank   tree      651134f -5.6      -5.6        -17.8  —         — 
 B22   l2c_bank   global    651134f -20.9     —           5.4    0         —      34,269       tag SRAM outputs buffered
 B22   l2c_bank   final     651134f -52.1     —           15.5   0         31     34,269       ECO; 313 endpoints miss setup
 B22   l2c_bank   sign-off  651134f -52.1     —           15.8   0         31     34,269       FAIL, 21 passed; slew on scan enable
+B23   l2c_bank   global    651134f -8.7      —           25.0   0         —      34,269       clock balanced on the global route
+B23   l2c_bank   final     651134f -55.4     —           13.8   0         260    34,269       ECO; balance stages at SRAM 3's mouth
+B24   l2c_bank   global    651134f 0.1       —           25.0   0         —      34,269       balance by delay cells
+B24   l2c_bank   final     651134f -67.6     —           6.4    0         3      34,269       repair stage; slew buffer on tag output
+B24   l2c_bank   sign-off  651134f -67.6     —           6.4    0         3      34,269       OPEN, 25 passed; clocks, slew, LVS pass
 T24   l2c        tree      e846a0a -138.6    -27,644     -16.3  —         —      181,167      clock structure on B18's views
 T24   l2c        global    e846a0a -81.3     —           -32.8  0         —      181,167      port registers in the spine
 T25   l2c        tree      e846a0a -65.6     -25,573     -9.7   —         —      181,167      north and south port logic in strips
@@ -99,6 +104,8 @@ T27   l2c        tree      e846a0a -58.0     -7,256      -24.5  —         — 
 T27   l2c        global    e846a0a -2.3      —           -16.8  0         —      181,167      routed next
 T27   l2c        detailed  e846a0a —         —           —      0         4,919  181,167      three passes in 47 min; 4,238 in the spine
 T27   l2c        final     e846a0a -41.8     —           -30.9  0         4,919  181,167      ECO on three passes; clock skew 130 ps
+T28   l2c        detailed  e846a0a —         —           —      0         4      181,167      T27's global route, 20 passes, 95 min
+T28   l2c        eco       e846a0a 1.2       —           -31.6  0         4      181,167      threshold-voltage ECO on a clean route
 ===== ========== ========= ======= ========= =========== ====== ========= ====== ============ ======================================
 
 Area is the core area of the level; the bank's cells, taps and macros fill

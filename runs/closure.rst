@@ -656,3 +656,49 @@ The delay cells are counted at 1.25 times their Liberty delay, since in
 place, with the slower slew that they hand on, an ``HB1xp67`` in front of
 a clock gate moved its 215 registers by 39 ps, and no cell is added that
 would push a unit more than the tolerance past the target.
+
+B24 is the bank of this round's flow (5a94c2a), built from B22's global
+route (the same netlist, floorplan and pin file) through the balance, the
+route stage's twenty passes, the threshold-voltage ECO, the repair stage
+(slew figure 290 ps; 13 slew buffers, hold passed so none were added, 28
+nets routed again), the final database and the views. Its sign-off record
+is ``runs/signoff_B24.txt``.
+
+======================================== ============== ==============
+Bank                                     B22            B24
+======================================== ============== ==============
+Registers at SS after routing, 2%-98%    92.0 ps        40.8 ps
+Setup after global-route repair (ps)     -20.9          +0.1
+Router violations after 20 passes        31             66
+Router violations after the repair       —              3
+Setup at SS after the ECO (ps)           -52.1          -41.0
+Setup at SS, final (ps)                  -52.1          -67.6
+Hold at FF, final (ps)                   +15.8          +6.4
+Clock pins over 60 ps at TT (sign-off)   8 (70.4 ps)    none
+Port registers over 50 ps (sign-off)     77 at SS       none
+Pins over 320 ps of slew (sign-off)      33 at SS       none
+LVS shorts (sign-off)                    7              none
+DRC markers judged (sign-off)            2              none
+======================================== ============== ==============
+
+The clock class closes in B24: no register clock pin over 60 ps at TT and
+no port register more than 50 ps from the mean at any corner. Slew closes
+with the repair stage, and LVS and drc with the repair stage's route. The
+repair stage's twenty passes on the routed database, started for its 28
+rerouted nets, went on to mend the route stage's leftovers: 992, 158,
+110, 70, 50, 50, 15, 15, 11, 11, 11, 7, 7, 5, 5, 5, ... 3. The 3 left are
+shorts of data SRAMs 3's and 1's read data into data SRAM 3's obstruction
+on M2 to M4 at (192.8, 38.4 to 39.0) um, the spot where B22's leftovers
+were.
+
+Setup is worse at the end than after the ECO. The worst path (-67.6 ps,
+400 endpoints) runs from tag SRAM 3's read data through its channel-foot
+buffer and then a slew buffer of the repair stage (``eco_slew_9``, 102.7 ps
+for the cell and its wire) to the decode registers. That net was between
+290 and 320 ps, under the kit's limit, and the repair does not weigh
+timing. The figure is now the limit less 5 ps (``ECO_SLEW_TARGET_PS``),
+since the flow's extraction gives sign-off's slew to the picosecond; no run
+has used it yet. In the final database the next groups are the read
+pointer to the data SRAMs' address (-41.9 ps, 5 endpoints), the tag SRAMs'
+read data to the decode registers' check bits (-28.9 ps, 20) and
+``alloc_line`` to ``u_plru.state`` (-27.8 ps, 103; B22 -52.1 ps).

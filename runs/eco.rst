@@ -197,10 +197,12 @@ edit. B22's only slew misses were 33 pins at up to 362 ps at SS: the scan
 enables of 19 registers 75 um from the long-wire buffer that drives them,
 and a few data pins near 340 ps. The stage now makes only these edits:
 
-- slew: each net with a load over ``ECO_SLEW_TARGET_PS`` (290 ps, the kit's
-  320 ps less 30) at any corner gets one ``BUFx6f`` at the center of its
-  loads over 80% of that figure, and the buffer drives them, so that the
-  long wire drives one input;
+- slew: each net with a load over ``ECO_SLEW_TARGET_PS`` at any corner
+  gets one ``BUFx6f`` midway between its driver and the center of its
+  loads over 80% of that figure, and the buffer drives them (315 ps, the
+  kit's 320 ps less 5, since the flow's extraction gives sign-off's slew;
+  B24 ran at 290 ps, and a buffer on a net below the limit cost it 26 ps
+  of setup);
 - hold: ``repair_timing -hold`` with no margin and at most 5% more cells,
   and a delay cell in front of each endpoint it leaves, only when hold
   fails at a corner (B19 and B22 passed hold after the threshold-voltage

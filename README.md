@@ -10,13 +10,14 @@ fabric with its writeback and refill buffers, and the register port.
 
 ![Routed top level with its four banks, from the GDS, metals M1 to M6 (run T27 with bank B19, 4,919 router violations left)](runs/l2c_T27_routed.png)
 
-The design is not signed off. The bank's latest run (B22) has a full
-sign-off record that passes 21 checks and fails setup (-52.1 ps at SS),
-slew on 33 scan-enable pins, clock slew and port skew, and routing, LVS and
-drc at the foot of one data SRAM's pin edge. The top's latest full sign-off record is
-still T21's (SIGNOFF FAIL, 20 checks passed); its rebuild on B19's pins with
-its own clock structure and its port logic beside the pins (T26) routes its
-global route with no overflow and is in detailed routing, with no sign-off
+The design is not signed off. The bank's latest run (B24) has a full
+sign-off record that ends SIGNOFF OPEN: 25 checks pass, and the two that
+fail are pending rows, setup at SS (-67.6 ps) and 3 router shorts at the
+foot of one data SRAM's pin edge; its clock, slew, LVS and drc now pass.
+The top's latest full sign-off record is still T21's (SIGNOFF FAIL, 20
+checks passed). Its detailed route now converges: T28 left 4 violations
+after twenty passes (T27: 4,919 after three), with setup met at SS after
+the threshold-voltage ECO and hold 31.6 ps short; it has no sign-off
 record. Every miss is a row of `signoff/pending` with its figure, and
 `runs/closure.rst` gives each class's cause, fix and result.
 
@@ -31,37 +32,39 @@ Each figure names the run that made it; *Status* gives the commits.
 | Throughput at queue depth 2, 4, 8 | at least 0.9 at each | 0.918, 0.937, 0.960 | `scripts/throughput_depths.sh` |
 | Coverage, lines and branches | at least 90% | top 100% and 100%, bank 100% and 100% (one exclusion) | `signoff run --only coverage` (6310b49), B17 sign-off |
 | Mutants caught | at least 85% | top draw 28 of 30 (93%), control 18 of 20; bank draw 28 of 30 (93%), control 19 of 20 | `signoff run --only mutants` (6310b49), B17 sign-off |
-| Bank cells | about 17,000 at synthesis (specification, sizing with queue depth 8) | 16,867 at synthesis | B22 sign-off |
+| Bank cells | about 17,000 at synthesis (specification, sizing with queue depth 8) | 16,867 at synthesis | B24 sign-off |
 | Top's own cells | about 35,500 at synthesis | 35,504 at synthesis (651134f); 54,955 routed | T23 synthesis; T21 |
 | SRAMs | 68 | 68 (64 in banks, 4 at the top) | synthesis |
 | Channel between partitions | at most 12 um | 11.52 um | floorplan |
 | Outline | about twice as wide as tall; die at most 164,500 um2 (locked goal) | 583.5 x 311.0 um (1.88:1), 181,469 um2: the goal fails (pending) | T21, B17 |
-| Bank utilization | 54% | 49.1% (3,830 um2 of cells and 12,991 um2 of SRAMs in 34,269 um2); three floorplans at 107.73 um (54%) left 1,020 to 1,404 of global overflow | B22 sign-off; B17u1 to B17u3 |
+| Bank utilization | 54% | 49.2% (3,849 um2 of cells and 12,991 um2 of SRAMs in 34,269 um2); three floorplans at 107.73 um (54%) left 1,020 to 1,404 of global overflow (pending) | B24 sign-off; B17u1 to B17u3 |
 | SLVT share | at most 35% of cells | bank 13.7%, top 6.9% (routed) | B16b, T21 |
-| Routed setup, bank, sign-off (SS, TT, FF) | no negative slack | func -52.1 (313 endpoints), +104.7, +156.6 ps; shift +4,805, +5,199, +5,402 ps | B22 sign-off |
-| Routed hold, bank, sign-off (SS, TT, FF) | no negative slack | +29.3, +30.3 (shift +28.6), +15.8 ps | B22 sign-off |
-| Bank clock, routed | clock-pin slew at most 60 ps at TT; port registers within 5% of the period | registers 347 to 469 ps at SS (2% to 98% skew 92 ps); 8 clock pins over 60 ps at TT (70.4 ps worst); port skew 56.5 ps at SS (77 registers) | B22 final and sign-off |
-| Static IR drop, bank | 1% (estimate) | VDD 0.73%, VSS 0.76% | B22 sign-off |
-| Bank routing, LVS and drc | no violation | 31 router leftovers, 7 LVS shorts and 2 drc markers, most at the foot of data SRAM 3's pin edge | B22 sign-off |
+| Routed setup, bank, sign-off (SS, TT, FF) | no negative slack | func -67.6 (400 endpoints), +115.9, +187.2 ps; shift +4,827, +5,218, +5,421 ps | B24 sign-off |
+| Routed hold, bank, sign-off (SS, TT, FF) | no negative slack | +28.0, +17.0, +6.4 ps (both modes) | B24 sign-off |
+| Bank clock, routed | clock-pin slew at most 60 ps at TT; port registers within 5% of the period | registers 395 to 467 ps at SS (2% to 98% skew 40.8 ps); clock-pin slew 53.0 ps at TT; port skew 39.9, 31.8, 26.6 ps at SS, TT, FF | B24 final and sign-off |
+| Static IR drop, bank | 1% (estimate) | VDD 0.73%, VSS 0.76% | B24 sign-off |
+| Bank routing, LVS and drc | no violation | 3 router shorts into data SRAM 3's obstruction at its pin edge; LVS and drc pass | B24 sign-off |
 | Routed setup, top, sign-off (SS, TT, FF) | no negative slack | func -82.3 (8 endpoints), +0.05, +32.4 ps; shift +2,293, +3,453, +4,032 ps | T21 sign-off |
 | Routed hold, top, sign-off (SS, TT, FF) | no negative slack | func and shift -15.7 (68 endpoints), -36.2 (473), -51.1 ps (824) | T21 sign-off |
 | Top clock, routed | port registers within 50 ps of the mean | registers 473 to 709 ps at SS, 2% to 98% skew 125 ps; port registers up to 137 ps from the mean | T21 final and sign-off |
-| Static IR drop, top | 2% (estimate) | VDD 6.57%, VSS 7.20% on T21's grid; the grid under the bumps (T22, T23) is estimated at about 0.8% before the vias and not yet measured | T21 sign-off; specification, *Power grid* |
+| Static IR drop, top | 2% (estimate) | VDD 2.54%, VSS 2.81% on T27's grid, at the four buffer SRAMs; 1.63% and 1.72% with the grid of four M9 straps a pad and M8 every 5.4 um (T27g: T27's routed database with its grid rebuilt); no top is built on that grid yet | `signoff run --only ir` on T27 and T27g |
 | Flat timing, both levels (SS, FF) | no negative slack | func setup -128.0, +50.5 ps; func hold -24.9, -67.8 ps; shift setup +1,318.0 ps | `runs/flat_sta_T21_B16b.txt` |
-| Sign-off | SIGNOFF PASS at every level | bank: FAIL, 21 checks passed, failed electrical (slew), open routing, drc, lvs, slack, clocks (B22); top: FAIL, 20 checks passed (T21) | B22 and T21 sign-off, `runs/signoff.csv` |
+| Sign-off | SIGNOFF PASS at every level | bank: OPEN, 25 checks passed, open routing and slack, both pending (B24); top: FAIL, 20 checks passed (T21) | B24 and T21 sign-off, `runs/signoff.csv` |
 
 ## Status
 
-The bank's figures come from run B22: RTL 651134f, built with the flow of
-commit 383c243; its sign-off record is in commit be9cb01
-(`runs/signoff_B22.txt`). The earlier banks B19 (record ffb4fe2), B17
-(record a55a359) and B16b (record d496956) are kept for comparison. T27
-was built on B19's views, whose pins are the same as B22's. The top's figures come from run
-T21: RTL f986b8f, flow b8103eb, on the bank's tree-stage views with B15's
-GDS inside; its record is in commit 2e4314a. The top's later runs T24 to
-T27 (RTL e846a0a; T26 with the flow of 9aa1c7c on B19's tree-stage views,
-T27 with the flow of 383c243 on B19's routed views) are
-recorded in `runs/closure.rst`; none has a sign-off record yet.
+The bank's figures come from run B24: RTL 651134f, built with the flow of
+commit 5a94c2a from B22's global route (same netlist, floorplan and pin
+file); its sign-off record is `runs/signoff_B24.txt`, landed with this
+README. The earlier banks B22 (record be9cb01), B19 (record ffb4fe2), B17
+(record a55a359) and B16b (record d496956) are kept for comparison. The
+top's sign-off figures come from run T21: RTL f986b8f, flow b8103eb, on
+the bank's tree-stage views with B15's GDS inside; its record is in commit
+2e4314a. The top's later runs T24 to T28 (RTL e846a0a; T27 with the flow
+of 383c243 on B19's routed views; T28 is T27's global route routed with
+the route stage of 25075ad, its ECO on B22's views) are recorded in
+`runs/closure.rst`; none has a sign-off record yet. The top's static drop
+comes from sign-off's ir check alone on T27 and T27g.
 
 RTL freeze: declared at commit f986b8f. After freeze an RTL change needs a
 reason from a report, a review or a failing test. Since then only the reset
@@ -92,44 +95,44 @@ Closed:
 - CI passed in clean clones of 84dcc14, ba31ad6, aa0d5b7, c49d171, eb025f8
   and 081aa09 (`make ci`, about 13 minutes with this round's flow).
 
+Closed in B24 (sign-off record `runs/signoff_B24.txt`):
+- Bank clock: the tree is balanced again on the global route's parasitics,
+  which came within 5 ps of the routed arrivals (`flow/clock_balance.tcl`):
+  registers within 40.8 ps at SS (2% to 98%; B22 92.0 ps), clock-pin slew
+  53.0 ps at TT, port registers within 39.9 ps of the mean.
+- Bank slew, LVS and drc: the repair stage on the routed database
+  (`flow/eco_repair.tcl`) buffers the nets over the slew figure and routes
+  them again; its twenty routing passes also took the route stage's 66
+  leftovers to 3.
+
 Open (each with a row in `signoff/pending`; causes and figures in
 `runs/closure.rst`):
-- Bank routing, LVS and drc: the rows under each data channel's mouth are
-  kept free of cells, which cleared the mouths of data SRAMs 4 and 5; B22's
-  31 router leftovers, 7 shorts and 2 drc markers (B19 53, 12 and 6) sit
-  mostly just past the edge of the cut at data SRAM 3's pin edge. Keeping 3 um more
-  free on each side (B20) moved the crowding to slice 1's ECC gap (205
-  leftovers), so that change was dropped.
-- Bank setup: -52.1 ps at SS on alloc_line to the replacement state
-  (B22). B19's worst, the tag SRAMs' read data through a 228 ps first wire
-  (-66.8 ps), is relieved by buffering their far loads at the channel's
-  foot (`SRAM_OUTPUT_BUFFERS`); B17's, the read pointer (-113.2 ps), by
-  clocking the data and ECC SRAMs 60 ps later.
-- Bank slew: 33 scan-enable pins over 320 ps in B22 (B19 passed), behind a
-  long-wire buffer 80 um from its registers; the routed slew repair that
-  the closure asks for is not written yet.
-- Bank clock: 8 register clock pins over 60 ps at TT in B22 (B19 17), on
-  leaf nets that the tree builder spreads over 56 to 72 um; 77 port
-  registers up to 56.5 ps from the mean at SS. A smaller cluster diameter
-  made the leaves longer (B21).
+- Bank routing: 3 shorts of data SRAMs 3's and 1's read data into data
+  SRAM 3's obstruction at its pin edge (B24), where every run since B19
+  has left most of its leftovers.
+- Bank setup: -67.6 ps at SS (B24) on a tag SRAM's read data to the
+  decode registers, through a slew buffer that the repair put on a net
+  under the limit (-41.0 ps before the repair). The repair's slew figure
+  is now the kit's limit less 5 ps; no run has used it yet. Next groups:
+  the read pointer to the data SRAMs' address (-41.9 ps) and `alloc_line`
+  to the replacement state (-27.8 ps; B22 -52.1 ps).
 - Bank utilization and the die-area goal: three floorplans at 54% left
   global overflow (`runs/outline.rst`).
-- Top: every class of T21's record is still open. T26 places each pin's
-  logic beside the pin (`flow/port_cones.tcl`) and clocks the top with its
-  own structure (`flow/clock_top.tcl`, now on): registers 659 to 718 ps at
-  SS at the tree stage, no overflow at global route. Its detailed route
-  left 5,136 violations after three passes (T21 8,654), most of them in
-  the spine's clusters beside the banks' pins. T27 adds one site of cell
-  padding and is built on B19's routed views: setup -2.3 ps and hold
-  -16.8 ps at FF at global route, no overflow; 4,919 violations after the
-  top's three passes, which stopped while the count still fell by a fifth
-  a pass (the route stage now runs twenty, not yet run); after its ECO, setup -41.8 ps at SS and hold -30.9 ps, with the
-  registers' skew grown from 40 ps at the tree stage to 130 ps after
-  routing, since the clock structure is tuned on estimated wires.
-- The repair stage on the routed database (`flow/eco_repair.tcl`) met
-  slew and hold on B16b but lost 78 ps of setup at the SRAMs' write data,
-  and stopped on B17 with RSZ-0074; the final database takes the
-  threshold-voltage ECO. B19 passes slew without it.
+- Top: every class of T21's record is still open. T27 (port logic beside
+  the pins, the top's own clock structure, one site of cell padding, B19's
+  routed views) left 4,919 router violations after three passes. T28 routed
+  T27's global route with twenty passes in 95 minutes: 4 violations left,
+  M6 spacing between the grid's strap ends and register-port pins at the
+  west edge, which the pin placer now keeps clear (no top built with it
+  yet). After T28's threshold-voltage ECO setup at SS is +1.2 ps and hold
+  -31.6 ps, and the registers spread over 131 ps at SS (2% to 98%) against
+  40 ps at the tree stage. The repair stage's balance on the routed
+  database took that to 60 ps before routing; its route stopped once with
+  DRT-1231 and runs again with the wires of the new cells' neighbours
+  removed, with no result at this commit. Its hold repair fixed few of the
+  1,435 hold misses on the core inputs' ingress registers.
+- Top static drop: 2.54% and 2.81% on T27's grid; the new grid (1.63% and
+  1.72% on T27's routed database) waits for a top built on it.
 - The top's full sign-off run held about 94 GB in its lvs check on T21's
   568 shorts (`runs/closure.rst`).
 
