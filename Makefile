@@ -360,9 +360,13 @@ $(TOP)/refresh.log: FORCE
 # The final database comes from the threshold-voltage ECO (eco) or from the
 # repair stage (eco_repair). The bank takes the repair stage, which now
 # buffers only the nets over the slew figure and repairs hold only where it
-# fails (runs/eco.rst). The top takes it as well, with its clock balance.
+# fails (runs/eco.rst). The top stays on the ECO: after T28's repair stage
+# (128 slew buffers, 38 clock balance cells, a delay cell in front of each
+# of the 1,000 hold endpoints that hold repair left, without regard to their
+# setup, and 10,831 nets routed again) setup at SS fell from +1.2 to
+# -523.1 ps (runs/closure.rst).
 BANK_FINAL_SOURCE ?= eco_repair
-TOP_FINAL_SOURCE ?= eco_repair
+TOP_FINAL_SOURCE ?= eco
 $(BANK)/%: export FINAL_SOURCE := $(BANK_FINAL_SOURCE)
 $(TOP)/%: export FINAL_SOURCE := $(TOP_FINAL_SOURCE)
 $(BANK)/final.md5: $(BANK)/$(BANK_FINAL_SOURCE).odb flow/final.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE

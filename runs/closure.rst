@@ -702,3 +702,25 @@ has used it yet. In the final database the next groups are the read
 pointer to the data SRAMs' address (-41.9 ps, 5 endpoints), the tag SRAMs'
 read data to the decode registers' check bits (-28.9 ps, 20) and
 ``alloc_line`` to ``u_plru.state`` (-27.8 ps, 103; B22 -52.1 ps).
+
+T28's repair stage (``flow/eco_repair.tcl`` of commit 18fab36, with the
+clock balance on the routed database) made 128 slew buffers (slew figure
+290 ps), 38 delay cells in front of the early clock units, which took the
+registers at SS from 660.9-792.3 ps (2% to 98%, 131.4 ps) to 732.5-792.3 ps
+(59.8 ps) on the routed parasitics before routing, and then hold repair:
+``repair_timing -hold`` found 1,435 endpoints short (the core inputs'
+ingress registers, -32.0 ps) and inserted 2 buffers (RSZ-0066), and the
+stage put one delay cell in front of each of the first 1,000 endpoints
+left. Its first routing, of 2,572 nets, stopped in its third pass with
+DRT-1231 (a scan input of an ingress register beside the new cells had no
+access point), so the stage now also removes the wires of every cell
+beside a new or moved cell: 10,831 nets, routed in 17 passes to the same 4
+violations. The result is not usable::
+
+    eco_route: repaired, SS setup -523.1 ps, hold 0.3 ps
+    eco_route: repaired, FF setup -287.7 ps, hold -9.6 ps
+    eco_route: repaired, 75 slew and 0 capacitance violations
+
+The per-endpoint delay cells take no account of setup, and the cause of
+the 524 ps loss has not been read from the paths at this commit. The top's
+final database stays on the threshold-voltage ECO (``TOP_FINAL_SOURCE``).
