@@ -92,8 +92,8 @@ Closed:
   reset simulation, flat timing, the clock report, the floorplan check with
   its failure case, the router-violation check of the repair stage with its
   failure cases, and the top's supply feed points.
-- CI passed in clean clones of 84dcc14, ba31ad6, aa0d5b7, c49d171, eb025f8
-  and 081aa09 (`make ci`, about 13 minutes with this round's flow).
+- CI passed in clean clones of 84dcc14, ba31ad6, aa0d5b7, c49d171, eb025f8,
+  081aa09 and 85e74c4 (`make ci`, about 13 minutes with this round's flow).
 
 Closed in B24 (sign-off record `runs/signoff_B24.txt`):
 - Bank clock: the tree is balanced again on the global route's parasitics,
@@ -127,10 +127,13 @@ Open (each with a row in `signoff/pending`; causes and figures in
   yet). After T28's threshold-voltage ECO setup at SS is +1.2 ps and hold
   -31.6 ps, and the registers spread over 131 ps at SS (2% to 98%) against
   40 ps at the tree stage. The repair stage's balance on the routed
-  database took that to 60 ps before routing; its route stopped once with
-  DRT-1231 and runs again with the wires of the new cells' neighbours
-  removed, with no result at this commit. Its hold repair fixed few of the
-  1,435 hold misses on the core inputs' ingress registers.
+  database took that to 60 ps before routing. Its route stopped once with
+  DRT-1231, and routed again with the wires of the new cells' neighbours
+  removed it reached the same 4 violations, but setup at SS fell to
+  -523.1 ps: hold repair fixed 2 of the 1,435 hold misses on the core
+  inputs' ingress registers, and the stage's 1,000 per-endpoint delay
+  cells take no account of setup. The top's final database stays on the
+  threshold-voltage ECO.
 - Top static drop: 2.54% and 2.81% on T27's grid; the new grid (1.63% and
   1.72% on T27's routed database) waits for a top built on it.
 - The top's full sign-off run held about 94 GB in its lvs check on T21's
