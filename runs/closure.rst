@@ -721,6 +721,12 @@ violations. The result is not usable::
     eco_route: repaired, FF setup -287.7 ps, hold -9.6 ps
     eco_route: repaired, 75 slew and 0 capacitance violations
 
-The per-endpoint delay cells take no account of setup, and the cause of
-the 524 ps loss has not been read from the paths at this commit. The top's
-final database stays on the threshold-voltage ECO (``TOP_FINAL_SOURCE``).
+The worst path at SS (``report_checks`` on ``eco_repair.odb`` with
+``eco_repair.spef``) shows the cause: core 2's data input ``core2_req_data[48]``
+reaches its ingress register through its input buffer (``BUFx2``) and then
+one of the stage's per-endpoint delay cells (``eco_hold_77835580``,
+``HB2xp67``); the input buffer now drives 83.4 fF with 406 ps of slew,
+and the delay cell takes 559.2 ps. The per-endpoint delay cells take no
+account of setup or of where they stand, and this one hangs a long wire
+on a weak input buffer. The top's final database stays on the
+threshold-voltage ECO (``TOP_FINAL_SOURCE``).

@@ -131,9 +131,10 @@ Open (each with a row in `signoff/pending`; causes and figures in
   DRT-1231, and routed again with the wires of the new cells' neighbours
   removed it reached the same 4 violations, but setup at SS fell to
   -523.1 ps: hold repair fixed 2 of the 1,435 hold misses on the core
-  inputs' ingress registers, and the stage's 1,000 per-endpoint delay
-  cells take no account of setup. The top's final database stays on the
-  threshold-voltage ECO.
+  inputs' ingress registers, and on the worst path one of the stage's
+  1,000 per-endpoint delay cells hangs 83 fF on a core input's buffer
+  (406 ps of slew, 559 ps in the cell). The top's final database stays on
+  the threshold-voltage ECO.
 - Top static drop: 2.54% and 2.81% on T27's grid; the new grid (1.63% and
   1.72% on T27's routed database) waits for a top built on it.
 - The top's full sign-off run held about 94 GB in its lvs check on T21's
