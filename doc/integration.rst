@@ -10,9 +10,10 @@ notes give what the cluster and the fabric must provide around the block,
 and what they receive with it.
 
 The block is not signed off yet. The clock and IR figures below are from
-the routed top of run T29 with the banks of run B24, and the power figures
-from T21, where each names its run. All will be replaced by those of the
-release run. The open items are the rows of ``signoff/pending``.
+the routed top of run T30, which holds bank B24's views, and from the
+routed bank of run B29, and the power figures are from T21. Each names its
+run. All will be replaced by those of the release run. The open items are
+the rows of ``signoff/pending``.
 
 Pins and budgets
 ----------------
@@ -81,39 +82,43 @@ should deliver the clock to the registers on the other side of each port at
 that time. That is the arrival at the ``clk`` pin plus the insertion delay
 below. The Liberty views contain the insertion in their arcs.
 
-The figures are from the routed top of run T29, timed with extracted
-parasitics and bank B24's timing views (``build/handoff/l2c/l2c_clock.txt``,
-written by ``make handoff``). They are late arrivals from the ``clk`` pin,
-with the 5% derate of the SDC. Port registers are the registers that take
-data from a port or drive one through logic, scan ports left out, 4,012 in
-all.
+The figures are from the routed top of run T30, timed with extracted
+parasitics and bank B24's timing views, which T30 holds. They were written
+by ``flow/handoff_constraints.tcl``, the session that ``make handoff`` runs
+for ``build/handoff/l2c/l2c_clock.txt``, on T30's final database. They are
+late arrivals from the ``clk`` pin, with the 5% derate of the SDC. Port
+registers are the registers that take data from a port or drive one
+through logic, scan ports left out, 4,012 in all.
 
 ====== ======================= ========= ============== =========
 Corner Registers               Mean (ps) Range (ps)     Skew (ps)
 ====== ======================= ========= ============== =========
-SS     port registers          758.2     731.3 to 851.3 120.0
-SS     all 8,792 top registers 798.3     731.3 to 878.0 146.7
-TT     port registers          587.5     565.9 to 662.3 96.4
-TT     all 8,792 top registers 615.6     565.9 to 674.2 108.4
-FF     port registers          488.6     469.9 to 553.5 83.6
-FF     all 8,792 top registers 510.1     469.9 to 558.5 88.6
+SS     port registers          735.9     713.8 to 819.1 105.3
+SS     all 8,792 top registers 778.2     713.8 to 854.7 140.9
+TT     port registers          567.3     551.0 to 626.5 75.5
+TT     all 8,792 top registers 596.4     551.0 to 652.4 101.5
+FF     port registers          469.8     455.7 to 516.2 60.5
+FF     all 8,792 top registers 491.9     455.7 to 538.3 82.6
 ====== ======================= ========= ============== =========
 
 Sign-off measures the mean arrival midway between the early and the late
-arrival at each register, which gives 746.7 ps at SS, 576.9 ps at TT and
-478.8 ps at FF (T29 sign-off). The budgets count from the register nearest
-that mean, and the hand-off SDC names its clock pin.
+arrival at each register, which gives 727.9 ps at SS, 559.0 ps at TT and
+461.7 ps at FF (T30 sign-off, with B24's bank views). The budgets count
+from the register nearest that mean, and the hand-off SDC names its clock
+pin.
 
-The sign-off allows the port registers 50 ps from the mean arrival. T29
-meets that at TT (46.6 ps) and FF (40.9 ps) and misses it at SS (pending):
-its port registers reach 62.6 ps from the mean, and 1,224 of the 4,012 are
-more than 50 ps away. At the tree stage they were within 33 ps; they spread
-once routed, because the estimate of the clock wires misses the routed
-arrivals by region. The banks' registers sit 312 ps (SS) and 182 ps (FF)
-after their own clock pin on average (B16b), and the top's tree tunes each
-bank's pin by its measured arrival toward the top's mean (T29: all four
-within 2 ps of 312 ps at SS at the tree stage). There is no other clock and
-no asynchronous input.
+The sign-off allows the port registers 50 ps from the mean arrival. T30
+meets that at TT (42.8 ps) and FF (34.1 ps) and misses it at SS (pending).
+Its port registers reach 60.5 ps from the mean at SS, and 965 of the 4,012
+are more than 50 ps away. The top's registers spread by 51.7 ps at SS (2%
+to 98%) at the tree stage and by 131.1 ps once routed, because the estimate
+of the clock wires misses the routed arrivals by region. The spine's clock
+wires come out late and the strips' early, and the port registers all
+stand in the strips. The sign-off's mean arrival at a bank's registers is
+395.3 ps at SS, 298.3 ps at TT and 245.1 ps at FF from the bank's clock pin
+(B29 sign-off, within 0.3 ps of B24's, whose views T30 holds). The top's
+tree tunes each bank's pin by its measured arrival toward the top's mean.
+There is no other clock and no asynchronous input.
 
 Reset
 -----
@@ -131,7 +136,37 @@ first edge at which it is sampled high again. The Interface document,
 section *Reset*, defines the contract, which comes to the following for each
 port.
 
-================================ ==================================== =============================
+================================ ==================================== ====================================
+Port                             Into reset                           Out of reset
+================================ ==================================== ====================================
+``coreN_req_ready``              last transfer at ``L+2``, low from   first transfer at ``R+71``; a request
+                                 ``L+3``                              held valid through the reset is
+                                                                      taken then
+``fill_nb_``, ``fill_sb_``       ``valid`` may be high at ``L+1`` and low until the tag clear ends, then
+                                 ``L+2``, low from ``L+3``            only for requests taken after the
+                                                                      reset
+``mem_req_``, ``mem_wb_``        ``valid`` may be high at ``L+1`` and low until the tag clear ends, then
+                                 ``L+2``, low from ``L+3``            only for misses and evictions after
+                                                                      the reset
+``mem_rf_ready``                 last transfer at ``L+2``, low from   first transfer at ``R+71``
+                                 ``L+3``
+``reg_ack``                      last access at ``L+2``, low from     first access at ``R+71``
+                                 ``L+3``
+================================ ==================================== ====================================
+
+A reset abandons every request in flight, and no response for such a
+request appears afterwards. A transfer at edges ``L+1`` and ``L+2`` is
+abandoned too, even when ``rst_n`` is already high again after a reset of
+one or two cycles, so the cores and the fabric must not rely on it. A core that is not reset with the block must
+not wait for a response to a request that it sent before the reset.
+
+The fabric's end of the memory port must be reset by the same ``rst_n``,
+with the same timing. Both ends then discard outstanding read ids and any
+open writeback burst together, and no beat from before the reset may be
+sent after it. Without that reset a refill for an id from before the reset
+would be written into a line allocated after it, which is the Design Review's
+finding R2.
+
 Memory port and the fabric
 --------------------------
 
@@ -223,16 +258,17 @@ Figure                         Value        Limit Run
 power, workload at TT (0.70 V) 411.7 mW           T21 sign-off
 of which the four banks        365 mW             B16b and T21 sign-off
 current per rail (VDD and VSS) about 590 mA       411.7 mW at 0.70 V
-static IR drop, top, VDD       1.63%        2%    T29 sign-off (estimate)
-static IR drop, top, VSS       1.73%        2%    T29 sign-off (estimate)
-static IR drop, bank, VDD      0.73%        1%    B24 sign-off (estimate)
-static IR drop, bank, VSS      0.76%        1%    B24 sign-off (estimate)
+static IR drop, top, VDD       1.62%        2%    T30 sign-off (estimate)
+static IR drop, top, VSS       1.72%        2%    T30 sign-off (estimate)
+static IR drop, bank, VDD      0.73%        1%    B29 sign-off (estimate)
+static IR drop, bank, VSS      0.76%        1%    B29 sign-off (estimate)
 ============================== ============ ===== ========================
 
 The IR limit of 3% is shared as 2% for the top's grid and 1% within each
 bank, because the drops add. The IR figures rest on the specification's
 full-load SRAM powers, because the abstract SRAM models carry no power of
-their own, and are therefore estimates. The top meets its share in T29.
+their own, and are therefore estimates. The top meets its share in T30,
+which holds B24's bank views, and the bank meets its own in B29.
 
 Hand-off views
 --------------

@@ -79,18 +79,18 @@ Budgets and slack
 -----------------
 
 The table gives each group's budget in the ``func`` mode and the slack that
-the final runs measured on each side of the pins. The bank's side is the
-routed bank of B24 on its own, with the top's side taken as the full
-budget. The top's side is the routed top of T29, which timed the top with
-B24's timing views in place of the banks, so its slack is that of the
-whole path across the pin as the views model it. Setup is given at SS and
-hold at FF, which are the worst corners for every group. Each figure is
-the worst slack of the paths on that side of the group's pins, in ps, as
-``make budget-slacks``
-(``scripts/budget_slacks.tcl``) reports it from each level's final database
-and extracted parasitics with the flow's constraints, in which scan shift
-paths have no setup check. A dash marks a group with no path that the
-check times.
+the runs of record measured on each side of the pins. The bank's side is
+the routed bank of B29 on its own, with the top's side taken as the full
+budget. The top's side is the routed top of T30, which was built and timed
+with B24's views in place of the banks, so its slack is that of the whole
+path across the pin as B24's views model it. B29 has the same abstract as
+B24, but its timing views differ, and the top has not been timed on them.
+Setup is given at SS and hold at FF, which are the worst corners for every
+group. Each figure is the worst slack of the paths on that side of the
+group's pins, in ps, as ``make budget-slacks`` (``scripts/budget_slacks.tcl``)
+reports it from each level's final database and extracted parasitics with
+the flow's constraints, in which scan shift paths have no setup check. A
+dash marks a group with no path that the check times.
 
 .. list-table::
    :header-rows: 1
@@ -114,10 +114,10 @@ check times.
      - 150
      - 820
      - 0
-     - +269.5
-     - +7.1
-     - +92.1
-     - +103.2
+     - +270.3
+     - +7.0
+     - +89.2
+     - +96.7
    * - Credit
      - ``cmd_credit`` (1)
      - out
@@ -125,19 +125,19 @@ check times.
      - 720
      - 0
      - +528.2
-     - +56.8
-     - +625.3
-     - +24.5
+     - +56.7
+     - +619.8
+     - +19.7
    * - Fill bus and writeback rows
      - ``fill_*``, ``wb_valid``, ``wb_err`` (273)
      - out
      - 450
      - 520
      - 0
-     - +159.5
-     - +50.0
-     - +239.8
-     - +6.1
+     - +159.1
+     - +50.1
+     - +253.8
+     - +14.8
    * - Memory, inputs
      - ``wb_ready``, ``mreq_ready``, ``wb_pending``, ``rf_avail``,
        ``rf_valid``, ``rf_beat``, ``rf_data``, ``rf_err`` (138)
@@ -145,10 +145,10 @@ check times.
      - 450
      - 520
      - 0 to 60
-     - +39.9
-     - +52.7
-     - +0.5
-     - +132.0
+     - +43.9
+     - +53.0
+     - +0.9
+     - +114.3
    * - Memory, outputs
      - ``mreq_valid``, ``mreq_write``, ``mreq_line``, ``mreq_miss``,
        ``rf_req``, ``rf_req_miss`` (36)
@@ -157,19 +157,19 @@ check times.
      - 520
      - 0
      - +165.7
-     - +50.9
-     - +36.4
-     - -1.3
+     - +50.5
+     - +17.9
+     - +4.4
    * - Register, inputs
      - ``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata`` (37)
      - in
      - 450
      - 520
      - 0 to 25
-     - +37.2
-     - +45.5
-     - -4.3
-     - +259.5
+     - +49.9
+     - +45.2
+     - +6.6
+     - +246.3
    * - Register, outputs
      - ``csr_ack``, ``csr_rdata`` (33)
      - out
@@ -177,29 +177,29 @@ check times.
      - 520
      - 0
      - +258.5
-     - +62.1
-     - +205.9
-     - +112.5
+     - +61.9
+     - +203.3
+     - +118.9
    * - Reset
      - ``rst_n`` (1)
      - in
      - 150
      - 820
      - 135
-     - +685.6
+     - +685.9
      - +131.6
-     - +436.6
-     - +106.4
+     - +427.0
+     - +117.9
    * - Tag clear done
      - ``init_done`` (1)
      - out
      - 450
      - 520
      - 0
-     - +155.7
-     - +158.6
-     - +446.4
-     - +110.3
+     - +154.2
+     - +159.5
+     - +461.2
+     - +106.3
    * - Scan chain ends
      - ``scan_in``, ``scan_out`` (4 each)
      - in, out
@@ -207,18 +207,16 @@ check times.
      - 470
      - 0
      - —
-     - +31.0
+     - +31.4
      - —
-     - +154.8
+     - +182.9
 
-The bank meets every budget on its own side at every corner. Across the
-pins, three groups miss in T29. The register inputs miss setup by 4.3 ps
-at SS and the memory outputs miss hold by 1.3 ps at FF, both in the top's
-wire and clock skew, since the bank keeps 37.2 ps and 50.9 ps on its side.
-The memory inputs keep 0.5 ps. The top's clock spread after routing (port
-registers up to 62.6 ps from the mean at SS in T29's sign-off) moves these
-figures by more than their size. The flat timing of T29 with B24
-(``runs/flat_sta_T29_B24.txt``) finds its worst setup path inside a bank
-(B24's own -67.6 ps) and its worst hold path at a scan input of the top's writeback entries
-(-41.4 ps at SS), not at a bank pin. Each of these misses falls under a row
-of ``signoff/pending``.
+The bank meets every budget on its own side in B29. Across the pins, every
+group has positive slack in T30, but three have less than 10 ps. The
+memory inputs keep 0.9 ps and the register inputs 6.6 ps of setup at SS,
+and the memory outputs keep 4.4 ps of hold at FF, while the bank keeps
+43.9 ps, 49.9 ps and 50.5 ps on its side. The top's clock spread after
+routing (port registers up to 60.5 ps from the mean at SS in T30's
+sign-off) moves these figures by more than their size. No flat timing of
+the two levels has been run on T30 with B29, so the top's side has not
+been checked with B29's own timing.
