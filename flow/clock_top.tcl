@@ -39,6 +39,34 @@ proc clock_line {name start end upstream} {
   return $upstream
 }
 
+# Routing rule of the structure's nets
+# The structure is balanced on estimated wires. Routed at the default
+# spacing, its nets took their neighbours' capacitance: in T30 the spine's
+# nets, among the crossbar's wires, read about 0.21 fF/um after extraction
+# and the strips' nets about 0.13 fF/um, against 0.172 estimated, so the
+# spine's taps came 51 ps late and the strips' 15 to 21 ps early. Double
+# spacing on M4 to M7 keeps the neighbours away in both regions. Double
+# width as well (T31) made the strips' taps 50 ps early and left 45 router
+# violations on the wider wires. The global-route stage keeps this rule and
+# drops the others (flow/groute.tcl).
+proc structure_rule {} {
+  global block
+  set rule [$block findNonDefaultRule clock_structure]
+  if {$rule eq "NULL"} {
+    create_ndr -name clock_structure -spacing {M4:M7 *2}
+    set rule [$block findNonDefaultRule clock_structure]
+  }
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match clock_* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    [$output getNet] setNonDefaultRule $rule
+    incr count
+  }
+  puts "clock: $count structure nets with the rule clock_structure"
+}
+
 # Delay buffers in series in front of an input pin, beside its cell
 proc insert_delay {iterm count} {
   global delay_buffer

@@ -368,6 +368,10 @@ set_flow_dont_use
 
 detailed_placement -max_displacement {100 100}
 check_placement -verbose
+# The structure's nets get their routing rule once the tree is complete.
+if {$::env(CLOCK_STRUCTURE_TCL) ne ""} {
+  structure_rule
+}
 write_db $out/cts.odb
 
 # Reports

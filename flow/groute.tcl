@@ -12,8 +12,10 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # The tree's non-default rule (double spacing on its upper nets) is taken off
 # before routing: with overflow left over the SRAMs, the router drops it one
 # net at a time and runs its rounds again after each (B10 spent 40 minutes so).
+# The top's clock structure keeps its own rule (flow/clock_top.tcl).
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+  set rule [$net getNonDefaultRule]
+  if {[$net getSigType] eq "CLOCK" && $rule ne "NULL" && [$rule getName] ne "clock_structure"} {
     $net setNonDefaultRule NULL
   }
 }

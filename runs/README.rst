@@ -123,6 +123,9 @@ T30   l2c        eco       e846a0a -64.0     —           -32.8  0         0   
 T30   l2c        sign-off  e846a0a -49.6     —           -32.8  0         0      181,167      FAIL, 21 passed; routing, drc, LVS clean
 T31   l2c        global    e846a0a -49.4     —           -14.6  0         —      181,167      rule 2W2S on the structure; leaf split
 T31   l2c        eco       e846a0a -77.3     —           -19.8  0         45     181,167      45 Rect Only on the rule's wires; stopped
+T32   l2c        global    e846a0a -49.3     —           -34.1  0         —      181,167      double spacing on the structure
+T32   l2c        eco       e846a0a -62.7     —           -11.9  0         0      181,167      10 passes, no violation
+T32   l2c        sign-off  e846a0a -62.7     —           -11.9  0         0      181,167      FAIL, 24 passed; port skew, clock slew pass
 ===== ========== ========= ======= ========= =========== ====== ========= ====== ============ ======================================
 
 Area is the core area of the level; the bank's cells, taps and macros fill

@@ -8,16 +8,17 @@ round-robin arbiters and a 16:1 crossbar. Each bank is a hardened partition
 the top level (`l2c`), which also holds the memory port to the coherent
 fabric with its writeback and refill buffers, and the register port.
 
-![Routed top level with its four banks, from the GDS (run T30 with bank B24, no router violation)](runs/l2c_T30_routed.png)
+![Routed top level with its four banks, from the GDS (run T32 with bank B24, no router violation)](runs/l2c_T32_routed.png)
 
 The design is not signed off. The bank of record, B29, ends SIGNOFF FAIL
 with 25 checks passed: its routing, drc and LVS are clean, routing fails
 only because its pending row now passes (the row is removed), and setup at
-SS (-38.2 ps) is a pending row. The top of record, T30 (built on B24's
-routed views, with the new power grid and the pins clear of its straps),
-ends SIGNOFF FAIL with 21 checks passed: its routing, drc and LVS are
-clean; its misses (slack, port skew, slew, one clock pin's slew of 63.6 ps
-at TT, levels and the die-area goal) are pending rows with its figures. Every miss is a row of
+SS (-38.2 ps) is a pending row. The top of record, T32 (built on B24's
+routed views, with a rule of double spacing on the clock structure's
+nets), ends SIGNOFF FAIL with 24 checks passed: its routing, drc, LVS,
+port skew and clock-pin slew are clean, and its clocks check fails only on
+the two pending rows that it closes; its misses (slack, slew, levels and
+the die-area goal) are pending rows with its figures. Every miss is a row of
 `signoff/pending`, and `runs/closure.rst` gives each class's cause, fix
 and result.
 
@@ -44,12 +45,12 @@ Each figure names the run that made it; *Status* gives the commits.
 | Bank clock, routed | clock-pin slew at most 60 ps at TT; port registers within 5% of the period | registers 394 to 466 ps at SS (2% to 98% skew 41.7 ps); clock-pin slew 54.6 ps at TT; port skew 39.7, 31.7, 26.5 ps at SS, TT, FF | B29 final and sign-off |
 | Static IR drop, bank | 1% (estimate) | VDD 0.73%, VSS 0.76% | B29 sign-off |
 | Bank routing, LVS and drc | no violation | none: no router violation, LVS and drc pass (B24: 3 router shorts at data SRAM 3's pin edge) | B29 sign-off |
-| Routed setup, top, sign-off (SS, TT, FF) | no negative slack | func -49.6 (639 endpoints), +54.8, +108.2 ps; shift +1,861, +3,130, +3,774 ps | T30 sign-off |
-| Routed hold, top, sign-off (SS, TT, FF) | no negative slack | func and shift -32.8 (91 endpoints), -25.1 (61), -22.9 ps (88) | T30 sign-off |
-| Top clock, routed | port registers within 50 ps of the mean; clock-pin slew at most 60 ps at TT | registers 714 to 855 ps at SS, 2% to 98% skew 131.1 ps; port registers up to 60.5 ps from the mean at SS, 965 of 4,012 over 50 ps (TT and FF pass); clock-pin slew 63.6 ps at TT on one pin | T30 final and sign-off |
-| Static IR drop, top | 2% (estimate) | VDD 1.62%, VSS 1.72%, with four M9 straps under each bump pad and M8 every 5.4 um (T27's grid: 2.54% and 2.81%) | T30 sign-off (T29: 1.63%, 1.73%) |
+| Routed setup, top, sign-off (SS, TT, FF) | no negative slack | func -62.7 (322 endpoints), +63.0, +118.4 ps; shift +1,950, +3,189, +3,799 ps | T32 sign-off |
+| Routed hold, top, sign-off (SS, TT, FF) | no negative slack | func and shift -11.7 (11 endpoints), -10.5 (6), -11.9 ps (15) | T32 sign-off |
+| Top clock, routed | port registers within 50 ps of the mean; clock-pin slew at most 60 ps at TT | registers 674 to 789 ps at SS, 2% to 98% skew 97.8 ps; port registers within 47.5, 33.0, 24.9 ps of the mean at SS, TT, FF; clock-pin slew 42.8 ps at TT | T32 final and sign-off |
+| Static IR drop, top | 2% (estimate) | VDD 1.62%, VSS 1.72%, with four M9 straps under each bump pad and M8 every 5.4 um (T27's grid: 2.54% and 2.81%) | T32 and T30 sign-off (T29: 1.63%, 1.73%) |
 | Flat timing, both levels (SS, FF) | no negative slack | func setup -67.6, +124.3 ps; func hold -41.4, -30.3 ps; shift setup +2,051.4 ps | `runs/flat_sta_T29_B24.txt` |
-| Sign-off | SIGNOFF PASS at every level | bank: FAIL, 25 checks passed, failing on the routing row that it closes, open on setup (pending) (B29); top: FAIL, 21 checks passed, failing on the three rows that it closes and on one pin's clock slew (T30) | B29 and T30 sign-off, `runs/signoff.csv` |
+| Sign-off | SIGNOFF PASS at every level | bank: FAIL, 25 checks passed, failing on the routing row that it closes, open on setup (pending) (B29); top: FAIL, 24 checks passed, failing only on the two rows that it closes (T32) | B29 and T32 sign-off, `runs/signoff.csv` |
 
 ## Status
 
@@ -62,9 +63,11 @@ The top's figures come from run T29: RTL
 e846a0a, the flow of commit 42e27c9 from its floorplan, on B24's routed
 views; its record is `runs/signoff_T29.txt`, landed in 17daff8. T30 is
 T29's netlist and views placed again with the pin placer of 17daff8 (the
-flow of 4801349 otherwise) and is the top of record: its sign-off record is
-`runs/signoff_T30.txt`, landed with this README. The static drop comes from
-T30's sign-off. Flat timing of T29 with B24 is in
+flow of 4801349 otherwise); its record is `runs/signoff_T30.txt`. T32 is
+T30's placement from the tree stage on, with the leaf split of 16b6e4e and
+the structure's rule of double spacing (the flow of the commit that
+landed `runs/signoff_T32.txt`), and is the top of record. The static drop
+comes from T32's sign-off. Flat timing of T29 with B24 is in
 `runs/flat_sta_T29_B24.txt`.
 
 RTL freeze: declared at commit f986b8f. After freeze an RTL change needs a
@@ -114,6 +117,15 @@ Closed in B24 (sign-off record `runs/signoff_B24.txt`):
   them again; its twenty routing passes also took the route stage's 66
   leftovers to 3.
 
+Closed in T32 (sign-off record `runs/signoff_T32.txt`):
+- Top port skew and clock-pin slew: port registers within 47.5, 33.0 and
+  24.9 ps of the mean at SS, TT and FF (T30: 60.5 ps at SS, 965 of 4,012
+  over 50 ps), and clock-pin slew 42.8 ps at TT (T30: 63.6 ps). The
+  structure's nets carry a rule of double spacing on M4 to M7
+  (`flow/clock_top.tcl`), which keeps the crossbar's wires off the spine's
+  clock, and the balance stage splits every leaf of two sinks or more
+  whose far sinks are over the slew figure.
+
 Closed in T30 (sign-off record `runs/signoff_T30.txt`):
 - Top routing, drc and LVS: no router violation after 10 passes, and drc
   and LVS clean at sign-off. T29 had left 68 router leftovers, 45 at M7
@@ -141,19 +153,14 @@ Open (each with a row in `signoff/pending`; causes and figures in
   routed wires and reached +1.3 ps in its session, but -38.2 ps routed.
 - Bank utilization and the die-area goal: three floorplans at 54% left
   global overflow (`runs/outline.rst`).
-- Top timing and clock: setup -49.6 ps at SS on core inputs, hold -32.8 ps
-  at SS, port registers up to 60.5 ps from the mean and 131.1 ps of
-  register spread after routing, and one clock pin at 63.6 ps of slew at
-  TT (T30, threshold-voltage ECO; T29 -73.7 and -41.4 ps). Cause of the
-  spread found: the structure's routed wires take their neighbours'
-  capacitance, 0.21 fF/um in the spine and 0.13 fF/um in the strips
-  against the estimate's 0.172, so the spine's taps came 51 ps late and
-  the strips' 15 to 21 ps early. A rule of double width and spacing on the
-  structure (T31) brought the spine to the estimate but the strips 50 ps
-  early, and left 45 router violations on its wires; not kept. Next:
-  double spacing alone. The slew pin is one of two registers on a leaf 80
-  um from its driver; the balance stage now splits such leaves at the top
-  (seen on T31's global route, 69.4 to 45.1 ps), not yet signed off. The repair
+- Top timing: setup -62.7 ps at SS on a path inside the top (drop_id to
+  the register block's drop counter), hold -11.9 ps on 15 endpoints, and
+  97.8 ps of register spread after routing (T32, threshold-voltage ECO;
+  T30 -49.6 and -32.8 ps, 131.1 ps). With double spacing on the
+  structure, the spine's taps come 10.6 ps and the strips' 56 ps before
+  their estimate (T30: 51 ps late and 15 to 21 ps early), so the rows
+  still differ by about 45 ps. Next: an estimate of the spaced wires'
+  capacitance per row in the structure's balance. The repair
   stage now balances the routed clock, sizes for setup, reads the port
   budgets again and adds setup-guarded delay cells; on T29's ECO database
   it reached setup -19.7 ps, hold -15.4 ps at FF and 57.4 ps of spread in
@@ -162,7 +169,7 @@ Open (each with a row in `signoff/pending`; causes and figures in
   (142 fF on one 7 um connection; the detailed router's detours, not the
   global route's). The top's final database stays on the
   threshold-voltage ECO.
-- Top slew: 77 pins over 320 ps at SS (T30, without the repair stage; T29 99).
+- Top slew: 57 pins over 320 ps at SS (T32, without the repair stage; T30 77).
 - Levels: no bank run has passed, so the top's levels check stays open.
 - Flat timing (T29 with B24): setup -67.6 ps at SS is B24's own worst
   path inside a bank, and hold -41.4 ps is T29's miss at a scan input of the writeback entries.
