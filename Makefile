@@ -35,6 +35,10 @@ export ECO_SETUP_SIZING := 1
 export ECO_SETUP_MARGIN_PS := 10
 export ECO_REWIRE_NEIGHBOURS :=
 export ECO_HOLD_SETUP_GUARD_PS := 40
+# Capture clock delay for setup in the repair stage (flow/eco_repair.tcl),
+# and the margin that it keeps on the delayed registers' launches and hold.
+export ECO_SETUP_SKEW :=
+export ECO_SKEW_MARGIN_PS := 10
 ROUTE_CORNERS := SS FF
 PYTHON := $(or $(PYTHON_EXE),python3)
 
@@ -152,6 +156,10 @@ $(BANK)/%: export CLOCK_BALANCE := 1
 # sweep set's registers to the data SRAMs' address failed by 55.4 ps at SS,
 # while their read data kept 525 ps of slack (ECC SRAMs: -24.4 and 493 ps).
 $(BANK)/%: export CLOCK_BALANCE_MACRO_LATE := fakeram_256x128 100 fakeram7_256x32 100
+# B29's setup misses at SS were captured by PLRU state registers on leaves
+# 20 to 30 ps before the gated registers that launch into them, and those
+# leaves had 137 ps of setup on their own launches and 32 ps of hold at FF.
+$(BANK)/%: export ECO_SETUP_SKEW := 1
 
 # Top level, with the placed bank as a hardened block
 TOP_RTL ?= $(call design_files,designs/l2c.json)
@@ -350,9 +358,9 @@ $(TOP)/eco.md5: $(TOP)/route.odb flow/extract.tcl flow/eco.tcl $(OPENROAD_COMMON
 # Slew, capacitance, setup and hold repair on the routed database, with the
 # touched nets routed again. It reads the SPEF that the ECO's recipe extracts.
 $(BANK)/eco_repair.md5: $(BANK)/eco.odb flow/eco_repair.tcl flow/eco_route.tcl flow/clock_units.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
-	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS))
+	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS) $(ECO_SETUP_SKEW) $(ECO_SKEW_MARGIN_PS))
 $(TOP)/eco_repair.md5: $(TOP)/eco.odb flow/eco_repair.tcl flow/eco_route.tcl flow/clock_units.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(TOP_SDC) FORCE
-	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS))
+	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS) $(ECO_SETUP_SKEW) $(ECO_SKEW_MARGIN_PS))
 
 # The repair may leave no more router violations than the routed database
 # had. A database that leaves more is kept aside for a look, since make keeps
@@ -366,14 +374,24 @@ $(TOP)/eco_repair.md5: $(TOP)/eco.odb flow/eco_repair.tcl flow/eco_route.tcl flo
 # and extracted database: sizing on the routed wires of the nets that the
 # first round resized, and the first round's router leftovers routed again.
 $(BANK)/eco_round.md5: $(BANK)/eco_repair.odb flow/eco_repair.tcl flow/eco_route.tcl flow/clock_units.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
-	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS))
+	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS) $(ECO_SETUP_SKEW) $(ECO_SKEW_MARGIN_PS))
 $(TOP)/eco_round.md5: $(TOP)/eco_repair.odb flow/eco_repair.tcl flow/eco_route.tcl flow/clock_units.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(TOP_SDC) FORCE
-	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS))
+	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS) $(ECO_SETUP_SKEW) $(ECO_SKEW_MARGIN_PS))
 
 %/eco_round.odb: %/eco_round.md5
 	ECO_ROUND=1 CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/eco_repair.tcl -log $*/eco_round_repair.log
 	ECO_ROUND=1 CORNERS="$(ROUTE_CORNERS)" THREADS=$(ROUTE_THREADS) ECO_ROUTE_LOG=$*/eco_round_route.log openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco_route.tcl -log $*/eco_round_route.log
 	scripts/route_violations.sh $*/eco_repair_drc.rpt $*/eco_round_drc.rpt || { mv $@ $*/eco_round_failed.odb; exit 1; }
+
+# A third round (ECO_ROUND = 2) on the second round's database, for a
+# bank whose second round left router leftovers or misses of its own.
+$(BANK)/eco_round2.md5: $(BANK)/eco_round.odb flow/eco_repair.tcl flow/eco_route.tcl flow/clock_units.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
+	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS) $(ECO_SETUP_SKEW) $(ECO_SKEW_MARGIN_PS))
+
+%/eco_round2.odb: %/eco_round2.md5
+	ECO_ROUND=2 CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/eco_repair.tcl -log $*/eco_round2_repair.log
+	ECO_ROUND=2 CORNERS="$(ROUTE_CORNERS)" THREADS=$(ROUTE_THREADS) ECO_ROUTE_LOG=$*/eco_round2_route.log openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco_route.tcl -log $*/eco_round2_route.log
+	scripts/route_violations.sh $*/eco_round_drc.rpt $*/eco_round2_drc.rpt || { mv $@ $*/eco_round2_failed.odb; exit 1; }
 
 # Rebuilds the top's routed database against the bank's current abstract,
 # for a top routed on an earlier one (flow/refresh_abstract.tcl). Run by hand,

@@ -7,10 +7,18 @@
 # resized, which it had estimated from placement, and the first round's
 # router leftovers lose their wires, with the nets of the cells beside them.
 source $::env(FLOW_DIR)/common.tcl
-set eco_round [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) eq "1"}]
-set eco_input [expr {$eco_round ? "eco_repair" : "eco"}]
-set eco_spef [expr {$eco_round ? "eco_repair" : "route"}]
-set eco_grt [expr {$eco_round ? "eco_round_grt" : "eco_grt"}]
+# Round N (ECO_ROUND = 2 and on) starts from round N-1's database
+# (eco_round, then eco_roundN) in the same way.
+set eco_round_number [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) ne "" ? $::env(ECO_ROUND) : 0}]
+set eco_round [expr {$eco_round_number > 0}]
+proc eco_round_name {number} {
+  return [expr {$number == 0 ? "eco_repair" : $number == 1 ? "eco_round" : "eco_round$number"}]
+}
+set eco_name [eco_round_name $eco_round_number]
+set eco_input [expr {$eco_round ? [eco_round_name [expr {$eco_round_number - 1}]] : "eco"}]
+set eco_spef [expr {$eco_round ? $eco_input : "route"}]
+set eco_grt [expr {$eco_round ? "${eco_name}_grt" : "eco_grt"}]
+set eco_prefix [expr {$eco_round_number >= 2 ? $eco_name : "eco"}]
 load_design $out/$eco_input.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -120,8 +128,8 @@ foreach item $slew_nets {
   lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
   set x [expr {($x / [llength $far] + $driver_x) / 2}]
   set y [expr {($y / [llength $far] + $driver_y) / 2}]
-  set buffer [odb::dbInst_create $block $buffer_master eco_slew_$slew_buffers]
-  set output [odb::dbNet_create $block eco_slew_net_$slew_buffers]
+  set buffer [odb::dbInst_create $block $buffer_master ${eco_prefix}_slew_$slew_buffers]
+  set output [odb::dbNet_create $block ${eco_prefix}_slew_net_$slew_buffers]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net
@@ -174,6 +182,216 @@ if {$clock_buffers} {
   puts "eco_repair: port budgets now count from [lsort [array names ::clock_arrival::chosen]]"
 }
 
+# Capture clock delay for setup (ECO_SETUP_SKEW = 1)
+# B29's misses at SS (-38.2 ps, 290 endpoints) were captured by registers
+# whose clock came early: the PLRU state on the ungated tree at 404 to 416 ps
+# took data launched from gated registers at 432 ps, while the paths that
+# the same registers launch had 137 ps or more, and their hold at FF 32 ps
+# or more. Each leaf with a failing register gets one cell in front of its
+# driver, or, where some of its registers have nothing to spare, the failing
+# registers that do move to a cell and a clock buffer of their own. The cell
+# then steps up from a BUFx4 through the hold buffers while the leaf still
+# fails at SS and its registers keep ECO_SKEW_MARGIN_PS of setup on their
+# outputs and of hold on their inputs at every corner; a step that breaks
+# either is taken back. Only the clock changes here, and every data net
+# keeps its extracted wires, so the figures of this step hold after routing.
+proc routed_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner $::corners {
+    set scope [expr {[llength $::corners] > 1 ? [list -corner $corner] : {}}]
+    read_spef {*}$scope $::out/$::eco_spef.spef
+  }
+}
+
+set skew_cells 0
+set skew_corner [lindex $corners 0]
+set path [lindex [find_timing_paths -path_delay max -corner $skew_corner -group_path_count 1] 0]
+if {[get_property $path slack] < 0 && $::env(ECO_SETUP_SKEW) eq "1"} {
+  if {![llength [info procs cb_walk]]} {
+    source $::env(FLOW_DIR)/clock_units.tcl
+  }
+  set skew_prefix [expr {$eco_round ? "${eco_name}_skew" : "eco_skew"}]
+  set skew_ladder {BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+  cb_walk
+
+  # Failing registers by leaf
+  set skew_failing [dict create]
+  foreach path [find_timing_paths -path_delay max -corner $skew_corner -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
+    set leaf [$clock_pin getNet]
+    if {$leaf eq "NULL" || ![dict exists $::cb_registers [$leaf getName]]} continue
+    dict lappend skew_failing [$leaf getName] $clock_pin
+  }
+
+  # What a group of registers on one clock can spare, less the margin: the
+  # worst setup slack of the paths that they launch and the worst hold slack
+  # of the paths that they capture, at every corner, leaving out paths
+  # within the group, which the delay moves at both ends. A PLRU state
+  # register's own hold path (its output back through the enable to its
+  # input) limited B29's leaves to about 38 ps at FF. Paths past the search's
+  # limits count with the slack of the last path found.
+  proc skew_spare {clock_pins} {
+    set members [dict create]
+    set data_pins {}
+    set sta_clock_pins {}
+    foreach clock_pin $clock_pins {
+      set sta_pin [cb_sta_pin $clock_pin]
+      lappend sta_clock_pins $sta_pin
+      dict set members [get_full_name [$sta_pin instance]] 1
+      foreach iterm [[$clock_pin getInst] getITerms] {
+        if {![$iterm isInputSignal] || $iterm eq $clock_pin || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+        lappend data_pins [cb_sta_pin $iterm]
+      }
+    }
+    set spare 1e3
+    foreach corner $::corners {
+      foreach {delay side} {min startpoint max endpoint} {
+        if {$delay eq "min"} {
+          set paths [find_timing_paths -path_delay min -corner $corner -to $data_pins -group_path_count 400 -endpoint_path_count 8]
+        } else {
+          set paths [find_timing_paths -path_delay max -corner $corner -from $sta_clock_pins -group_path_count 400 -endpoint_path_count 8]
+        }
+        set inside [dict create]
+        set last ""
+        foreach path $paths {
+          set slack [get_property $path slack]
+          set last $slack
+          set pin [get_property $path $side]
+          set name [get_full_name [$pin instance]]
+          if {![dict exists $members $name]} {
+            set spare [expr {min($spare, $slack)}]
+          } elseif {$delay eq "min"} {
+            dict lappend inside [get_full_name [get_property $path endpoint]] $slack
+          }
+        }
+        if {[llength $paths] >= 400} {
+          set spare [expr {min($spare, $last)}]
+        }
+        dict for {end slacks} $inside {
+          if {[llength $slacks] >= 8} {
+            set spare [expr {min($spare, [tcl::mathfunc::max {*}$slacks])}]
+          }
+        }
+      }
+    }
+    return [expr {$spare - $::env(ECO_SKEW_MARGIN_PS)}]
+  }
+  # Worst setup slack at the data inputs of the given registers
+  proc skew_need {clock_pins} {
+    set worst 1e3
+    foreach clock_pin $clock_pins {
+      foreach iterm [[$clock_pin getInst] getITerms] {
+        if {![$iterm isInputSignal] || $iterm eq $clock_pin || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+        set slack [get_property [cb_sta_pin $iterm] slack_max]
+        if {[string is double -strict $slack]} {
+          set worst [expr {min($worst, $slack)}]
+        }
+      }
+    }
+    return $worst
+  }
+
+  set first [[ord::get_db] findMaster [lindex $skew_ladder 0]]
+  set edits {}
+  dict for {name failing} $skew_failing {
+    set failing [lsort -unique $failing]
+    set registers [dict get $::cb_registers $name]
+    set net [$block findNet $name]
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    set pure [expr {![llength [dict get $::cb_children $name]] && ![llength [dict get $::cb_macros $name]]}]
+    set input [$driver findITerm A]
+    set leaf_spare [skew_spare $registers]
+    if {$pure && $input ne "NULL" && $leaf_spare >= 8.0} {
+      set count_before $::cb_count
+      cb_chain [$input getNet] [list $input] [list $first] $x $y $skew_prefix
+      lappend edits [list [$block findInst ${skew_prefix}_$count_before] $registers $failing]
+      continue
+    }
+    # The failing registers with something to spare get a delay cell and a
+    # clock buffer of their own, which adds about 35 ps at SS.
+    set loads {}
+    foreach iterm $failing {
+      if {[skew_spare [list $iterm]] >= 40.0} {
+        lappend loads $iterm
+      }
+    }
+    if {![llength $loads]} {
+      puts "eco_repair: leaf $name left as it is, [format %.1f $leaf_spare] ps to spare"
+      continue
+    }
+    set count_before $::cb_count
+    cb_chain $net $loads [list $first [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]] $x $y $skew_prefix
+    lappend edits [list [$block findInst ${skew_prefix}_$count_before] $loads $loads]
+  }
+  set skew_cells [llength $edits]
+  if {$skew_cells} {
+    routed_parasitics
+  }
+
+  # Steps up the ladder. A cell whose first step already breaks a margin is
+  # taken out with the clock buffer behind it.
+  set db [ord::get_db]
+  set removed 0
+  foreach edit $edits {
+    lassign $edit cell registers failing
+    if {[skew_spare $registers] < 0} {
+      set input [[$cell findITerm A] getNet]
+      set chain [list $cell]
+      set output [[$cell findITerm Y] getNet]
+      set next [lindex [lmap iterm [$output getITerms] {expr {[$iterm getInst] eq $cell ? [continue] : [$iterm getInst]}}] 0]
+      if {[string match ${skew_prefix}_* [$next getName]]} {
+        lappend chain $next
+        set output [[$next findITerm Y] getNet]
+      }
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ni $chain} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      foreach inst $chain {
+        set net [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      continue
+    }
+    set step 0
+    while {[skew_need $failing] < 0 && $step + 1 < [llength $skew_ladder]} {
+      set previous [$cell getMaster]
+      $cell swapMaster [$db findMaster [lindex $skew_ladder [expr {$step + 1}]]]
+      if {[skew_spare $registers] < 0} {
+        $cell swapMaster $previous
+        break
+      }
+      incr step
+    }
+    puts "eco_repair: [$cell getName] ([[$cell getMaster] getName]) for [llength $registers] registers,\
+      worst setup [format %.1f [skew_need $failing]] ps, [format %.1f [skew_spare $registers]] ps to spare"
+  }
+  if {$skew_cells} {
+    array unset ::clock_arrival::chosen
+    read_flow_sdc_again
+    routed_parasitics
+  }
+  puts "eco_repair: capture clock delay on [expr {[llength $edits] - $removed}] leaves or groups of registers,\
+    $removed taken out"
+  # A path end lasts only until the next search, so each slack is read at once.
+  foreach corner $corners {
+    set setup [get_property [lindex [find_timing_paths -path_delay max -corner $corner -group_path_count 1] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -path_delay min -corner $corner -group_path_count 1] 0] slack]
+    puts "eco_repair: after the capture clock delay, $corner setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
+  }
+}
+
 # Setup, only where it fails: cells on failing paths are sized up, and
 # gates swap pins, without new buffers and without moving other cells. After
 # the threshold-voltage ECO, B24's paths at SS missed by 41 ps, on wires
@@ -185,14 +403,28 @@ foreach corner $corners {
     set setup_failing 1
   }
 }
-if {$setup_failing && $::env(ECO_SETUP_SIZING) eq "1"} {
-  if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffering -skip_gate_cloning \
+# The sizer times the design on placement estimates and stops when they
+# meet its margin: B29's session read +1.3 ps after sizing and -38.2 ps once
+# routed. The extracted wires are read again after it, for the hold repair
+# and the figures. A second round at a margin raised by that gap (41.9 ps)
+# moved the extracted figure from -21.7 to -22.7 ps on B31's databases,
+# since the worst paths left are long wires that sizing does not shorten,
+# so there is one round. With ECO_SETUP_SIZING = buffer, the sizing also
+# buffers the failing paths' long nets, which the route then takes again.
+if {$setup_failing && $::env(ECO_SETUP_SIZING) in {1 buffer}} {
+  set buffering [expr {$::env(ECO_SETUP_SIZING) eq "buffer" ? {} : {-skip_buffering}}]
+  if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) {*}$buffering -skip_gate_cloning \
       -skip_buffer_removal -skip_last_gasp} message]} {
     puts "eco_repair: setup repair stopped: $message"
   }
   foreach corner $corners {
-    set path [lindex [find_timing_paths -path_delay max -corner $corner -group_path_count 1] 0]
-    puts "eco_repair: after sizing, $corner setup [format %.1f [get_property $path slack]] ps"
+    set sizing_slack [get_property [lindex [find_timing_paths -path_delay max -corner $corner -group_path_count 1] 0] slack]
+    puts "eco_repair: after sizing, $corner setup [format %.1f $sizing_slack] ps"
+  }
+  routed_parasitics
+  foreach corner $corners {
+    set sizing_slack [get_property [lindex [find_timing_paths -path_delay max -corner $corner -group_path_count 1] 0] slack]
+    puts "eco_repair: after sizing, on the extracted wires, $corner setup [format %.1f $sizing_slack] ps"
   }
 }
 
@@ -245,7 +477,7 @@ if {$hold_failing} {
     lassign [[$iterm getInst] getLocation] x y
     insert_buffer -buffer_cell [lindex $ladder 0] -load_pins $name \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name eco_hold_$delay_cells -net_name eco_hold_net_$delay_cells
+      -buffer_name ${eco_prefix}_hold_$delay_cells -net_name ${eco_prefix}_hold_net_$delay_cells
     # insert_buffer may add a number to the names given, so the new cell is
     # found as the driver of the endpoint's net.
     set cell_name [[[[$iterm getNet] getFirstOutput] getInst] getName]
@@ -390,7 +622,7 @@ puts "eco_repair: $rewired nets to route again, $neighbours of them on cells bes
 # lose the wires of their nets and of every net of a cell within 1 um of
 # one, so that the router takes them again from their guides.
 if {$eco_round} {
-  set report [open $out/eco_repair_drc.rpt]
+  set report [open $out/${eco_input}_drc.rpt]
   set leftovers [read $report]
   close $report
   set boxes {}
@@ -398,11 +630,11 @@ if {$eco_round} {
   # Each leftover is three lines: its type, its sources and its box.
   set entries [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n[^\n]*} $leftovers]
   if {[llength $entries] != [regexp -all {violation type:} $leftovers]} {
-    error "eco_repair: eco_repair_drc.rpt has entries of another form"
+    error "eco_repair: ${eco_input}_drc.rpt has entries of another form"
   }
   foreach entry $entries {
     if {![regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $entry -> x0 y0 x1 y1]} {
-      error "eco_repair: unparsed leftover in eco_repair_drc.rpt: $entry"
+      error "eco_repair: unparsed leftover in ${eco_input}_drc.rpt: $entry"
     }
     lappend boxes [lmap value [list [expr {$x0 - 1.0}] [expr {$y0 - 1.0}] [expr {$x1 + 1.0}] [expr {$y1 + 1.0}]] {ord::microns_to_dbu $value}]
     foreach name [regexp -all -inline {net:\S+} $entry] {

@@ -2,10 +2,10 @@
 # The router holds over 10 GB on the bank, so it runs without the repair
 # session's parasitics.
 source $::env(FLOW_DIR)/common.tcl
-# ECO_ROUND = 1: the repair stage's second round (flow/eco_repair.tcl)
-set eco_round [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) eq "1"}]
-set eco_name [expr {$eco_round ? "eco_round" : "eco_repair"}]
-load_design $out/[expr {$eco_round ? "eco_round_grt" : "eco_grt"}].odb
+# ECO_ROUND = 1 and on: the repair stage's further rounds (flow/eco_repair.tcl)
+set eco_round_number [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) ne "" ? $::env(ECO_ROUND) : 0}]
+set eco_name [expr {$eco_round_number == 0 ? "eco_repair" : $eco_round_number == 1 ? "eco_round" : "eco_round$eco_round_number"}]
+load_design $out/[expr {$eco_round_number == 0 ? "eco_grt" : "${eco_name}_grt"}].odb
 set top_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
