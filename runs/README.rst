@@ -100,6 +100,8 @@ B27   l2c_bank   eco       651134f -56.2     —           9.2    0         62  
 B28   l2c_bank   eco       651134f -70.0     —           9.6    0         183    34,269       mouths kept free 3 um wider; dropped
 B29   l2c_bank   final     651134f -38.2     —           6.3    0         0      34,269       B26 through the repair's second round
 B29   l2c_bank   sign-off  651134f -38.2     —           6.3    0         0      34,269       FAIL, 25 passed; routing, drc, LVS clean
+B32   l2c_bank   eco       651134f -25.3     —           -1.7   0         4      34,269       capture clock delay in the second round
+B32   l2c_bank   sign-off  651134f -25.3     —           -1.7   0         4      34,269       FAIL, 25 passed; 16 setup misses left
 T24   l2c        tree      e846a0a -138.6    -27,644     -16.3  —         —      181,167      clock structure on B18's views
 T24   l2c        global    e846a0a -81.3     —           -32.8  0         —      181,167      port registers in the spine
 T25   l2c        tree      e846a0a -65.6     -25,573     -9.7   —         —      181,167      north and south port logic in strips
