@@ -128,6 +128,8 @@ T31   l2c        eco       e846a0a -77.3     —           -19.8  0         45  
 T32   l2c        global    e846a0a -49.3     —           -34.1  0         —      181,167      double spacing on the structure
 T32   l2c        eco       e846a0a -62.7     —           -11.9  0         0      181,167      10 passes, no violation
 T32   l2c        sign-off  e846a0a -62.7     —           -11.9  0         0      181,167      FAIL, 24 passed; port skew, clock slew pass
+T33   l2c        eco       e846a0a -31.6     —           -5.7   0         0      181,167      repair stage on T32, no routed balance
+T33   l2c        sign-off  e846a0a -31.6     —           -4.7   0         0      181,167      slew passes; port skew 57.0 ps at SS
 ===== ========== ========= ======= ========= =========== ====== ========= ====== ============ ======================================
 
 Area is the core area of the level; the bank's cells, taps and macros fill

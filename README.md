@@ -149,8 +149,14 @@ Closed in T29 (sign-off record `runs/signoff_T29.txt`):
 Open (each with a row in `signoff/pending`; causes and figures in
 `runs/closure.rst`):
 - Bank setup: -38.2 ps at SS on 290 endpoints (B29; B26 -44.4, B24
-  -67.6). The repair stage's second round sized on the first round's
-  routed wires and reached +1.3 ps in its session, but -38.2 ps routed.
+  -67.6). Most misses were captured by registers whose clock came early.
+  The repair stage now delays such captures (`ECO_SETUP_SKEW`, 3b736c7):
+  in B32 setup at SS came to -25.3 ps on 16 endpoints (`sweep_set` to
+  data SRAM 3's address, a capture at an SRAM pin), but its route left 4
+  violations at data SRAM 3's corner and two scan-hold misses of -1.7 ps
+  at FF, so B29 stays the bank of record. The sizer times on placement
+  estimates (+10.2 ps against -21.7 ps on the extracted wires), so the
+  stage now reads the extracted wires again after it.
 - Bank utilization and the die-area goal: three floorplans at 54% left
   global overflow (`runs/outline.rst`).
 - Top timing: setup -62.7 ps at SS on a path inside the top (drop_id to
@@ -160,7 +166,12 @@ Open (each with a row in `signoff/pending`; causes and figures in
   structure, the spine's taps come 10.6 ps and the strips' 56 ps before
   their estimate (T30: 51 ps late and 15 to 21 ps early), so the rows
   still differ by about 45 ps. Next: an estimate of the spaced wires'
-  capacitance per row in the structure's balance. The repair
+  capacitance per row in the structure's balance. The repair stage on
+  T32 (T33: slew buffers, capture clock delay, hold cells, no routed
+  balance) routed clean and reached setup -31.6 ps, hold -4.7 ps and no
+  slew miss, but its capture clock delay moved 9 port registers to
+  57.0 ps from the mean; it needs a bound for port registers before the
+  top takes it. Earlier, the repair
   stage now balances the routed clock, sizes for setup, reads the port
   budgets again and adds setup-guarded delay cells; on T29's ECO database
   it reached setup -19.7 ps, hold -15.4 ps at FF and 57.4 ps of spread in
@@ -169,7 +180,7 @@ Open (each with a row in `signoff/pending`; causes and figures in
   (142 fF on one 7 um connection; the detailed router's detours, not the
   global route's). The top's final database stays on the
   threshold-voltage ECO.
-- Top slew: 57 pins over 320 ps at SS (T32, without the repair stage; T30 77).
+- Top slew: 57 pins over 320 ps at SS (T32, without the repair stage; T30 77); the repair stage cleared them in T33 (above).
 - Levels: no bank run has passed, so the top's levels check stays open.
 - Flat timing (T29 with B24): setup -67.6 ps at SS is B24's own worst
   path inside a bank, and hold -41.4 ps is T29's miss at a scan input of the writeback entries.
