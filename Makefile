@@ -39,6 +39,9 @@ export ECO_HOLD_SETUP_GUARD_PS := 40
 # and the margin that it keeps on the delayed registers' launches and hold.
 export ECO_SETUP_SKEW :=
 export ECO_SKEW_MARGIN_PS := 10
+# The capture clock delay's bound for port registers: their distance from
+# the registers' mean arrival, the port skew limit of 5% of the period.
+export ECO_PORT_SKEW_PS :=
 ROUTE_CORNERS := SS FF
 PYTHON := $(or $(PYTHON_EXE),python3)
 
@@ -218,12 +221,15 @@ $(TOP)/%: export HOLD_DELAY_CELLS := 1
 # 63.6 ps at TT), since the global route's estimate does not match the top's
 # routed clock (below).
 $(TOP)/%: export CLOCK_BALANCE := split
-# The top's clock is balanced again on the routed database (flow/eco_repair.tcl):
-# T27's registers spread from 40 ps (2% to 98%) at the tree stage to 130 ps
-# after routing, and the global route's estimate missed the routed arrivals
-# by -63 to +33 ps per leaf, by region.
-$(TOP)/%: export ECO_CLOCK_BALANCE := 1
+# The top's clock is not balanced again on the routed database: the routed
+# balance's cells in the port strips broke T28's and T29r's repair stage,
+# and T33's repair stage without it routed clean with no slew miss.
+# T33's capture clock delay moved 9 port registers to 57.0 ps from the mean
+# at SS, so at the top it keeps port registers within the port skew limit.
+$(TOP)/%: export ECO_CLOCK_BALANCE :=
 $(TOP)/%: export ECO_REWIRE_NEIGHBOURS := 1
+$(TOP)/%: export ECO_SETUP_SKEW := 1
+$(TOP)/%: export ECO_PORT_SKEW_PS := 50
 
 bank: $(BANK)/final.gds $(BANK)/place.png $(BANK)/final.png $(BANK)/final_gds.png $(BANK_VIEWS)
 top: $(TOP)/final.gds $(TOP)/place.png $(TOP)/final.png $(TOP)/final_gds.png
@@ -358,9 +364,9 @@ $(TOP)/eco.md5: $(TOP)/route.odb flow/extract.tcl flow/eco.tcl $(OPENROAD_COMMON
 # Slew, capacitance, setup and hold repair on the routed database, with the
 # touched nets routed again. It reads the SPEF that the ECO's recipe extracts.
 $(BANK)/eco_repair.md5: $(BANK)/eco.odb flow/eco_repair.tcl flow/eco_route.tcl flow/clock_units.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
-	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS) $(ECO_SETUP_SKEW) $(ECO_SKEW_MARGIN_PS))
+	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS) $(ECO_SETUP_SKEW) $(ECO_SKEW_MARGIN_PS) $(ECO_PORT_SKEW_PS))
 $(TOP)/eco_repair.md5: $(TOP)/eco.odb flow/eco_repair.tcl flow/eco_route.tcl flow/clock_units.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(TOP_SDC) FORCE
-	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS) $(ECO_SETUP_SKEW) $(ECO_SKEW_MARGIN_PS))
+	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS) $(ECO_SETUP_SKEW) $(ECO_SKEW_MARGIN_PS) $(ECO_PORT_SKEW_PS))
 
 # The repair may leave no more router violations than the routed database
 # had. A database that leaves more is kept aside for a look, since make keeps
@@ -374,9 +380,9 @@ $(TOP)/eco_repair.md5: $(TOP)/eco.odb flow/eco_repair.tcl flow/eco_route.tcl flo
 # and extracted database: sizing on the routed wires of the nets that the
 # first round resized, and the first round's router leftovers routed again.
 $(BANK)/eco_round.md5: $(BANK)/eco_repair.odb flow/eco_repair.tcl flow/eco_route.tcl flow/clock_units.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
-	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS) $(ECO_SETUP_SKEW) $(ECO_SKEW_MARGIN_PS))
+	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS) $(ECO_SETUP_SKEW) $(ECO_SKEW_MARGIN_PS) $(ECO_PORT_SKEW_PS))
 $(TOP)/eco_round.md5: $(TOP)/eco_repair.odb flow/eco_repair.tcl flow/eco_route.tcl flow/clock_units.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(TOP_SDC) FORCE
-	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS) $(ECO_SETUP_SKEW) $(ECO_SKEW_MARGIN_PS))
+	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS) $(ECO_SETUP_SKEW) $(ECO_SKEW_MARGIN_PS) $(ECO_PORT_SKEW_PS))
 
 %/eco_round.odb: %/eco_round.md5
 	ECO_ROUND=1 CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/eco_repair.tcl -log $*/eco_round_repair.log
@@ -386,7 +392,7 @@ $(TOP)/eco_round.md5: $(TOP)/eco_repair.odb flow/eco_repair.tcl flow/eco_route.t
 # A third round (ECO_ROUND = 2) on the second round's database, for a
 # bank whose second round left router leftovers or misses of its own.
 $(BANK)/eco_round2.md5: $(BANK)/eco_round.odb flow/eco_repair.tcl flow/eco_route.tcl flow/clock_units.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
-	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS) $(ECO_SETUP_SKEW) $(ECO_SKEW_MARGIN_PS))
+	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS) $(ECO_SETUP_SKEW) $(ECO_SKEW_MARGIN_PS) $(ECO_PORT_SKEW_PS))
 
 %/eco_round2.odb: %/eco_round2.md5
 	ECO_ROUND=2 CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/eco_repair.tcl -log $*/eco_round2_repair.log
@@ -406,16 +412,19 @@ $(TOP)/refresh.log: FORCE
 # The final database comes from the threshold-voltage ECO (eco) or from the
 # repair stage (eco_repair). The bank takes the repair stage, which now
 # buffers only the nets over the slew figure and repairs hold only where it
-# fails (runs/eco.rst). The top stays on the ECO: after T28's repair stage
-# (128 slew buffers, 38 clock balance cells, a delay cell in front of each
-# of the 1,000 hold endpoints that hold repair left, without regard to their
-# setup, and 10,831 nets routed again) setup at SS fell from +1.2 to
-# -523.1 ps (runs/closure.rst).
+# fails (runs/eco.rst). The top stayed on the ECO up to T32: after T28's
+# repair stage (128 slew buffers, 38 clock balance cells, a delay cell in
+# front of each of the 1,000 hold endpoints that hold repair left, without
+# regard to their setup, and 10,831 nets routed again) setup at SS fell from
+# +1.2 to -523.1 ps (runs/closure.rst).
 # The bank takes the repair stage's second round (eco_round): on B26's
 # databases it took setup at SS from -44.4 to -38.2 ps and the first
 # round's 5 router leftovers to none (B29, runs/closure.rst).
+# The top takes the repair stage since T33, which left no slew miss and
+# took setup at SS from -62.7 to -31.6 ps and hold from -11.9 to -4.7 ps
+# (runs/closure.rst).
 BANK_FINAL_SOURCE ?= eco_round
-TOP_FINAL_SOURCE ?= eco
+TOP_FINAL_SOURCE ?= eco_repair
 $(BANK)/%: export FINAL_SOURCE := $(BANK_FINAL_SOURCE)
 $(TOP)/%: export FINAL_SOURCE := $(TOP_FINAL_SOURCE)
 $(BANK)/final.md5: $(BANK)/$(BANK_FINAL_SOURCE).odb flow/final.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE

@@ -214,6 +214,46 @@ if {[get_property $path slack] < 0 && $::env(ECO_SETUP_SKEW) eq "1"} {
   set skew_ladder {BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
   cb_walk
 
+  # Port registers keep their clock within ECO_PORT_SKEW_PS of the mean
+  # arrival of the registers at every corner, less the margin, since the
+  # port budgets count from that mean. T33's step delayed 9 of the top's port
+  # registers (u_regs.drop_id_q[0] among them) to 57.0 ps from the mean at
+  # SS. The registers on port paths are found as the tree stage finds them
+  # (flow/cts_ports.tcl), and the mean is read once before the step: the
+  # step moves a few hundred of the top's registers by tens of picoseconds,
+  # which moves the mean by well under the margin.
+  set ::skew_port_registers [dict create]
+  if {[info exists ::env(ECO_PORT_SKEW_PS)] && $::env(ECO_PORT_SKEW_PS) ne ""} {
+    if {![llength [info procs register_mean_arrival]]} {
+      source scripts/clock_report.tcl
+    }
+    set data_inputs {}
+    foreach port [all_inputs -no_clocks] {
+      if {![string match scan_* [get_full_name $port]]} {
+        lappend data_inputs $port
+      }
+    }
+    set data_outputs {}
+    foreach port [all_outputs] {
+      if {![string match scan_* [get_full_name $port]]} {
+        lappend data_outputs $port
+      }
+    }
+    foreach cell [concat [get_fanout -from $data_inputs -flat -only_cells -endpoints_only] \
+      [get_fanin -to $data_outputs -flat -only_cells -startpoints_only]] {
+      set inst [sta::sta_to_db_inst $cell]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]] || [$inst findITerm CLK] eq "NULL"} continue
+      dict set ::skew_port_registers [$inst getName] 1
+    }
+    set ::skew_port_mean [dict create]
+    foreach corner $corners {
+      dict set ::skew_port_mean $corner [register_mean_arrival $corner]
+    }
+    puts "eco_repair: [dict size $::skew_port_registers] port registers kept within\
+      $::env(ECO_PORT_SKEW_PS) ps of the mean arrival ([join [lmap {c m} $::skew_port_mean {format "%s %.1f ps" $c $m}] {, }])"
+  }
+
   # Failing registers by leaf
   set skew_failing [dict create]
   foreach path [find_timing_paths -path_delay max -corner $skew_corner -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
@@ -277,6 +317,16 @@ if {[get_property $path slack] < 0 && $::env(ECO_SETUP_SKEW) eq "1"} {
             set spare [expr {min($spare, [tcl::mathfunc::max {*}$slacks])}]
           }
         }
+      }
+    }
+    # A port register can move only as far as the port skew leaves it.
+    foreach clock_pin $clock_pins {
+      if {![dict exists $::skew_port_registers [[$clock_pin getInst] getName]]} continue
+      set sta_pin [cb_sta_pin $clock_pin]
+      foreach corner $::corners {
+        set arrival [expr {[clock_pin_arrival $sta_pin $corner] * 1e12}]
+        set room [expr {$::env(ECO_PORT_SKEW_PS) - ($arrival - [dict get $::skew_port_mean $corner])}]
+        set spare [expr {min($spare, $room)}]
       }
     }
     return [expr {$spare - $::env(ECO_SKEW_MARGIN_PS)}]
