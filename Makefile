@@ -458,7 +458,11 @@ cell_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # Bank views for the top, one corner per session
 # The top is built on the routed bank's views. CI's early run of the top
 # builds them from the placed bank instead (BANK_VIEW_SOURCE=place), and the
-# bank after its clock tree can stand in while it routes (BANK_VIEW_SOURCE=cts).
+# bank after its clock tree can stand in while it routes (BANK_VIEW_SOURCE=cts),
+# though its clock insertion came out 60 ps under the routed bank's (B34:
+# 389.6 against 449.7 ps at SS). The routed bank after its threshold-voltage ECO
+# (BANK_VIEW_SOURCE=eco, with the route's parasitics) can stand in while
+# its repair stage runs.
 BANK_VIEW_SOURCE ?= final
 $(BANK)/views.md5: $(BANK)/$(BANK_VIEW_SOURCE).odb flow/abstract.tcl $(BANK_SDC) $(OPENROAD_COMMON) FORCE
 	$(call stamp,$(BANK_VIEW_SOURCE))

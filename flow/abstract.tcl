@@ -9,16 +9,21 @@ load_design $out/$::env(VIEW_SOURCE).odb
 # clock tree (cts) has the tree with estimated wires, and the final one has
 # the tree with extracted parasitics.
 set ::timing_view 1
+# A routed stage's view reads that stage's extracted parasitics, so the top
+# can start its tree on the routed bank while the bank's repair stage runs.
+# The threshold-voltage ECO keeps the routed wires.
 set ::clock_tree_built [expr {$::env(VIEW_SOURCE) ne "place"}]
-if {$::env(VIEW_SOURCE) eq "final"} {
-  read_spef $out/final.spef
+set view_spef [dict create final final eco route eco_repair eco_repair eco_round eco_round]
+set routed [dict exists $view_spef $::env(VIEW_SOURCE)]
+if {$routed} {
+  read_spef $out/[dict get $view_spef $::env(VIEW_SOURCE)].spef
 }
 read_sdc $::env(SDC_FUNC)
 unset_timing_derate
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-if {$::env(VIEW_SOURCE) ne "final"} {
+if {!$routed} {
   estimate_parasitics -placement
 }
 # The hand-off writes its views into a folder of its own (VIEW_DIR).
