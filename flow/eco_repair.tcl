@@ -18,7 +18,9 @@ set eco_name [eco_round_name $eco_round_number]
 set eco_input [expr {$eco_round ? [eco_round_name [expr {$eco_round_number - 1}]] : "eco"}]
 set eco_spef [expr {$eco_round ? $eco_input : "route"}]
 set eco_grt [expr {$eco_round ? "${eco_name}_grt" : "eco_grt"}]
-set eco_prefix [expr {$eco_round_number >= 2 ? $eco_name : "eco"}]
+# New cells take the round's name: B34's second round stopped when its first
+# slew buffer took the first round's name (eco_slew_0).
+set eco_prefix [expr {$eco_round ? $eco_name : "eco"}]
 load_design $out/$eco_input.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
