@@ -97,7 +97,7 @@ Closed:
   its failure case, the router-violation check of the repair stage with its
   failure cases, and the top's supply feed points.
 - CI passed in clean clones of 84dcc14, ba31ad6, aa0d5b7, c49d171, eb025f8,
-  081aa09, 85e74c4 and dde35b4 (`make ci`, about 13 minutes with this round's flow).
+  081aa09, 85e74c4, dde35b4, 3b736c7 and a952a9f (`make ci`, about 13 minutes with this round's flow).
 
 Closed in B29 (sign-off record `runs/signoff_B29.txt`):
 - Bank routing: no router violation, and drc and LVS clean. The repair
@@ -157,6 +157,18 @@ Open (each with a row in `signoff/pending`; causes and figures in
   at FF, so B29 stays the bank of record. The sizer times on placement
   estimates (+10.2 ps against -21.7 ps on the extracted wires), so the
   stage now reads the extracted wires again after it.
+- Bank rebuilt from an empty build folder (B34, `runs/signoff_B34.txt`):
+  `make bank` ran through on the committed flow once the repair stage's
+  second round named its cells after the round (64d5a57). It ends
+  SIGNOFF FAIL with 22 checks passed: setup -45.1 ps at SS on 200
+  endpoints (B29's path, alloc_line through a hold cell to the PLRU
+  state), 2 pins at 320.5 ps of slew, and 2 router leftovers with one LVS
+  short at data SRAM 3's corner. B29 stays the bank of record.
+- Top rebuilt on B34 (T34): placed, tree and route on B34's views, no
+  router violation; its ECO stages (the repair stage as the final source,
+  with the capture clock delay bounded to 50 ps from the mean for port
+  registers, a952a9f) had not ended at this landing, so T34 has no
+  sign-off and T32 stays the top of record.
 - Bank utilization and the die-area goal: three floorplans at 54% left
   global overflow (`runs/outline.rst`).
 - Top timing: setup -62.7 ps at SS on a path inside the top (drop_id to
