@@ -133,7 +133,8 @@ T33   l2c        sign-off  e846a0a -31.6     —           -4.7   0         0   
 B34   l2c_bank   final     651134f -45.1     —           2.1    0         2      34,269       make bank from empty build; second round
 B34   l2c_bank   sign-off  651134f -45.1     —           2.1    0         2      34,269       FAIL, 22 passed; slew 2 pins, LVS 1 short
 T34   l2c        global    e846a0a 0.0       —           -40.6  0         —      181,167      on B34's routed views (Vt ECO)
-T34   l2c        detailed  e846a0a —         —           —      0         0      181,167      no violation; ECO stages still running
+T34   l2c        detailed  e846a0a —         —           —      0         0      181,167      no violation
+T34   l2c        final     e846a0a -70.3     —           -8.6   0         0      181,167      repair stage, port bound; no sign-off run
 ===== ========== ========= ======= ========= =========== ====== ========= ====== ============ ======================================
 
 Area is the core area of the level; the bank's cells, taps and macros fill

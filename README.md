@@ -165,10 +165,10 @@ Open (each with a row in `signoff/pending`; causes and figures in
   state), 2 pins at 320.5 ps of slew, and 2 router leftovers with one LVS
   short at data SRAM 3's corner. B29 stays the bank of record.
 - Top rebuilt on B34 (T34): placed, tree and route on B34's views, no
-  router violation; its ECO stages (the repair stage as the final source,
-  with the capture clock delay bounded to 50 ps from the mean for port
-  registers, a952a9f) had not ended at this landing, so T34 has no
-  sign-off and T32 stays the top of record.
+  router violation. Its repair stage (the final source, with the capture
+  clock delay bounded to 50 ps from the mean for port registers, a952a9f)
+  routed clean, with flow figures of setup -70.3 ps at SS, hold -8.6 ps
+  and 2 slew pins. It has no sign-off run, and T32 stays the top of record.
 - Bank utilization and the die-area goal: three floorplans at 54% left
   global overflow (`runs/outline.rst`).
 - Top timing: setup -62.7 ps at SS on a path inside the top (drop_id to
