@@ -30,6 +30,11 @@ if {![info exists ::timing_view]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
 }
 
+# Slew
+# The kit's cells allow 320 ps, and the SRAMs' views set no limit of their
+# own, so this one covers their address, data and enable pins too.
+set_max_transition 320 [current_design]
+
 # Port budgets
 source constraints/l2c_bank_budget.tcl
 source /opt/signoff/sdc.tcl

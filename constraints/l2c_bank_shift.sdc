@@ -21,6 +21,11 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 
+# Slew
+# The kit's cells allow 320 ps, and the SRAMs' views set no limit of their
+# own, so this one covers their address, data and enable pins too.
+set_max_transition 320 [current_design]
+
 # Port budgets
 # scan_en is timed here like any other input, so that its own network and
 # the capture paths behind it are checked at the shift clock.

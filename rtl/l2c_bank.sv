@@ -71,6 +71,11 @@ module l2c_bank #(
     logic                     head_valid;
     logic [COMMAND_WIDTH-1:0] head_command;
     logic                     head_pop;
+    logic                     other_valid;
+    logic [COMMAND_WIDTH-1:0] other_command;
+    logic                     other_pop;
+    logic [REQ_QUEUE_DEPTH-1:0][7:0] entry_key;
+    logic [REQ_QUEUE_DEPTH-1:0]      entry_held;
 
     // SRAM ports
     logic [7:0]               data_enable;
@@ -197,19 +202,27 @@ module l2c_bank #(
     assign writeback_open = wb_pending_q || write_accepted_q;
 
     l2c_bank_queue #(
-        .DEPTH (REQ_QUEUE_DEPTH),
-        .WIDTH (COMMAND_WIDTH)
+        .DEPTH   (REQ_QUEUE_DEPTH),
+        .WIDTH   (COMMAND_WIDTH),
+        .SET_LSB (147)
     ) u_queue (
-        .clk        (clk),
-        .reset_n    (reset_n),
-        .push       (cmd_valid),
-        .push_data  ({cmd_op, cmd_core, cmd_tag, cmd_line, cmd_beat, cmd_half, cmd_mask, cmd_data}),
-        .pop        (head_pop),
-        .head_valid (head_valid),
-        .head_data  (head_command)
+        .clk         (clk),
+        .reset_n     (reset_n),
+        .push        (cmd_valid),
+        .push_data   ({cmd_op, cmd_core, cmd_tag, cmd_line, cmd_beat, cmd_half, cmd_mask, cmd_data}),
+        .pop_head    (head_pop),
+        .pop_other   (other_pop),
+        .head_valid  (head_valid),
+        .head_data   (head_command),
+        .other_valid (other_valid),
+        .other_data  (other_command),
+        .entry_key   (entry_key),
+        .entry_held  (entry_held)
     );
 
-    l2c_bank_pipeline u_pipeline (
+    l2c_bank_pipeline #(
+        .QUEUE_DEPTH (REQ_QUEUE_DEPTH)
+    ) u_pipeline (
         .clk                  (clk),
         .reset_n              (reset_n),
         .reset_out_n          (reset_out_n),
@@ -224,6 +237,18 @@ module l2c_bank #(
         .head_mask            (head_command[143:128]),
         .head_data            (head_command[127:0]),
         .head_pop             (head_pop),
+        .other_valid          (other_valid),
+        .other_op             (other_command[188:187]),
+        .other_core           (other_command[186:184]),
+        .other_tag            (other_command[183:178]),
+        .other_line           (other_command[177:147]),
+        .other_beat           (other_command[146:145]),
+        .other_half           (other_command[144]),
+        .other_mask           (other_command[143:128]),
+        .other_data           (other_command[127:0]),
+        .other_pop            (other_pop),
+        .entry_key            (entry_key),
+        .entry_held           (entry_held),
         .cmd_credit           (cmd_credit),
         .data_enable          (data_enable),
         .data_write           (data_write),

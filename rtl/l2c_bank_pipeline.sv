@@ -6,13 +6,15 @@
 // decodes it into the fill register, builds store merges and tag updates,
 // and allocates miss registers. A any_lookup reserves the slot three edges later
 // for its own write, and a load also the three slots of its beats 1 to 3.
-module l2c_bank_pipeline (
+module l2c_bank_pipeline #(
+    parameter int QUEUE_DEPTH = 8
+) (
     input  logic          clk,
     input  logic          reset_n,
     input  logic          reset_out_n,
     output logic          init_done,
 
-    // Command queue head
+    // Command queue
     input  logic          head_valid,
     input  logic [1:0]    head_op,
     input  logic [2:0]    head_core,
@@ -23,6 +25,18 @@ module l2c_bank_pipeline (
     input  logic [127:0]  head_data,
     input  logic [15:0]   head_mask,
     output logic          head_pop,
+    input  logic          other_valid,
+    input  logic [1:0]    other_op,
+    input  logic [2:0]    other_core,
+    input  logic [5:0]    other_tag,
+    input  logic [30:0]   other_line,
+    input  logic [1:0]    other_beat,
+    input  logic          other_half,
+    input  logic [127:0]  other_data,
+    input  logic [15:0]   other_mask,
+    output logic          other_pop,
+    input  logic [QUEUE_DEPTH-1:0][7:0] entry_key,
+    output logic [QUEUE_DEPTH-1:0]      entry_held,
     output logic          cmd_credit,
 
     // SRAMs
@@ -155,7 +169,7 @@ module l2c_bank_pipeline (
     localparam logic [3:0] ISSUE_REPLAY = 4'd6;
     localparam logic [3:0] ISSUE_ACK = 4'd7;
     localparam logic [3:0] ISSUE_SWEEP = 4'd8;
-    localparam logic [3:0] ISSUE_HEAD = 4'd9;
+    localparam logic [3:0] ISSUE_QUEUE = 4'd9;
 
     localparam logic [1:0] FLUSH_IDLE = 2'd0;
     localparam logic [1:0] FLUSH_LOOKUP = 2'd1;
@@ -185,14 +199,31 @@ module l2c_bank_pipeline (
     logic         sweep_wants;
     logic         head_wants;
     logic         head_may_miss;
-    logic         head_miss_room;
+    logic         other_wants;
+    logic         other_may_miss;
+    logic         queue_wants;
+    logic         take_other;
+    logic         miss_room;
     logic [1:0]   free_misses;
     logic [1:0]   pending_misses;
     logic         replay_hazard;
     logic         sweep_hazard;
     logic         head_hazard;
+    logic         other_hazard;
     logic [5:0]   replay_set;
     logic [5:0]   head_set;
+    logic [5:0]   other_set;
+
+    // Command taken from the queue
+    logic [1:0]   queue_op;
+    logic [2:0]   queue_core;
+    logic [5:0]   queue_tag;
+    logic [30:0]  queue_line;
+    logic [1:0]   queue_beat;
+    logic         queue_half;
+    logic [127:0] queue_data;
+    logic [15:0]  queue_mask;
+    logic [5:0]   queue_set;
 
     // Load in progress
     logic         beat_active;
@@ -368,6 +399,7 @@ module l2c_bank_pipeline (
 
     assign replay_set = replay_line[5:0];
     assign head_set = head_line[5:0];
+    assign other_set = other_line[5:0];
 
     // Set interlock: an older any_lookup between its any_lookup and its write, a
     // miss outstanding, the flush in progress or the set being swept.
@@ -388,17 +420,58 @@ module l2c_bank_pipeline (
                       || (sweep_lock && sweep_set == head_set)
                       || (miss_valid[0] && miss_set[5:0] == head_set)
                       || (miss_valid[1] && miss_set[11:6] == head_set);
+    assign other_hazard = (lookup_valid && lookup_guard && lookup_line[5:0] == other_set)
+                       || (select_valid && select_guard && select_line[5:0] == other_set)
+                       || (sweep_lock && sweep_set == other_set)
+                       || (miss_valid[0] && miss_set[5:0] == other_set)
+                       || (miss_valid[1] && miss_set[11:6] == other_set);
 
     // A load or store issues only while a miss register is sure to be free for it.
     assign free_misses = {1'b0, !miss_valid[0]} + {1'b0, !miss_valid[1]};
     assign pending_misses = {1'b0, lookup_valid && lookup_may_miss} + {1'b0, select_valid && select_may_miss};
+    assign miss_room = free_misses > pending_misses;
     assign head_may_miss = head_op == OP_LOAD || head_op == OP_STORE;
-    assign head_miss_room = free_misses > pending_misses;
+    assign other_may_miss = other_op == OP_LOAD || other_op == OP_STORE;
+
+    // Entries the queue may offer on the next edge
+    always_comb begin
+        for (int index = 0; index < QUEUE_DEPTH; index++) begin
+            entry_held[index] = (lookup_valid && lookup_guard && lookup_line[5:0] == entry_key[index][5:0])
+                             || (select_valid && select_guard && select_line[5:0] == entry_key[index][5:0])
+                             || (sweep_lock && sweep_set == entry_key[index][5:0])
+                             || (miss_valid[0] && miss_set[5:0] == entry_key[index][5:0])
+                             || (miss_valid[1] && miss_set[11:6] == entry_key[index][5:0])
+                             || (!miss_room && (entry_key[index][7:6] == OP_LOAD || entry_key[index][7:6] == OP_STORE));
+        end
+    end
 
     assign replay_wants = replay_valid && !replay_hazard;
     assign ack_wants = flush_phase == FLUSH_WAIT && !wb_pending && !mreq_write_busy;
     assign sweep_wants = sweep_active && sweep_phase == SWEEP_ISSUE && !sweep_stop && !sweep_hazard;
-    assign head_wants = head_valid && !flush_active && !head_hazard && (!head_may_miss || head_miss_room);
+    assign head_wants = head_valid && !flush_active && !head_hazard && (!head_may_miss || miss_room);
+    assign other_wants = other_valid && !flush_active && !other_hazard && (!other_may_miss || miss_room);
+
+    // The queue's other command is taken only after the head was held on the
+    // last edge. Deciding a cycle ahead keeps the hazard compare off the SRAM
+    // address, at the cost of one idle cycle when the head is freed.
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            take_other <= 1'b0;
+        end else begin
+            take_other <= head_valid && !head_wants;
+        end
+    end
+
+    assign queue_wants = take_other ? other_wants : head_wants;
+    assign queue_op = take_other ? other_op : head_op;
+    assign queue_core = take_other ? other_core : head_core;
+    assign queue_tag = take_other ? other_tag : head_tag;
+    assign queue_line = take_other ? other_line : head_line;
+    assign queue_beat = take_other ? other_beat : head_beat;
+    assign queue_half = take_other ? other_half : head_half;
+    assign queue_data = take_other ? other_data : head_data;
+    assign queue_mask = take_other ? other_mask : head_mask;
+    assign queue_set = queue_line[5:0];
 
     assign beat_issue = beat_active && (beat_next == 2'd1 || beat_alive);
 
@@ -429,30 +502,31 @@ module l2c_bank_pipeline (
             issue = ISSUE_ACK;
         end else if (sweep_wants) begin
             issue = ISSUE_SWEEP;
-        end else if (head_wants) begin
-            if (head_op != OP_LOAD || load_slots_open) begin
-                issue = ISSUE_HEAD;
+        end else if (queue_wants) begin
+            if (queue_op != OP_LOAD || load_slots_open) begin
+                issue = ISSUE_QUEUE;
             end
         end
     end
 
-    assign head_pop = issue == ISSUE_HEAD;
+    assign head_pop = issue == ISSUE_QUEUE && !take_other;
+    assign other_pop = issue == ISSUE_QUEUE && take_other;
     assign replay_issue = issue == ISSUE_REPLAY;
     assign row_issue = issue == ISSUE_ROW;
-    assign issue_lookup = (issue == ISSUE_REPLAY) || (issue == ISSUE_HEAD && head_op != OP_RESERVED);
-    assign issue_load = (issue == ISSUE_REPLAY && !replay_store) || (issue == ISSUE_HEAD && head_op == OP_LOAD);
+    assign issue_lookup = (issue == ISSUE_REPLAY) || (issue == ISSUE_QUEUE && queue_op != OP_RESERVED);
+    assign issue_load = (issue == ISSUE_REPLAY && !replay_store) || (issue == ISSUE_QUEUE && queue_op == OP_LOAD);
     assign issue_pipe = issue == ISSUE_BEAT
                      || issue == ISSUE_ROW
                      || issue == ISSUE_REPLAY
                      || issue == ISSUE_ACK
                      || issue == ISSUE_SWEEP
-                     || issue == ISSUE_HEAD;
+                     || issue == ISSUE_QUEUE;
 
     always_ff @(posedge clk) begin
         if (!reset_out_n) begin
             cmd_credit <= 1'b0;
         end else begin
-            cmd_credit <= head_pop;
+            cmd_credit <= issue == ISSUE_QUEUE;
         end
     end
 
@@ -497,10 +571,10 @@ module l2c_bank_pipeline (
             beat_core <= replay_core;
             beat_tag <= replay_tag;
             beat_line <= replay_line;
-        end else if (issue == ISSUE_HEAD) begin
-            beat_core <= head_core;
-            beat_tag <= head_tag;
-            beat_line <= head_line;
+        end else if (issue == ISSUE_QUEUE) begin
+            beat_core <= queue_core;
+            beat_tag <= queue_tag;
+            beat_line <= queue_line;
         end
         if (lookup_valid && lookup_kind == KIND_LOOKUP && lookup_op == OP_LOAD) begin
             beat_way <= first_one(hit_now[2:0]);
@@ -515,8 +589,8 @@ module l2c_bank_pipeline (
         ecc_write = 4'd0;
         tag_enable = 4'd0;
         tag_write = 4'd0;
-        row_address = {head_set, head_op == OP_STORE ? head_beat : 2'd0};
-        tag_address = head_set;
+        row_address = {queue_set, queue_op == OP_STORE ? queue_beat : 2'd0};
+        tag_address = queue_set;
         case (issue)
             ISSUE_CLEAR: begin
                 tag_enable = 4'hf;
@@ -573,12 +647,12 @@ module l2c_bank_pipeline (
                 tag_enable[sweep_way] = 1'b1;
                 tag_address = sweep_set;
             end
-            ISSUE_HEAD: begin
-                tag_enable = {4{head_op != OP_RESERVED}};
-                ecc_enable = {4{head_op == OP_LOAD || head_op == OP_STORE}};
+            ISSUE_QUEUE: begin
+                tag_enable = {4{queue_op != OP_RESERVED}};
+                ecc_enable = {4{queue_op == OP_LOAD || queue_op == OP_STORE}};
                 for (int way = 0; way < 4; way++) begin
-                    data_enable[2*way] = head_op == OP_LOAD || (head_op == OP_STORE && !head_half);
-                    data_enable[2*way+1] = head_op == OP_LOAD || (head_op == OP_STORE && head_half);
+                    data_enable[2*way] = queue_op == OP_LOAD || (queue_op == OP_STORE && !queue_half);
+                    data_enable[2*way+1] = queue_op == OP_LOAD || (queue_op == OP_STORE && queue_half);
                 end
             end
             default: begin
@@ -690,12 +764,12 @@ module l2c_bank_pipeline (
                 end
                 default: begin
                     lookup_kind <= KIND_LOOKUP;
-                    lookup_op <= head_op;
-                    lookup_core <= head_core;
-                    lookup_tag <= head_tag;
-                    lookup_line <= head_line;
-                    lookup_beat <= head_op == OP_STORE ? head_beat : 2'd0;
-                    lookup_half <= head_half;
+                    lookup_op <= queue_op;
+                    lookup_core <= queue_core;
+                    lookup_tag <= queue_tag;
+                    lookup_line <= queue_line;
+                    lookup_beat <= queue_op == OP_STORE ? queue_beat : 2'd0;
+                    lookup_half <= queue_half;
                 end
             endcase
         end
@@ -706,9 +780,9 @@ module l2c_bank_pipeline (
         if (issue == ISSUE_REPLAY && replay_store) begin
             lookup_data <= replay_data;
             lookup_mask <= replay_mask;
-        end else if (issue == ISSUE_HEAD && head_op == OP_STORE) begin
-            lookup_data <= head_data;
-            lookup_mask <= head_mask;
+        end else if (issue == ISSUE_QUEUE && queue_op == OP_STORE) begin
+            lookup_data <= queue_data;
+            lookup_mask <= queue_mask;
         end
     end
 
@@ -1042,7 +1116,7 @@ module l2c_bank_pipeline (
         end else begin
             case (flush_phase)
                 FLUSH_IDLE: begin
-                    if (issue == ISSUE_HEAD && head_op == OP_FLUSH) begin
+                    if (issue == ISSUE_QUEUE && queue_op == OP_FLUSH) begin
                         flush_phase <= FLUSH_LOOKUP;
                         flush_error <= 1'b0;
                     end
@@ -1075,10 +1149,10 @@ module l2c_bank_pipeline (
     end
 
     always_ff @(posedge clk) begin
-        if (issue == ISSUE_HEAD && head_op == OP_FLUSH) begin
-            flush_core <= head_core;
-            flush_tag <= head_tag;
-            flush_set <= head_set;
+        if (issue == ISSUE_QUEUE && queue_op == OP_FLUSH) begin
+            flush_core <= queue_core;
+            flush_tag <= queue_tag;
+            flush_set <= queue_set;
         end
     end
 
