@@ -59,7 +59,7 @@ Core pin groups are placed in core order along their edge. The north and
 south copies of each bank's fill bus sit above and below that bank's column,
 so on each edge the groups of the west banks (0 and 2) are in the west half
 and those of the east banks (1 and 3) in the east half. Both copies carry
-the same value in the same cycle, and each core takes the copies on its own
+the same beat in the same cycle, and each core takes the copies on its own
 edge.
 
 The exact position of every pin is in ``doc/pin_order.csv``, one line per
@@ -150,8 +150,10 @@ Port                             Into reset                           Out of res
                                                                       the reset
 ``mem_rf_ready``                 last transfer at ``L+2``, low from   first transfer at ``R+71``
                                  ``L+3``
-``reg_ack``                      last access at ``L+2``, low from     first access at ``R+71``
-                                 ``L+3``
+``reg_ack``                      last access at ``L+2``, low from     first access starts at ``R+70``
+                                 ``L+3``                              and completes at ``R+71`` for
+                                                                      ``MEM_STATUS``, ``R+73`` for a
+                                                                      bank register
 ================================ ==================================== ====================================
 
 A reset abandons every request in flight, and no response for such a

@@ -40,7 +40,8 @@ Fill ports
 
 Each bank ``b`` drives one 256-bit fill bus, copied to the north edge
 (``fill_nb_``) and the south edge (``fill_sb_``). Both copies carry the same
-value in the same cycle. There is no ready: cores always accept fill beats.
+beat in the same cycle. While ``valid`` is low the other fields are undefined.
+There is no ready: cores always accept fill beats.
 
 =================== ====== ===== =====================================================
 Port                Dir    Width Meaning
@@ -101,7 +102,10 @@ Port            Dir    Width Meaning
 
 An access completes on the edge at which ``reg_req`` and ``reg_ack`` are both
 high. ``reg_req`` that is still high in the cycle after that edge starts a new
-access.
+access. The first edge of an access is the first edge at which ``reg_req`` is
+sampled high after the previous access has completed. A bank register access
+completes three edges after its first edge, and an access to any other address
+one edge after it.
 
 Reset and scan
 ~~~~~~~~~~~~~~
@@ -150,15 +154,15 @@ Handshake
 ~~~~~~~~~
 
 A request transfers on the edge at which ``coreN_req_valid`` and
-``coreN_req_ready`` are both high. ``ready`` is driven from a register and
-does not depend on ``valid`` in the same cycle. Each core port holds up to
-three requests: one in its port register and two in its ingress buffer.
-``ready`` is high when at most two of the three places will be taken after
-the edge, where a request is counted on every edge at which ``ready`` was
-high, whether or not ``valid`` was, so that ``ready`` never depends on this
-cycle's ``valid``. An ingress entry becomes free on the second edge after its
-grant. A core whose banks are not busy can therefore send three requests in
-every four cycles.
+``coreN_req_ready`` are both high. A request that has not transferred can be
+changed or withdrawn. ``ready`` is driven from a register and does not depend
+on ``valid`` in the same cycle. Each core port holds up to three requests: one
+in its port register and two in its ingress buffer. ``ready`` is high when at
+most two of the three places will be taken after the edge, where a request is
+counted on every edge at which ``ready`` was high, whether or not ``valid``
+was, so that ``ready`` never depends on this cycle's ``valid``. An ingress
+entry becomes free on the second edge after its grant. A core whose banks are
+not busy can therefore send three requests in every four cycles.
 
 Responses
 ~~~~~~~~~
@@ -274,13 +278,15 @@ Requests
 ``mem_req_`` is one ordered channel for both reads and writebacks. The block
 issues a writeback request only when all eight beats of the line are in the
 writeback buffer, and sends those beats on ``mem_wb_`` in order 0 to 7 after
-the request. Writeback bursts follow each other in the order of their
-requests. A read request carries the id ``{bank[1:0], miss}``, where ``miss``
-is the bank's miss register (0 or 1). An id is used by at most one outstanding
-read. Each bank issues its requests in the order in which its misses and
-evictions arise, so a writeback of a line always precedes a later read of that
-line. The block can issue further requests while a writeback burst is being
-sent.
+the request. The first beat transfers after the edge at which the request
+transfers. Once ``mem_req_valid`` or ``mem_wb_valid`` is high, it stays high
+with its payload unchanged until the transfer, a reset aside. Writeback bursts
+follow each other in the order of their requests. A read request carries the
+id ``{bank[1:0], miss}``, where ``miss`` is the bank's miss register (0 or 1).
+An id is used by at most one outstanding read. Each bank issues its requests
+in the order in which its misses and evictions arise, so a writeback of a line
+always precedes a later read of that line. The block can issue further
+requests while a writeback burst is being sent.
 
 Refills
 ~~~~~~~
@@ -336,8 +342,11 @@ Ports                                     Timing
 ``fill_*_valid``, ``mem_req_valid``,      may still be high at edges ``L+1`` and
 ``mem_wb_valid``                          ``L+2`` (traffic from before the reset), low
                                           from edge ``L+3`` until the tag clear ends
-first transfer after reset                at edge ``R+71``, on the core ports,
-                                          ``mem_rf_`` and the register port
+first transfer after reset                at edge ``R+71``, on the core ports and
+                                          ``mem_rf_``
+first register access after reset         starts at edge ``R+70`` and completes at
+                                          ``R+71`` for ``MEM_STATUS`` and at ``R+73``
+                                          for a bank register
 ========================================= ============================================
 
 A request held valid through the reset is accepted at edge ``R+71``. Between
@@ -357,24 +366,30 @@ Map
 ~~~
 
 Bank ``b`` has registers at ``0x10*b`` to ``0x10*b+5``. Every address not
-listed reads as zero; a write to it has no effect. Every access is
+listed reads as zero, and a write to it has no effect. Bits that a register
+does not name read as zero, and every register resets to zero. Every access is
 acknowledged.
 
 ======== ================ ====== =======================================================
 Address  Name             Access Fields
 ======== ================ ====== =======================================================
-+0x0     ``WAY_DISABLE``  RW     ``[3:0]`` way disable bits. Reset 0.
++0x0     ``WAY_DISABLE``  RW     ``[3:0]`` way disable bits.
 +0x1     ``STATUS``       RW1C   ``[0]`` refused: a write to ``WAY_DISABLE`` was refused
                                  (sticky, write 1 to clear). ``[1]`` sweep active (RO).
                                  ``[7:4]`` ways disabled and swept (RO).
 +0x2     ``ERR_COUNT``    RW     ``[15:0]`` corrected words, ``[31:16]`` uncorrectable
                                  events; both saturate; any write clears both.
 +0x3     ``ERR_LOG_LINE`` RW     ``[30:0]`` line ``{tag, set}`` of the last uncorrectable
-                                 error, ``[31]`` valid; any write clears it.
+                                 error, ``[31]`` valid; any write clears it. For a
+                                 tag parity error the tag is the one read from the
+                                 logged way's bad row, so an invalidated row with a
+                                 flipped parity bit logs tag 0.
 +0x4     ``ERR_LOG_INFO`` RO     ``[7:0]`` syndrome (data) or 0 (tag), ``[9:8]`` way,
                                  ``[11:10]`` beat, ``[13:12]`` word in the beat,
                                  ``[16]`` 1 for a tag parity error. Cleared with
-                                 ``ERR_LOG_LINE``.
+                                 ``ERR_LOG_LINE``. When several ways, or several
+                                 words of a beat, are in error, the lowest-numbered
+                                 one is logged.
 +0x5     ``INJECT``       RW     ``[7:0]`` check-bit flip mask, ``[8]`` word of the half
                                  (0 lower, 1 upper), ``[9]`` target the tag (flip its
                                  parity bit), ``[31]`` armed. A write with ``[31]`` set
@@ -429,7 +444,7 @@ Way disable
 ~~~~~~~~~~~
 
 Setting a bit of ``WAY_DISABLE`` stops the bank from choosing that way as a
-victim from the acknowledgement of the write on. The bank then sweeps the
+victim from the second edge of the write access on. The bank then sweeps the
 way: for each set it writes a dirty line back and invalidates the way. The
 sweep of a way starts only when no miss register holds that way, so a refill
 into the way and its replay complete before the sweep. Lookups keep using the
@@ -443,9 +458,12 @@ its value and ``STATUS[0]`` is set.
 Register writes during traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A register write takes effect at its acknowledgement. A victim chosen after
-that edge follows the new ``WAY_DISABLE``. Counters and logs read at the same
-time as an error is counted give either the old or the new value.
+A bank register is written on the second edge of the access, two edges before
+the edge that completes it, and a read returns the value from before that
+edge. ``MEM_STATUS`` is written on the first edge (see *Map*). A victim chosen
+from the second edge on follows the new ``WAY_DISABLE``. Counters and logs
+read at the same time as an error is counted give either the old or the new
+value.
 
 Bank partition ports
 --------------------

@@ -259,10 +259,17 @@ Only one piece of work can use a bank's SRAMs in a cycle. When more than one
 is ready, the bank issues in this order:
 
 1. the tag clear after reset, which runs alone
-2. the next row of an open writeback read-out
-3. a refill write, once its line is complete in the top's buffer
+2. a refill write, once its line is complete in the top's buffer
+3. the next row of an open writeback read-out
 4. the replay of a refilled miss
 5. the oldest queued command that no hazard holds, or a sweep step
+
+The head of the queue issues as soon as no hazard holds it. While the head is
+held, the bank takes the oldest other queued command that no hazard held on
+the previous edge, and checks its hazards again in the cycle it issues. The
+choice is made a cycle ahead to keep the hazard compare off the SRAM address,
+so such a command issues one cycle after its hazards clear at the earliest,
+and a head that is freed issues one cycle late.
 
 A queued command and a sweep step take turns when both are ready, so that
 neither traffic nor the sweep can hold the other off. A refill is requested
@@ -280,14 +287,14 @@ A queued command is held while any of these is true:
 * a miss is outstanding in the same set
 * the command is a load or a store and both miss registers are in use,
   because its lookup could miss and the pipeline cannot put a command back
-* its core has an older command in the bank that waits for a refill or for a
-  writeback to drain
+* an older command to the same set is still queued, so that requests to one
+  line keep their grant order
+* a flush of the bank has issued and is not yet acknowledged, so that no new
+  writeback can delay the acknowledgement
 
 The first rule means that a lookup always sees the tags, data and replacement
 state that all older commands left. It also covers two stores to the two
 halves of one beat, which share an ECC row (the Design Review, finding R8).
-The last rule keeps the responses of one core to one bank in order, while
-other cores' commands go past a waiting miss.
 
 Load hit
 ~~~~~~~~
@@ -311,14 +318,14 @@ dirty set. The store's acknowledgement follows the write.
 Miss
 ~~~~
 
-A load or store that misses takes a free miss register. The victim is
-chosen at select among the enabled ways that no miss register holds. An
-invalid way is taken first, otherwise the pseudo-LRU choice. The replacement
-state is updated at once, so that a second miss cannot pick the same way.
-The victim's tag row is written invalid in the write cycle, so no later
-lookup hits the old line. A lookup that finds no valid hit and a way with
-bad tag parity is not treated as a miss. It is answered with ``err`` and not
-refilled, as given in the Interface document, section *Errors*.
+A load or store that misses takes a free miss register. The victim is chosen
+at select among the enabled ways that no miss register holds. The
+lowest-numbered invalid way is taken first, otherwise the pseudo-LRU choice.
+The replacement state is updated at once, so that a second miss cannot pick
+the same way. The victim's tag row is written invalid in the write cycle, so
+no later lookup hits the old line. A lookup that finds no valid hit and a way
+with bad tag parity is not treated as a miss. It is answered with ``err`` and
+not refilled, as given in the Interface document, section *Errors*.
 
 A dirty victim is written back. The bank sends a write request for the old
 line, and once it is accepted reads the victim's four rows one at a time,
@@ -340,23 +347,29 @@ Flush
 
 A flush that hits a dirty line writes it back as above and invalidates it.
 A clean hit is invalidated, and a miss changes nothing. The acknowledgement
-waits until every writeback of the bank that was buffered before it has had
-its last beat accepted on ``mem_wb_`` (``wb_pending`` low). The fabric must
-then order later reads of the line after that beat (see the Integration
-Notes).
+waits until every writeback that the bank started before it, including one
+whose request has not yet reached the top, has had its last beat accepted on
+``mem_wb_`` (``wb_pending`` low, and no writeback request waiting for
+``mreq_ready``). The fabric must then order later reads of the line after that
+beat (see the Integration Notes).
 
 Way disable
 ~~~~~~~~~~~
 
-Setting a way-disable bit stops allocation into that way at the write's
-acknowledgement. The sweep of the way starts only when no miss register
-holds it, so a refill into the way and its replay finish first. The sweep
-then visits the 64 sets in turn. Each step writes a dirty line back and
-invalidates the way, or invalidates it without a writeback when its parity
-is bad. Lookups keep using the way until the sweep ends, because a line in
-a set not yet swept is still the only copy. Without the wait for the miss
-registers, a sweep could pass a set before an outstanding refill landed in
-it and leave a second, stale copy (the Design Review, finding S1).
+Setting a way-disable bit stops allocation into that way as soon as the
+register is written. The sweep of the way starts only when no miss register
+holds it, so a refill into the way and its replay finish first. The sweep then
+visits sets 0 to 63 in order. Each step writes a dirty line back and
+invalidates the way, or invalidates it without a writeback when its parity is
+bad. A step that writes a line back holds the bank for the line's read-out.
+Each of the four rows takes six cycles, from its read until the top has taken
+both halves, so no command issues for 24 cycles. The hold is up to three
+cycles longer when the beats of a load are still to be read, and longer still
+when another bank's rows wait at the top. Lookups keep using the way until the
+sweep ends, because a line in a set not yet swept is still the only copy.
+Without the wait for the miss registers, a sweep could pass a set before an
+outstanding refill landed in it and leave a second, stale copy (the Design
+Review, finding S1).
 
 Tag clear
 ~~~~~~~~~
