@@ -499,6 +499,21 @@ check-floorplan-fails: $(BANK)/place.odb
 	! LEVEL=l2c_bank ODB=$(BANK)/bad_floorplan.odb MAX_ROUTING_LAYER=M5 SCAN_CHAINS=$(SCAN_CHAINS) \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
+# SLVT share of each level's standard cells, at most 35%
+.PHONY: vt-share vt-share-fails
+VT_SHARE := build/vt_share
+vt-share: $(BANK)/final.odb $(TOP)/final.odb
+	LEVEL=l2c_bank ODB=$(BANK)/final.odb $(OPENROAD) scripts/vt_share.tcl
+	LEVEL=l2c ODB=$(TOP)/final.odb $(OPENROAD) scripts/vt_share.tcl
+
+# The check must pass on a netlist at 30% SLVT and fail on one at 40%. Each
+# has fillers, decaps or taps that would turn the result if they counted.
+vt-share-fails:
+	@mkdir -p $(VT_SHARE)
+	LEVEL=vt_share_good NETLIST=tests/cases/vt_share_good.v $(OPENROAD) scripts/vt_share.tcl
+	! LEVEL=vt_share_bad NETLIST=tests/cases/vt_share_bad.v $(OPENROAD) scripts/vt_share.tcl > $(VT_SHARE)/fails.log 2>&1
+	grep "vt_share_bad FAIL: SLVT 4 of 10 cells" $(VT_SHARE)/fails.log
+
 # The repair stage's router-violation check passes with one violation fewer
 # after the repair, and fails with one more or with a report missing.
 route-violations-fails:
@@ -560,7 +575,8 @@ budget-slacks-fails: $(BANK)/final.odb
 # Release run from an empty build/: both levels to GDS with the bank's views,
 # the full sign-off of each level, and the project's own scripts. Run it as
 # make -k signoff, so that every step runs even when one before it fails.
-signoff: signoff-bank signoff-top scan-sim scan-paths reset4 flat-sta check-floorplan check-floorplan-fails
+signoff: signoff-bank signoff-top scan-sim scan-paths reset4 flat-sta check-floorplan check-floorplan-fails \
+  vt-share vt-share-fails
 signoff-bank: bank
 	signoff run signoff/l2c_bank.toml --record -j $(THREADS)
 signoff-top: top

@@ -28,8 +28,8 @@ ci-top-early: $(TOP)/synth.v $(BANK_VIEWS)
 
 # Floorplan and scan targets of the placed bank, the check's own failure
 # case, the four-state reset simulation with its failure cases, the
-# repair stage's router-violation check on its failure cases, and the
-# scan-path proof's failure case
+# repair stage's router-violation check on its failure cases, the SLVT
+# share check on its two netlists, and the scan-path proof's failure case
 ci-checks: $(BANK)/place.odb
-	$(MAKE) check-floorplan-bank check-floorplan-fails route-violations-fails reset4
+	$(MAKE) check-floorplan-bank check-floorplan-fails route-violations-fails vt-share-fails reset4
 	tests/scan_paths/fails.sh

@@ -65,7 +65,10 @@ handoff: $(handoff_views) doc/pin_order.csv
 # bank's changes.
 $(TOP)/final.gds: $(BANK)/final.gds
 
-# Pin order of the routed top, committed in doc/
+# Pin order of the routed top, committed in doc/. It is written again on
+# every call, and its header names the run that routed the top (make
+# pin-order RUN=T35) and the commit that it was written at.
 pin-order: doc/pin_order.csv
-doc/pin_order.csv: $(TOP)/final.odb scripts/pin_order.tcl
-	$(OPENROAD) scripts/pin_order.tcl
+doc/pin_order.csv: $(TOP)/final.odb scripts/pin_order.tcl FORCE
+	@test -n "$(RUN)" || { echo "pin-order: name the run of the routed top, as in make pin-order RUN=T35"; exit 1; }
+	ODB=$(TOP)/final.odb OUT=$@ RUN="$(RUN)" COMMIT="$$(git rev-parse --short HEAD)" $(OPENROAD) scripts/pin_order.tcl

@@ -67,8 +67,9 @@ pin with its edge, its position along the edge, its direction and its
 layer. Positions are pin centers in um, from the west end of the north and
 south edges and from the south end of the east and west edges. The file is
 generated from the routed top's database (``build/l2c/final.odb``) by
-``scripts/pin_order.tcl``. ``make pin-order`` writes it again whenever the
-routed top or the script changes, and its first line names its generator.
+``scripts/pin_order.tcl``. ``make pin-order RUN=name`` writes it again, and
+its first line names the generator, the run that routed the top and the
+commit.
 It is committed with the design, so a change of pin places shows in its
 history.
 
@@ -277,7 +278,8 @@ Hand-off views
 
 ``make handoff`` builds the views of both levels from their routed
 databases into ``build/handoff/l2c/`` and ``build/handoff/l2c_bank/``, and
-brings ``doc/pin_order.csv`` up to date. None of them is committed. The
+writes ``doc/pin_order.csv`` again (it needs ``RUN=name``, as
+``make pin-order`` does). None of them is committed. The
 top's views take each bank as a block, so the cluster needs both sets.
 
 =========================== ==========================================================

@@ -233,7 +233,8 @@ parasitics.
 into `build/handoff/l2c/` and `build/handoff/l2c_bank/`: GDS (the top's
 with the banks merged in), abstract LEF, Liberty at SS, TT and FF, netlist,
 SPEF at each corner, the SDC of each mode and a clock report. It also runs
-`make pin-order`, which writes `doc/pin_order.csv` from the routed top.
+`make pin-order RUN=name`, which writes `doc/pin_order.csv` from the routed
+top and names the run and commit in its first line.
 The Integration Notes describe each file, and the Partition Budgets
 document gives the bank's port budgets with their measured slack.
 
