@@ -52,6 +52,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
+      "+test=issue_order",
       "+test=stores",
       "+test=misses",
       "+test=errors",

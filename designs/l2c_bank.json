@@ -53,6 +53,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
+      "+test=issue_order",
       "+test=stores",
       "+test=misses",
       "+test=errors",

@@ -84,6 +84,12 @@ Run                      Covers
 ``test=latency``         One uncontended load hit per bank, then more uncontended loads
                          to one bank than the queue depth, so that the credits must
                          come back from bypassed commands.
+``test=issue_order``     In every bank, with reads answered 300 cycles after their
+                         request: a load hit of another set behind a load held by a
+                         miss must have its first beat within 12 cycles, and a flush
+                         or reserved op behind a load or store held while both miss
+                         registers are in use must be answered within 20. The held
+                         commands must be answered after the misses.
 ``test=stores``          Stores with all kinds of mask, including an empty one, stores
                          to both halves of one beat back to back, and loads from other
                          cores after them. The error counters and logs of all four banks

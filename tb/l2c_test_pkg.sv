@@ -147,6 +147,13 @@ package l2c_test_pkg;
     localparam int WORK_TAG = 'h1a5;
     localparam int ERROR_BANK = 2;
 
+    // A command that goes past a held one is chosen a cycle ahead, so it takes one cycle more than alone. We allow
+    // a hit three cycles over the 9 of a lone one, under one line slot of four, and a flush or reserved opcode seven
+    // over the 13 of a lone flush. One that waits for the refill takes about 300.
+    localparam int SLOW_REFILL = 300;
+    localparam int PASSING_HIT_BOUND = 12;
+    localparam int PASSING_ACK_BOUND = 20;
+
     // Field masks of the registers
     localparam bit [31:0] MASK_WAY_DISABLE = 32'h0000_000f;
     localparam bit [31:0] MASK_STATUS = 32'h0000_00f3;
@@ -533,6 +540,130 @@ package l2c_test_pkg;
         if (latency[bank] > 9)
           fail($sformatf("hit latency of bank %0d is %0d cycles, above 9", bank, latency[bank]));
       end
+    endtask
+
+    // Commands of other cores go past a held one, in every bank, while each refill takes 300 cycles
+    static task test_issue_order();
+      bit [39:0] hit_line;
+      bit [39:0] spare_line;
+      bit [39:0] same_set_line;
+      bit [39:0] miss_line;
+      bit [39:0] first_line;
+      bit [39:0] second_line;
+      bit [39:0] third_line;
+      bit [39:0] resident [4];
+      bit [1:0] passing_op;
+      string passing_name;
+      string figure_name;
+      string held_name;
+      longint miss_id;
+      longint held_id;
+      longint hit_id;
+      longint lone_id;
+      longint first_id;
+      longint second_id;
+      longint third_id;
+      longint passing_id;
+      int reads_before;
+      int lone;
+      int measured;
+      int waited;
+
+      for (int bank = 0; bank < BANKS; bank++) begin
+        hit_line = line_address(bank, 1, 'h700 + bank);
+        spare_line = line_address(bank, 2, 'h700 + bank);
+        same_set_line = line_address(bank, 10, 'h710 + bank);
+        miss_line = line_address(bank, 10, 'h720 + bank);
+        first_line = line_address(bank, 20, 'h730 + bank);
+        second_line = line_address(bank, 21, 'h730 + bank);
+        third_line = line_address(bank, 22, 'h740 + bank);
+        passing_op = bank % 2 == 0 ? OP_FLUSH : OP_RESERVED;
+        passing_name = bank % 2 == 0 ? "flush" : "reserved opcode";
+        figure_name = bank % 2 == 0 ? "flush" : "reserved";
+        held_name = bank % 2 == 0 ? "load" : "store";
+
+        // Resident lines
+        fabric_fast();
+        resident = '{hit_line, spare_line, same_set_line, third_line};
+        foreach (resident[index])
+          void'(send(7, OP_LOAD, resident[index]));
+        wait_idle();
+        refill_delay_min = SLOW_REFILL;
+        refill_delay_max = SLOW_REFILL;
+
+        // A hit past a load held by the miss in its set
+        reads_before = reads_seen;
+        miss_id = send(0, OP_LOAD, miss_line + 40'h44);
+        wait_cycles(20);
+        held_id = send(1, OP_LOAD, same_set_line);
+        wait_cycles(5);
+        hit_id = send(2, OP_LOAD, hit_line + 40'h24);
+        wait_idle();
+        if (results[held_id].accept_cycle != results[miss_id].accept_cycle + 20
+            || results[hit_id].accept_cycle != results[miss_id].accept_cycle + 25)
+          fail($sformatf("bank %0d: loads accepted at edges %0d, %0d and %0d, not 20 and 5 edges apart", bank,
+                         results[miss_id].accept_cycle, results[held_id].accept_cycle, results[hit_id].accept_cycle));
+        if (reads_seen != reads_before + 1 || reads_of(miss_line) != 1)
+          fail($sformatf("bank %0d: %0d memory reads for one miss beside two resident lines", bank,
+                         reads_seen - reads_before));
+        measured = results[hit_id].first_beat_cycle - results[hit_id].accept_cycle;
+        $display("FIGURE issue_order_hit_bank%0d %0d", bank, measured);
+        if (measured > PASSING_HIT_BOUND)
+          fail({$sformatf("bank %0d: load hit of core 2 in set 1, behind a load held by the miss in set 10, ", bank),
+                $sformatf("has its first beat %0d cycles after acceptance, expected at most %0d ", measured,
+                          PASSING_HIT_BOUND),
+                $sformatf("(the miss was answered %0d cycles after that acceptance)",
+                          results[miss_id].first_beat_cycle - results[hit_id].accept_cycle)});
+        if (results[held_id].first_beat_cycle <= results[miss_id].first_beat_cycle)
+          fail($sformatf("bank %0d: load of core 1 in set 10 answered at edge %0d, before the miss in its set (%0d)",
+                         bank, results[held_id].first_beat_cycle, results[miss_id].first_beat_cycle));
+
+        // The same command with nothing ahead of it
+        lone_id = send(6, passing_op, hit_line);
+        wait_idle();
+        lone = results[lone_id].first_beat_cycle - results[lone_id].accept_cycle;
+
+        // A flush or reserved opcode past a command held for a miss register
+        reads_before = reads_seen;
+        first_id = send(3, OP_LOAD, first_line);
+        second_id = send(4, OP_LOAD, second_line + 40'h7f);
+        waited = 0;
+        while (reads_of(first_line) == 0 || reads_of(second_line) == 0) begin
+          wait_cycles(1);
+          waited++;
+          if (waited > 200) begin
+            fail($sformatf("bank %0d: loads of sets 20 and 21 made no two memory reads", bank));
+            finish_run();
+          end
+        end
+        if (bank % 2 == 0)
+          third_id = send(5, OP_LOAD, third_line);
+        else
+          third_id = send(5, OP_STORE, third_line + 40'h30, random_data(), random_mask());
+        wait_cycles(5);
+        passing_id = send(6, passing_op, spare_line);
+        wait_idle();
+        if (reads_seen != reads_before + 2)
+          fail($sformatf("bank %0d: %0d memory reads for two misses beside a resident line", bank,
+                         reads_seen - reads_before));
+        measured = results[passing_id].first_beat_cycle - results[passing_id].accept_cycle;
+        $display("FIGURE issue_order_%s_bank%0d %0d", figure_name, bank, measured);
+        $display("FIGURE lone_%s_bank%0d %0d", figure_name, bank, lone);
+        if (measured > PASSING_ACK_BOUND)
+          fail({$sformatf("bank %0d: %s of core 6 in set 2, behind a %s held while both miss registers are in use, ",
+                          bank, passing_name, held_name),
+                $sformatf("answered %0d cycles after acceptance, expected at most %0d ", measured, PASSING_ACK_BOUND),
+                $sformatf("(%0d alone; the first miss was answered %0d cycles after that acceptance)", lone,
+                          results[first_id].first_beat_cycle - results[passing_id].accept_cycle)});
+        if (results[third_id].first_beat_cycle <= results[first_id].first_beat_cycle
+            && results[third_id].first_beat_cycle <= results[second_id].first_beat_cycle)
+          fail($sformatf("bank %0d: %s of core 5 in set 22 answered at edge %0d, before the misses ahead (%0d, %0d)",
+                         bank, held_name, results[third_id].first_beat_cycle, results[first_id].first_beat_cycle,
+                         results[second_id].first_beat_cycle));
+      end
+
+      fabric_fast();
+      flush_touched();
     endtask
 
     // Stores, loads and flushes that meet on one line, half or beat
@@ -1696,6 +1827,7 @@ package l2c_test_pkg;
       case (test_name)
         "workload": test_workload();
         "latency": test_latency();
+        "issue_order": test_issue_order();
         "stores": test_stores();
         "misses": test_misses();
         "errors": test_errors();
