@@ -265,11 +265,12 @@ is ready, the bank issues in this order:
 5. the oldest queued command that no hazard holds, or a sweep step
 
 The head of the queue issues as soon as no hazard holds it. While the head is
-held, the bank takes the oldest other queued command that no hazard held on
-the previous edge, and checks its hazards again in the cycle it issues. The
-choice is made a cycle ahead to keep the hazard compare off the SRAM address,
-so such a command issues one cycle after its hazards clear at the earliest,
-and a head that is freed issues one cycle late.
+held, the bank offers instead the oldest other queued command that no hazard
+held on the previous edge, and checks its hazards again in the cycle it
+issues. The choice is made a cycle ahead to keep the hazard compare off the
+SRAM address, so such a command issues one cycle after its hazards clear at
+the earliest, and a head that is freed while another command is offered
+issues one cycle late.
 
 A queued command and a sweep step take turns when both are ready, so that
 neither traffic nor the sweep can hold the other off. A refill is requested

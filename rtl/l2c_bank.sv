@@ -69,11 +69,11 @@ module l2c_bank #(
 
     // Command queue
     logic                     head_valid;
-    logic [COMMAND_WIDTH-1:0] head_command;
-    logic                     head_pop;
-    logic                     other_valid;
-    logic [COMMAND_WIDTH-1:0] other_command;
-    logic                     other_pop;
+    logic [7:0]               head_key;
+    logic                     head_held;
+    logic                     queue_valid;
+    logic [COMMAND_WIDTH-1:0] queue_command;
+    logic                     queue_pop;
     logic [REQ_QUEUE_DEPTH-1:0][7:0] entry_key;
     logic [REQ_QUEUE_DEPTH-1:0]      entry_held;
 
@@ -206,18 +206,18 @@ module l2c_bank #(
         .WIDTH   (COMMAND_WIDTH),
         .SET_LSB (147)
     ) u_queue (
-        .clk         (clk),
-        .reset_n     (reset_n),
-        .push        (cmd_valid),
-        .push_data   ({cmd_op, cmd_core, cmd_tag, cmd_line, cmd_beat, cmd_half, cmd_mask, cmd_data}),
-        .pop_head    (head_pop),
-        .pop_other   (other_pop),
-        .head_valid  (head_valid),
-        .head_data   (head_command),
-        .other_valid (other_valid),
-        .other_data  (other_command),
-        .entry_key   (entry_key),
-        .entry_held  (entry_held)
+        .clk           (clk),
+        .reset_n       (reset_n),
+        .push          (cmd_valid),
+        .push_data     ({cmd_op, cmd_core, cmd_tag, cmd_line, cmd_beat, cmd_half, cmd_mask, cmd_data}),
+        .pop           (queue_pop),
+        .head_held     (head_held),
+        .head_valid    (head_valid),
+        .head_key      (head_key),
+        .command_valid (queue_valid),
+        .command_data  (queue_command),
+        .entry_key     (entry_key),
+        .entry_held    (entry_held)
     );
 
     l2c_bank_pipeline #(
@@ -228,25 +228,18 @@ module l2c_bank #(
         .reset_out_n          (reset_out_n),
         .init_done            (init_done),
         .head_valid           (head_valid),
-        .head_op              (head_command[188:187]),
-        .head_core            (head_command[186:184]),
-        .head_tag             (head_command[183:178]),
-        .head_line            (head_command[177:147]),
-        .head_beat            (head_command[146:145]),
-        .head_half            (head_command[144]),
-        .head_mask            (head_command[143:128]),
-        .head_data            (head_command[127:0]),
-        .head_pop             (head_pop),
-        .other_valid          (other_valid),
-        .other_op             (other_command[188:187]),
-        .other_core           (other_command[186:184]),
-        .other_tag            (other_command[183:178]),
-        .other_line           (other_command[177:147]),
-        .other_beat           (other_command[146:145]),
-        .other_half           (other_command[144]),
-        .other_mask           (other_command[143:128]),
-        .other_data           (other_command[127:0]),
-        .other_pop            (other_pop),
+        .head_key             (head_key),
+        .head_held            (head_held),
+        .queue_valid          (queue_valid),
+        .queue_op             (queue_command[188:187]),
+        .queue_core           (queue_command[186:184]),
+        .queue_tag            (queue_command[183:178]),
+        .queue_line           (queue_command[177:147]),
+        .queue_beat           (queue_command[146:145]),
+        .queue_half           (queue_command[144]),
+        .queue_mask           (queue_command[143:128]),
+        .queue_data           (queue_command[127:0]),
+        .queue_pop            (queue_pop),
         .entry_key            (entry_key),
         .entry_held           (entry_held),
         .cmd_credit           (cmd_credit),

@@ -16,25 +16,18 @@ module l2c_bank_pipeline #(
 
     // Command queue
     input  logic          head_valid,
-    input  logic [1:0]    head_op,
-    input  logic [2:0]    head_core,
-    input  logic [5:0]    head_tag,
-    input  logic [30:0]   head_line,
-    input  logic [1:0]    head_beat,
-    input  logic          head_half,
-    input  logic [127:0]  head_data,
-    input  logic [15:0]   head_mask,
-    output logic          head_pop,
-    input  logic          other_valid,
-    input  logic [1:0]    other_op,
-    input  logic [2:0]    other_core,
-    input  logic [5:0]    other_tag,
-    input  logic [30:0]   other_line,
-    input  logic [1:0]    other_beat,
-    input  logic          other_half,
-    input  logic [127:0]  other_data,
-    input  logic [15:0]   other_mask,
-    output logic          other_pop,
+    input  logic [7:0]    head_key,
+    output logic          head_held,
+    input  logic          queue_valid,
+    input  logic [1:0]    queue_op,
+    input  logic [2:0]    queue_core,
+    input  logic [5:0]    queue_tag,
+    input  logic [30:0]   queue_line,
+    input  logic [1:0]    queue_beat,
+    input  logic          queue_half,
+    input  logic [127:0]  queue_data,
+    input  logic [15:0]   queue_mask,
+    output logic          queue_pop,
     input  logic [QUEUE_DEPTH-1:0][7:0] entry_key,
     output logic [QUEUE_DEPTH-1:0]      entry_held,
     output logic          cmd_credit,
@@ -197,32 +190,18 @@ module l2c_bank_pipeline #(
     logic         replay_wants;
     logic         ack_wants;
     logic         sweep_wants;
-    logic         head_wants;
     logic         head_may_miss;
-    logic         other_wants;
-    logic         other_may_miss;
+    logic         queue_may_miss;
     logic         queue_wants;
-    logic         take_other;
     logic         miss_room;
     logic [1:0]   free_misses;
     logic [1:0]   pending_misses;
     logic         replay_hazard;
     logic         sweep_hazard;
     logic         head_hazard;
-    logic         other_hazard;
+    logic         queue_hazard;
     logic [5:0]   replay_set;
     logic [5:0]   head_set;
-    logic [5:0]   other_set;
-
-    // Command taken from the queue
-    logic [1:0]   queue_op;
-    logic [2:0]   queue_core;
-    logic [5:0]   queue_tag;
-    logic [30:0]  queue_line;
-    logic [1:0]   queue_beat;
-    logic         queue_half;
-    logic [127:0] queue_data;
-    logic [15:0]  queue_mask;
     logic [5:0]   queue_set;
 
     // Load in progress
@@ -398,8 +377,8 @@ module l2c_bank_pipeline #(
     assign load_slots_open = !reserved[1] && !reserved[2];
 
     assign replay_set = replay_line[5:0];
-    assign head_set = head_line[5:0];
-    assign other_set = other_line[5:0];
+    assign head_set = head_key[5:0];
+    assign queue_set = queue_line[5:0];
 
     // Set interlock: an older any_lookup between its any_lookup and its write, a
     // miss outstanding, the flush in progress or the set being swept.
@@ -420,18 +399,18 @@ module l2c_bank_pipeline #(
                       || (sweep_lock && sweep_set == head_set)
                       || (miss_valid[0] && miss_set[5:0] == head_set)
                       || (miss_valid[1] && miss_set[11:6] == head_set);
-    assign other_hazard = (lookup_valid && lookup_guard && lookup_line[5:0] == other_set)
-                       || (select_valid && select_guard && select_line[5:0] == other_set)
-                       || (sweep_lock && sweep_set == other_set)
-                       || (miss_valid[0] && miss_set[5:0] == other_set)
-                       || (miss_valid[1] && miss_set[11:6] == other_set);
+    assign queue_hazard = (lookup_valid && lookup_guard && lookup_line[5:0] == queue_set)
+                       || (select_valid && select_guard && select_line[5:0] == queue_set)
+                       || (sweep_lock && sweep_set == queue_set)
+                       || (miss_valid[0] && miss_set[5:0] == queue_set)
+                       || (miss_valid[1] && miss_set[11:6] == queue_set);
 
     // A load or store issues only while a miss register is sure to be free for it.
     assign free_misses = {1'b0, !miss_valid[0]} + {1'b0, !miss_valid[1]};
     assign pending_misses = {1'b0, lookup_valid && lookup_may_miss} + {1'b0, select_valid && select_may_miss};
     assign miss_room = free_misses > pending_misses;
-    assign head_may_miss = head_op == OP_LOAD || head_op == OP_STORE;
-    assign other_may_miss = other_op == OP_LOAD || other_op == OP_STORE;
+    assign head_may_miss = head_key[7:6] == OP_LOAD || head_key[7:6] == OP_STORE;
+    assign queue_may_miss = queue_op == OP_LOAD || queue_op == OP_STORE;
 
     // Entries the queue may offer on the next edge
     always_comb begin
@@ -448,30 +427,10 @@ module l2c_bank_pipeline #(
     assign replay_wants = replay_valid && !replay_hazard;
     assign ack_wants = flush_phase == FLUSH_WAIT && !wb_pending && !mreq_write_busy;
     assign sweep_wants = sweep_active && sweep_phase == SWEEP_ISSUE && !sweep_stop && !sweep_hazard;
-    assign head_wants = head_valid && !flush_active && !head_hazard && (!head_may_miss || miss_room);
-    assign other_wants = other_valid && !flush_active && !other_hazard && (!other_may_miss || miss_room);
+    assign queue_wants = queue_valid && !flush_active && !queue_hazard && (!queue_may_miss || miss_room);
 
-    // The queue's other command is taken only after the head was held on the
-    // last edge. Deciding a cycle ahead keeps the hazard compare off the SRAM
-    // address, at the cost of one idle cycle when the head is freed.
-    always_ff @(posedge clk) begin
-        if (!reset_n) begin
-            take_other <= 1'b0;
-        end else begin
-            take_other <= head_valid && !head_wants;
-        end
-    end
-
-    assign queue_wants = take_other ? other_wants : head_wants;
-    assign queue_op = take_other ? other_op : head_op;
-    assign queue_core = take_other ? other_core : head_core;
-    assign queue_tag = take_other ? other_tag : head_tag;
-    assign queue_line = take_other ? other_line : head_line;
-    assign queue_beat = take_other ? other_beat : head_beat;
-    assign queue_half = take_other ? other_half : head_half;
-    assign queue_data = take_other ? other_data : head_data;
-    assign queue_mask = take_other ? other_mask : head_mask;
-    assign queue_set = queue_line[5:0];
+    // The queue offers another command on the next edge while its head is held.
+    assign head_held = head_valid && (flush_active || head_hazard || (head_may_miss && !miss_room));
 
     assign beat_issue = beat_active && (beat_next == 2'd1 || beat_alive);
 
@@ -509,8 +468,7 @@ module l2c_bank_pipeline #(
         end
     end
 
-    assign head_pop = issue == ISSUE_QUEUE && !take_other;
-    assign other_pop = issue == ISSUE_QUEUE && take_other;
+    assign queue_pop = issue == ISSUE_QUEUE;
     assign replay_issue = issue == ISSUE_REPLAY;
     assign row_issue = issue == ISSUE_ROW;
     assign issue_lookup = (issue == ISSUE_REPLAY) || (issue == ISSUE_QUEUE && queue_op != OP_RESERVED);

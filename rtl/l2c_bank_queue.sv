@@ -1,10 +1,11 @@
 // Command queue of the bank
 //
-// Entries are kept in age order, entry 0 the oldest (the head), and a command
-// leaves from any position, the younger ones moving down behind it. Besides
-// the head we offer one other command, the oldest that the pipeline did not
-// hold on the last edge and that has no older queued command to its set. It is
-// chosen a cycle ahead so that the SRAM address sees only a registered select.
+// Commands stay in the slot they were written to, and an age matrix keeps
+// their order, so any slot can leave. Each cycle the queue offers one command
+// on a select chosen on the edge before: the head (the oldest), or, while the
+// pipeline held the head on that edge, the oldest command that it did not hold
+// and that has no older queued command to its set, if there is one. The
+// registered select keeps the choice off the SRAM address path.
 module l2c_bank_queue #(
     parameter int DEPTH = 4,
     parameter int WIDTH = 189,
@@ -14,126 +15,126 @@ module l2c_bank_queue #(
     input  logic                  reset_n,
     input  logic                  push,
     input  logic [WIDTH-1:0]      push_data,
-    input  logic                  pop_head,
-    input  logic                  pop_other,
+    input  logic                  pop,
+    input  logic                  head_held,
     output logic                  head_valid,
-    output logic [WIDTH-1:0]      head_data,
-    output logic                  other_valid,
-    output logic [WIDTH-1:0]      other_data,
+    output logic [7:0]            head_key,
+    output logic                  command_valid,
+    output logic [WIDTH-1:0]      command_data,
     output logic [DEPTH-1:0][7:0] entry_key,
     input  logic [DEPTH-1:0]      entry_held
 );
 
     logic [DEPTH-1:0][WIDTH-1:0] entry;
     logic [DEPTH-1:0]            valid;
-    logic [DEPTH-1:0]            other;
+    // older[i][j]: slot i was written before slot j
+    logic [DEPTH-1:0][DEPTH-1:0] older;
+    logic [DEPTH-1:0]            head;
+    logic [DEPTH-1:0]            offered;
+
+    logic [DEPTH-1:0]            removed;
+    logic [DEPTH-1:0]            push_slot;
+    logic [DEPTH-1:0]            valid_next;
+    logic [DEPTH-1:0]            head_next;
     logic [DEPTH-1:0]            older_same_set;
     logic [DEPTH-1:0]            eligible;
     logic [DEPTH-1:0]            choice;
-    logic [DEPTH-1:0]            removed;
-    logic [DEPTH-1:0]            moved;
-    logic                        shifting;
-    logic [DEPTH-1:0]            valid_after;
-    logic [DEPTH-1:0]            push_slot;
-    logic [DEPTH:0]              valid_above;
-    logic [DEPTH:0]              choice_above;
 
-    function automatic logic [DEPTH-1:0] oldest(input logic [DEPTH-1:0] candidates);
-        oldest = '0;
+    function automatic logic [DEPTH-1:0] first_free(input logic [DEPTH-1:0] taken);
+        first_free = '0;
         for (int index = DEPTH - 1; index >= 0; index--) begin
-            if (candidates[index]) begin
-                oldest = '0;
-                oldest[index] = 1'b1;
+            if (!taken[index]) begin
+                first_free = '0;
+                first_free[index] = 1'b1;
             end
         end
     endfunction
 
-    assign head_valid = valid[0];
-    assign head_data = entry[0];
-    assign other_valid = |other;
-
-    always_comb begin
-        other_data = '0;
-        for (int index = 1; index < DEPTH; index++) begin
-            other_data = other_data | ({WIDTH{other[index]}} & entry[index]);
-        end
-    end
-
-    // Set and opcode of each entry, for the pipeline's hazard check
+    // Slot keys
     always_comb begin
         for (int index = 0; index < DEPTH; index++) begin
             entry_key[index] = {entry[index][WIDTH-1 -: 2], entry[index][SET_LSB +: 6]};
         end
     end
 
-    // Next other command
-    always_comb begin
-        for (int index = 0; index < DEPTH; index++) begin
-            older_same_set[index] = 1'b0;
-            for (int older = 0; older < index; older++) begin
-                if (valid[older] && entry[older][SET_LSB +: 6] == entry[index][SET_LSB +: 6]) begin
-                    older_same_set[index] = 1'b1;
-                end
-            end
-            eligible[index] = index != 0 && valid[index] && !older_same_set[index] && !entry_held[index];
-        end
+    // Offered command and head
+    assign head_valid = |head;
+    assign command_valid = |offered;
 
-        // Entry 1 becomes the head when the head leaves.
-        if (pop_head) begin
-            choice = oldest(eligible & ~DEPTH'(2));
-        end else if (pop_other) begin
-            choice = oldest(eligible & ~other);
-        end else begin
-            choice = oldest(eligible);
+    always_comb begin
+        command_data = '0;
+        head_key = '0;
+        for (int index = 0; index < DEPTH; index++) begin
+            command_data = command_data | ({WIDTH{offered[index]}} & entry[index]);
+            head_key = head_key | ({8{head[index]}} & entry_key[index]);
         end
     end
 
-    // Removal and compaction
+    // Next state of the slots
+    // A push always finds a free slot, because the credit of a command that
+    // leaves returns to the crossbar after the edge at which it leaves.
+    assign removed = pop ? offered : '0;
+    assign push_slot = push ? first_free(valid) : '0;
+    assign valid_next = (valid & ~removed) | push_slot;
+
     always_comb begin
-        removed = '0;
-        if (pop_head) begin
-            removed[0] = 1'b1;
-        end else if (pop_other) begin
-            removed = other;
-        end
-        shifting = 1'b0;
         for (int index = 0; index < DEPTH; index++) begin
-            shifting = shifting || removed[index];
-            moved[index] = shifting;
+            head_next[index] = valid_next[index] && !push_slot[index];
+            for (int other = 0; other < DEPTH; other++) begin
+                if (other != index && valid[other] && !removed[other] && older[other][index]) begin
+                    head_next[index] = 1'b0;
+                end
+            end
         end
-        valid_above = {1'b0, valid};
-        choice_above = {1'b0, choice};
-        for (int index = 0; index < DEPTH; index++) begin
-            valid_after[index] = moved[index] ? valid_above[index+1] : valid[index];
+        if (!(|(valid & ~removed))) begin
+            head_next = push_slot;
         end
+    end
+
+    // Next offered command
+    always_comb begin
         for (int index = 0; index < DEPTH; index++) begin
-            push_slot[index] = push && !valid_after[index] && (index == 0 || valid_after[index-1]);
+            older_same_set[index] = 1'b0;
+            for (int other = 0; other < DEPTH; other++) begin
+                if (other != index && valid[other] && older[other][index]
+                        && entry[other][SET_LSB +: 6] == entry[index][SET_LSB +: 6]) begin
+                    older_same_set[index] = 1'b1;
+                end
+            end
+        end
+        eligible = valid & ~removed & ~head_next & ~older_same_set & ~entry_held;
+        for (int index = 0; index < DEPTH; index++) begin
+            choice[index] = eligible[index];
+            for (int other = 0; other < DEPTH; other++) begin
+                if (other != index && eligible[other] && older[other][index]) begin
+                    choice[index] = 1'b0;
+                end
+            end
         end
     end
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             valid <= '0;
-            other <= '0;
+            head <= '0;
+            offered <= '0;
         end else begin
-            valid <= valid_after | push_slot;
-            for (int index = 0; index < DEPTH; index++) begin
-                other[index] <= moved[index] ? choice_above[index+1] : choice[index];
-            end
+            valid <= valid_next;
+            head <= head_next;
+            offered <= head_held && (|choice) ? choice : head_next;
         end
     end
 
-    // Entries
+    // Age order and entries
     always_ff @(posedge clk) begin
-        for (int index = 0; index < DEPTH - 1; index++) begin
+        for (int index = 0; index < DEPTH; index++) begin
             if (push_slot[index]) begin
                 entry[index] <= push_data;
-            end else if (moved[index]) begin
-                entry[index] <= entry[index+1];
+                for (int other = 0; other < DEPTH; other++) begin
+                    older[index][other] <= 1'b0;
+                    older[other][index] <= other != index;
+                end
             end
-        end
-        if (push_slot[DEPTH-1]) begin
-            entry[DEPTH-1] <= push_data;
         end
     end
 
