@@ -125,12 +125,13 @@ $(BANK)/%: export PORT_CLOCK_TUNING :=
 # builder keeps its own.
 $(BANK)/%: export CTS_CLUSTER_DIAMETER_UM :=
 $(BANK)/%: export ROUTE_OVERFLOW_LIMIT := 0
-# M4 keeps 10% of its tracks from global routing instead of 15%: in B19 the
-# global route left 1 of overflow in each of 21 gcells, 39 of the 49 units on
-# M4, all in two columns at x 102.9 and 194.7 um, across the band's height.
-# Both are M5 strap columns (every 5.4 um from 0.3 um), where the M2-to-M5
-# via stacks of every rail already take M4's tracks from the router's count.
-$(BANK)/%: export ROUTE_LAYER_ADJUST := M2 0.3 M4 0.10
+# M4 keeps 5% of its tracks from global routing instead of 15%. The band's
+# overflow lies in two columns at x 102.9 and 194.7 um, across its height,
+# both M5 strap columns (every 5.4 um from 0.3 um), where the M2-to-M5 via
+# stacks of every rail already take M4's tracks from the router's count. At
+# 10% B19 left 1 of overflow in each of 21 gcells there, and B35 27 with the
+# queue of c98b27b.
+$(BANK)/%: export ROUTE_LAYER_ADJUST := M2 0.3 M4 0.05
 $(BANK)/%: export ROUTE_ROUNDS := 30
 # Routing took up to 18 ps of hold from the SRAM enables that the queue's read
 # pointer drives (B12 met 10 ps at global route and missed by 8.1 ps at FF).
