@@ -135,6 +135,11 @@ B34   l2c_bank   sign-off  651134f -45.1     —           2.1    0         2   
 T34   l2c        global    e846a0a 0.0       —           -40.6  0         —      181,167      on B34's routed views (Vt ECO)
 T34   l2c        detailed  e846a0a —         —           —      0         0      181,167      no violation
 T34   l2c        final     e846a0a -70.3     —           -8.6   0         0      181,167      repair stage, port bound; no sign-off run
+B35a  l2c_bank   global    20cb208 —         —           —      255       —      34,269       queue entries moved down; stopped
+B35   l2c_bank   placed    c98b27b +5.6      0.0         18.9   —         —      34,269       age-matrix queue, 16,118 cells
+B35   l2c_bank   global    c98b27b -18.2     —           25.0   0         —      34,269       M4 keeps 5% (b6350dc)
+B35   l2c_bank   eco       c98b27b -24.0     —           12.1   0         42     34,269       routed -84.2 before Vt swaps
+T35   l2c        global    c98b27b -12.1     —           -18.8  0         —      181,167      on B35's tree-stage views; routing
 ===== ========== ========= ======= ========= =========== ====== ========= ====== ============ ======================================
 
 Area is the core area of the level; the bank's cells, taps and macros fill

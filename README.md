@@ -22,6 +22,11 @@ the die-area goal) are pending rows with its figures. Every miss is a row of
 `signoff/pending`, and `runs/closure.rst` gives each class's cause, fix
 and result.
 
+B29 and T32 are on the RTL before c98b27b, which lets a bank's other
+commands go past a held queue head. The bank on that RTL (B35) and the top
+on its views (T35) were still being built when the figures below were
+taken, so no layout or sign-off figure is yet of the current RTL.
+
 ## Targets
 
 Each figure names the run that made it; *Status* gives the commits.
@@ -31,15 +36,16 @@ Each figure names the run that made it; *Status* gives the commits.
 | Load-hit latency, every bank | at most 9 cycles, all equal | 9, 9, 9, 9 | bench `test=latency` (651134f) |
 | Load-hit throughput, even spread from 8 cores | at least 0.9 lines/cycle | 0.960 | bench `test=workload` |
 | Throughput at queue depth 2, 4, 8 | at least 0.9 at each | 0.918, 0.937, 0.960 | `scripts/throughput_depths.sh` |
-| Coverage, lines and branches | at least 90% | top 100% and 100%, bank 100% and 100% (one exclusion) | `signoff run --only coverage` (6310b49), B17 sign-off |
-| Mutants caught | at least 85% | top draw 28 of 30 (93%), control 18 of 20; bank draw 28 of 30 (93%), control 19 of 20 | `signoff run --only mutants` (6310b49), B17 sign-off |
-| Bank cells | about 17,000 at synthesis (specification, sizing with queue depth 8) | 16,867 at synthesis | B29 sign-off |
+| Other commands past a held queue head | the oldest command that no hazard holds issues | hit behind a held load: first beat 10 cycles after acceptance (at most 12); flush behind a load held for a miss register: 14 (13 alone); reserved op: 10 (9 alone) | bench `test=issue_order` (c98b27b) |
+| Coverage, lines and branches | at least 90% | top 1,163 of 1,163 lines and 508 of 508 branches; bank 797 and 346 (100%, one exclusion) | `signoff run --only coverage` (c98b27b) |
+| Mutants caught | at least 85% | top draw 27 of 30 (90%), control 18 of 20; bank draw 29 of 30 (97%), control 17 of 20 | `signoff run --only mutants` (c98b27b) |
+| Bank cells | about 17,000 at synthesis (specification, sizing with queue depth 8) | 16,118 at synthesis (B29, before c98b27b: 16,867) | B35 synthesis |
 | Top's own cells | about 35,500 at synthesis | 35,347 at synthesis (e846a0a) | T30 sign-off |
 | SRAMs | 68 | 68 (64 in banks, 4 at the top) | synthesis |
 | Channel between partitions | at most 12 um | 11.52 um | floorplan |
 | Outline | about twice as wide as tall; die at most 164,500 um2 (locked goal) | 583.5 x 311.0 um (1.88:1), 181,469 um2: the goal fails (pending) | T30, B24 |
 | Bank utilization | 54% | 49.2% (3,853 um2 of cells and 12,991 um2 of SRAMs in 34,269 um2); three floorplans at 107.73 um (54%) left 1,020 to 1,404 of global overflow (pending) | B29 sign-off; B17u1 to B17u3 |
-| SLVT share | at most 35% of cells | bank 13.7%, top 6.9% (routed) | B16b, T21 |
+| SLVT share | at most 35% of cells | bank 12.6% at placement (`make vt-share` on a final database not yet run); earlier bank 13.7%, top 6.9% (routed) | B35 placement; B16b, T21 |
 | Routed setup, bank, sign-off (SS, TT, FF) | no negative slack | func -38.2 (290 endpoints), +131.9, +182.7 ps; shift +4,809, +5,199, +5,401 ps | B29 sign-off |
 | Routed hold, bank, sign-off (SS, TT, FF) | no negative slack | +29.0, +17.2, +6.3 ps (both modes) | B29 sign-off |
 | Bank clock, routed | clock-pin slew at most 60 ps at TT; port registers within 5% of the period | registers 394 to 466 ps at SS (2% to 98% skew 41.7 ps); clock-pin slew 54.6 ps at TT; port skew 39.7, 31.7, 26.5 ps at SS, TT, FF | B29 final and sign-off |
@@ -74,7 +80,10 @@ RTL freeze: declared at commit f986b8f. After freeze an RTL change needs a
 reason from a report, a review or a failing test. Since then the reset
 pipeline changed (651134f, for the failing one-cycle reset of
 `test=reset`, and e846a0a, which takes the top's stretched reset from a
-flop), and e846a0a also gave the bank its committed pin plan.
+flop), and e846a0a also gave the bank its committed pin plan. The bank's
+queue changed in 20cb208 and c98b27b, for `test=issue_order` (a92a553),
+which fails on the RTL before them: a load hit of another set behind a load
+held by a miss had its first beat 324 cycles after acceptance.
 
 Closed:
 - Specification in `doc/`: the interface with every port, register,
@@ -85,10 +94,13 @@ Closed:
 - RTL of both levels at full size with our own SRAM simulation models; a
   reset of any length from one cycle keeps every port quiet until the tag
   clear ends (651134f).
-- Testbench with reference model: eleven runs pass, with resets of 1, 2, 3,
-  6 and 90 cycles; 100% of lines and branches at both levels; mutants 28 of
-  30 and 18 of 20 at the top, 28 of 30 and 19 of 20 in the bank. The seven
-  survivors change nothing that a port can see (`runs/function.rst`).
+- Testbench with reference model: twelve runs pass on c98b27b, with resets
+  of 1, 2, 3, 6 and 90 cycles; 100% of lines and branches at both levels;
+  mutants 27 of 30 and 18 of 20 at the top, 29 of 30 and 17 of 20 in the
+  bank (`signoff run --only design,bench,coverage,mutants`, c98b27b).
+  Survivors 25 at the top (the queue's lookup hold stuck at 0) and 109 in
+  the bank (a flush's error flag not cleared at a new flush) are new and
+  have no test that catches them yet (open, below).
 - The flow from RTL to GDS for both levels, driven by make with content
   stamps, and `make handoff` for the integrator's views.
 - Own checks: scan shift simulation (B17's four chains of 999 flops pass;
@@ -97,7 +109,15 @@ Closed:
   its failure case, the router-violation check of the repair stage with its
   failure cases, and the top's supply feed points.
 - CI passed in clean clones of 84dcc14, ba31ad6, aa0d5b7, c49d171, eb025f8,
-  081aa09, 85e74c4, dde35b4, 3b736c7 and a952a9f (`make ci`, about 13 minutes with this round's flow).
+  081aa09, 85e74c4, dde35b4, 3b736c7, a952a9f and b6350dc (`make ci`,
+  about 13 minutes with this round's flow).
+- Bank SDCs: a 320 ps maximum transition on the design in both modes, as
+  the top's, which covers the SRAMs' input pins (their views give none).
+- SLVT share: `make vt-share` reports the share on each level's final
+  database and fails above 35% (part of `make signoff`); `make
+  vt-share-fails`, in CI, passes on a 30% netlist and fails on a 40% one.
+- Pending rows name only the items they waive (the top's slack and slew
+  rows, one per failing item of T32).
 
 Closed in B29 (sign-off record `runs/signoff_B29.txt`):
 - Bank routing: no router violation, and drc and LVS clean. The repair
@@ -148,6 +168,15 @@ Closed in T29 (sign-off record `runs/signoff_T29.txt`):
 
 Open (each with a row in `signoff/pending`; causes and figures in
 `runs/closure.rst`):
+- Bank and top on the current RTL: B35 (b6350dc) routed with 42 router
+  violations and read setup -24.0 ps at SS and hold +12.1 ps after the
+  threshold-voltage ECO; its repair stage, its sign-off and its slew
+  figures under the new limit were not reached. T35, on B35's tree-stage
+  views, had a clean global route (setup -12.1 ps, hold -18.8 ps) and was
+  in detailed routing. No sign-off, flat timing or SLVT figure of the
+  current RTL exists, and `doc/pin_order.csv` still comes from T21, since
+  no top of the current RTL is routed (`runs/closure.rst`).
+- Mutant survivors 25 (top) and 109 (bank) of c98b27b's draw need tests.
 - Bank setup: -38.2 ps at SS on 290 endpoints (B29; B26 -44.4, B24
   -67.6). Most misses were captured by registers whose clock came early.
   The repair stage now delays such captures (`ECO_SETUP_SKEW`, 3b736c7):
