@@ -89,7 +89,12 @@ Run                      Covers
                          miss must have its first beat within 12 cycles, and a flush
                          or reserved op behind a load or store held while both miss
                          registers are in use must be answered within 20. The held
-                         commands must be answered after the misses.
+                         commands must be answered after the misses. Then, behind a
+                         load held by a miss, a store to a resident set, a flush or
+                         reserved op to that set and one to another set are
+                         accepted on consecutive edges. The last must be answered
+                         within one cycle more than alone, since the one ahead of it
+                         is held by the store until the store's write.
 ``test=stores``          Stores with all kinds of mask, including an empty one, stores
                          to both halves of one beat back to back, and loads from other
                          cores after them. The error counters and logs of all four banks
@@ -106,15 +111,17 @@ Run                      Covers
 ``test=errors``          Single and double errors injected into data, partial stores
                          over them, eviction of a poisoned dirty line, whose read-out
                          is counted and logged with its beat and word, and its refill
-                         with ``mem_rf_err``, and tag parity errors on clean and dirty
-                         lines, with the counters and logs read back. A sweep then
+                         with ``mem_rf_err``. A flush that writes back a poisoned
+                         line must be answered with ``err``, and the next flush, of a
+                         clean line, without it. Then tag parity errors on clean and
+                         dirty lines, with the counters and logs read back. A sweep then
                          meets a dirty line with a tag parity error, which must be
                          dropped, counted and logged. In every bank, each of the eight
                          check bits is then flipped in each word position of a beat,
                          and loads must return the stored data with exactly one
                          corrected word per half. Last, about 12,500 loads drive both
-                         error counters to saturation, so this run is the longest
-                         (about 55,000 cycles).
+                         error counters to saturation, so this run is one of the two
+                         longest (about 77,000 cycles).
 ``test=way_disable``     Way disable while misses into that way are outstanding, the
                          sweep of dirty lines under traffic, clearing a bit during its
                          sweep, and a refused write of all four ways.
@@ -123,6 +130,10 @@ Run                      Covers
                          last writeback beat and a read of the line after it. Each bank
                          in turn then gets the last free line of the writeback buffer
                          while ``mem_wb_ready`` is held low, and its flush must wait.
+                         Last, with the buffer full, each bank has a miss whose write
+                         request waits for a line and a second miss whose dirty
+                         victim waits behind it, while a flush of a third set passes.
+                         Both victims must be written back to their own lines.
 ``test=registers``       Each register's reset value, access type and clearing, and a
                          refill beat with an id that has no outstanding read. A write to
                          ``MEM_STATUS`` then meets a dropped beat that arrives two
@@ -245,12 +256,12 @@ A check that cannot run, for a missing file or an unread report, fails.
 Status
 ------
 
-All eleven runs pass on commit cd8a791, at both levels, with resets from
-one cycle up. Coverage is 100% of lines and branches at both levels (top
-1,123 lines and 503 branches, bank 757 and 341). The mutant check catches 28 of 30 mutants over
-all modules and 18 of 20 in control logic at the top, and 28 of 30 and 19
-of 20 in the bank. The run record
-lists the survivors with their reasons.
+All twelve runs pass on the RTL of commit c98b27b, at both levels, with
+resets from one cycle up. Coverage is 100% of lines and branches at both
+levels (top 1,163 lines and 508 branches, bank 797 and 346). The mutant check
+catches 28 of 30 mutants over all modules and 18 of 20 in control logic at the
+top, and 29 of 30 and 18 of 20 in the bank. The run record lists the
+survivors with their reasons.
 The Murphi models have run, and the table above gives the state of our own
 scripts. Until the design is signed off, each miss is listed with its figure
 among the pending items of sign-off.

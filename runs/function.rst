@@ -574,6 +574,154 @@ RTL gates the mask into each word by its own select, and with no mutant on
 every run passes on the mutated form at both levels, so no pending row is
 needed for it.
 
+Mutants of the new bank queue
+-----------------------------
+
+Commit c98b27b rewrote the bank's command queue (slots with an age matrix and
+one registered select of the offered command) and the pipeline's issue
+logic. ``signoff run --only design,bench,coverage,mutants`` on that commit
+passed at both levels, with 27 of 30 and 18 of 20 at the top and 29 of 30 and
+17 of 20 in the bank. It left these survivors::
+
+    top 9 (all): rtl/l2c_bank.sv:197: u_bank2.u_miss.mreq_ready inverted in
+        'mreq_valid && mreq_ready', in the logic of u_bank2.write_accepted_q
+    top 25 (all): rtl/l2c_bank_pipeline.sv:418: 'lookup_valid && lookup_guard &&
+        lookup_line[5:0] == entry_key[index][5:0]' stuck at 0, in the logic of u_bank1.u_pipeline.entry_held
+    top 29 (all): rtl/l2c_bank_plru.sv:50: bit 2 of the value after 'state[set] <= 3'd0;' stuck at 1
+    top 104 (control): rtl/l2c_writeback.sv:187: '|serve_q' stuck at 1, in the logic of u_writeback.stage_addr_q
+    top 105 (control): rtl/l2c_bank_pipeline.sv:502: u_bank2.u_pipeline.select_valid stuck at 0 in
+        '!select_valid', in the logic of u_bank2.u_miss.pipeline_idle
+    bank 5 (all): rtl/l2c_bank.sv:197: u_miss.mreq_valid stuck at 1 in 'mreq_valid && mreq_ready'
+    bank 102 (control): rtl/l2c_bank_pipeline.sv:502: '!lookup_valid' stuck at 1, in the logic of u_miss.pipeline_idle
+    bank 106 (control): rtl/l2c_bank_miss.sv:402: 'alloc && alloc_index == 1'(index)' stuck at 1, in the
+        logic of u_miss.entry_victim_tag
+    bank 109 (control): rtl/l2c_bank_pipeline.sv:1077: the case match for 'if (issue == ISSUE_QUEUE &&
+        queue_op == OP_FLUSH) begin' stuck at 0, in the logic of u_pipeline.flush_error
+
+Six of them are the survivors of section *Mutants after the reset fix* under
+new numbers: top 9 was 8, 29 was 28, 104 and 105 kept theirs, and in the bank
+5 kept its number and 102 was 101. The commit changed none of their
+expressions (the idle test only moved from line 470 to 502), nor the logic
+that their reasons rest on: the acknowledgement's wait for the row read-out
+and for ``mreq_write_busy``, the top's offer of ``mreq_ready``, the
+replacement state, the writeback staging register and the refill's drain.
+The reasons given there still hold, and no test was written for them.
+
+Mutant 25 takes the lookup stage out of the check that chooses the command
+to offer, for slot 1 of bank 1's queue. The check at issue still holds such a
+command, so the mutant can only offer one that cannot issue. It shows when
+another command could have issued on that cycle. Take a head held by a miss,
+a store to a resident set S, then a command to S and one to another set. On
+the edge after the store issues, the command to S is held because the store
+is between its lookup and its write, so the Specification (section *Issue
+order*) has the bank offer the last command, which issues on the next cycle.
+That command must be a flush or a reserved opcode. A load there would read
+its beats 1 to 3 while the store writes, three edges after its issue, so it
+cannot issue for two cycles, and on the third the store's write takes the
+SRAMs. By then the command to S is free and older, and it goes first. A
+store needs the miss register that the store's lookup may take. With the
+lookup term removed from every slot, a load hit in that place took 59 cycles
+in banks 0 and 2 (behind the flush to S) and 13 in banks 1 and 3, the same as
+on the RTL.
+
+``test=issue_order`` now ends with that case in every bank. Behind a load held
+by the miss in set 30, a store to set 31, a flush or reserved opcode to set 31
+and the same opcode to set 32 are accepted on consecutive edges. The last one
+must be answered within one cycle more than the same command alone (14 cycles
+for a flush, 10 for a reserved opcode), since it is offered on the cycle after
+it is queued and nothing ranks above it. In odd banks a reserved opcode of set
+33 is sent two edges before the store, so that the held command is written to
+slot 1, and in even banks it takes slot 2. The run grew from 3,874 to 5,826
+cycles, because each miss waits 300 cycles for its refill. It passes on the
+RTL and fails with mutant 25::
+
+    error at edge 2851: bank 1: reserved opcode of core 4 in set 32, behind a reserved opcode in set 31
+    held by the store ahead of it, answered 13 cycles after acceptance, expected at most 10 (9 alone;
+    the reserved opcode in set 31 was answered 12 cycles after that acceptance)
+
+Mutant 106 reloads the victim tag of miss register 0 on every cycle from the
+tag rows in select, where the RTL loads it only when the register is
+allocated. The engine reads the tag when it takes the victim. An idle engine
+takes it on the cycle after the allocation, before any reload, so the bench
+saw no difference. ``test=writeback`` now ends with a case in which register
+0's dirty victim waits for the engine. With the writeback buffer full
+(``mem_wb_ready`` held low), in every bank a miss in set 54 takes register 1
+and its write request waits for a line. A miss in set 58 with a slow refill
+keeps register 0 until then, a miss in set 55 then takes register 0 with a
+dirty victim, and a flush of set 56 passes lookup. Both victims must be
+written back to their own lines. The run grew from 6,714 to 7,629 cycles.
+With the mutant each bank writes the victim of set 55 back under the tag of
+the flushed line::
+
+    error at edge 7230: writeback of line 0000132df beat 0: data 0fb120d5..., expected fe8a0adb...
+    error at edge 7306: bank 0: dirty line 0000986e00, evicted while the writeback buffer was full,
+    was not written back
+
+A first version put these misses into the case before it, in which each bank
+gets the buffer's last line. The waiting write request then also held that
+case's flush acknowledgement, and top mutant 7 (the owner bit of buffer line
+7 for bank 3 inverted on each allocation), which only that flush catches,
+survived the first sign-off run of the new bench. The new case therefore
+runs after it, on lines of its own.
+
+Mutant 109 keeps the flush's error flag as it was when a new flush issues.
+The flag is written again from the flush's own tag check two edges later, in
+select, and it is read only for the acknowledgement, which issues after that.
+No output changes. ``test=errors`` now flushes a dirty line that holds an
+uncorrectable word, which must be answered with ``err`` (the Interface
+document, section *Responses*), and then a clean line, which must be answered
+without it. The model had accepted either value for the first flush. Both
+checks pass on the RTL and with mutant 109, which ends every run at the same
+edge as the RTL, so it stays listed. The run grew from 76,960 to 77,221
+cycles.
+
+We ran each survivor through the twelve runs of the mutated bench
+(``+signoff_mutant=N``, with the new cases) and compared the cycle counts with
+those of no mutant. The bank's mutants run in all four banks.
+
+======= ================================================================================
+Mutant  Cycles of workload, latency, issue_order, stores, misses, errors, way_disable,
+        writeback, registers, reset, random 1, random 2
+======= ================================================================================
+none    9,253  1,618  5,826  2,098  23,156  77,221  6,817  7,629  7,283  89,563  13,828  14,292
+9, 29   (top) the same as none in every run
+104     (top) the same as none in every run
+105     (top) 9,253  1,618  5,826  2,098  22,739  77,221  6,801  7,629  7,283  89,176  13,738  13,798
+25      (top) ``test=issue_order`` fails, every other run as none
+7       (top) ``test=writeback`` fails, every other run as none
+5, 28   (bank) the same as none in every run
+109     (bank) the same as none in every run
+102     (bank) 9,253  1,618  5,826  2,098  23,156  77,221  6,909  7,629  7,283  89,042  13,989  14,135
+106     (bank) ``test=writeback`` fails, every other run as none
+======= ================================================================================
+
+Bank mutant 28 (``select_replay`` inverted on idle cycles, the earlier 27) was
+proved equivalent at c98b27b and in our final run. In our first run its proof
+did not finish in time on the loaded machine, and it was counted as a
+survivor.
+
+``signoff run --only design,bench,coverage,mutants -j 3`` with the new cases
+passed every check that it ran at both levels:
+
+================================ ============== ============== ============== ==============
+Figure                           Top c98b27b    Top, new cases Bank c98b27b   Bank, new cases
+================================ ============== ============== ============== ==============
+All modules (26 of 30 needed)    27 of 30       28 of 30       29 of 30       29 of 30
+Control logic (14 of 20)         18 of 20       18 of 20       17 of 20       18 of 20
+Lines                            1,163 (100%)   1,163 (100%)   797 (100%)     797 (100%)
+Branches                         508 (100%)     508 (100%)     346 (100%)     346 (100%)
+Mutant check                     674 s          629 s          295 s          227 s
+================================ ============== ============== ============== ==============
+
+The top's survivors are now 9, 29, 104 and 105, and the bank's 5, 102 and 109,
+with 28 and two control mutants proved equivalent and two set aside by rule.
+The twelve runs took 8.5 s of simulation at the top (8.4 s before). The new
+issue order case needs a queue of at least four entries, so it would not hold
+at a ``REQ_QUEUE_DEPTH`` of 2 or 3; the sign-off bench is built at the
+package's depth of 8, and the throughput script at other depths runs only
+``test=workload``. Gate-level simulation, equivalence and the lock check
+were not run.
+
 Models
 ------
 

@@ -551,7 +551,10 @@ package l2c_test_pkg;
       bit [39:0] first_line;
       bit [39:0] second_line;
       bit [39:0] third_line;
-      bit [39:0] resident [4];
+      bit [39:0] blocked_line;
+      bit [39:0] store_line;
+      bit [39:0] other_line;
+      bit [39:0] resident [7];
       bit [1:0] passing_op;
       string passing_name;
       string figure_name;
@@ -564,6 +567,9 @@ package l2c_test_pkg;
       longint second_id;
       longint third_id;
       longint passing_id;
+      longint store_id;
+      longint behind_id;
+      longint lead_id;
       int reads_before;
       int lone;
       int measured;
@@ -577,6 +583,9 @@ package l2c_test_pkg;
         first_line = line_address(bank, 20, 'h730 + bank);
         second_line = line_address(bank, 21, 'h730 + bank);
         third_line = line_address(bank, 22, 'h740 + bank);
+        blocked_line = line_address(bank, 30, 'h750 + bank);
+        store_line = line_address(bank, 31, 'h750 + bank);
+        other_line = line_address(bank, 32, 'h750 + bank);
         passing_op = bank % 2 == 0 ? OP_FLUSH : OP_RESERVED;
         passing_name = bank % 2 == 0 ? "flush" : "reserved opcode";
         figure_name = bank % 2 == 0 ? "flush" : "reserved";
@@ -584,7 +593,7 @@ package l2c_test_pkg;
 
         // Resident lines
         fabric_fast();
-        resident = '{hit_line, spare_line, same_set_line, third_line};
+        resident = '{hit_line, spare_line, same_set_line, third_line, blocked_line, store_line, other_line};
         foreach (resident[index])
           void'(send(7, OP_LOAD, resident[index]));
         wait_idle();
@@ -660,6 +669,41 @@ package l2c_test_pkg;
           fail($sformatf("bank %0d: %s of core 5 in set 22 answered at edge %0d, before the misses ahead (%0d, %0d)",
                          bank, held_name, results[third_id].first_beat_cycle, results[first_id].first_beat_cycle,
                          results[second_id].first_beat_cycle));
+
+        // A flush or reserved opcode past one held by a store to its set, which has just issued. In odd banks a
+        // reserved opcode of set 33 goes first, so that the held command takes another place in the queue.
+        reads_before = reads_seen;
+        miss_id = send(0, OP_LOAD, line_address(bank, 30, 'h760 + bank));
+        wait_cycles(20);
+        held_id = send(1, OP_LOAD, blocked_line);
+        wait_cycles(5);
+        if (bank % 2 == 1) begin
+          lead_id = send(5, OP_RESERVED, line_address(bank, 33, 'h750 + bank));
+          wait_cycles(2);
+        end
+        store_id = send(2, OP_STORE, store_line + 40'h20, random_data(), 16'hffff);
+        wait_cycles(1);
+        behind_id = send(3, passing_op, store_line);
+        wait_cycles(1);
+        passing_id = send(4, passing_op, other_line);
+        wait_idle();
+        if (results[behind_id].accept_cycle != results[store_id].accept_cycle + 1
+            || results[passing_id].accept_cycle != results[store_id].accept_cycle + 2
+            || (bank % 2 == 1 && results[store_id].accept_cycle != results[lead_id].accept_cycle + 2))
+          fail($sformatf("bank %0d: store and %ss accepted at edges %0d, %0d and %0d, not one edge apart", bank,
+                         passing_name, results[store_id].accept_cycle, results[behind_id].accept_cycle,
+                         results[passing_id].accept_cycle));
+        if (reads_seen != reads_before + 1)
+          fail($sformatf("bank %0d: %0d memory reads for one miss beside resident lines", bank,
+                         reads_seen - reads_before));
+        measured = results[passing_id].first_beat_cycle - results[passing_id].accept_cycle;
+        $display("FIGURE issue_order_behind_store_%s_bank%0d %0d", figure_name, bank, measured);
+        if (measured > lone + 1)
+          fail({$sformatf("bank %0d: %s of core 4 in set 32, behind a %s in set 31 held by the store ahead of it, ",
+                          bank, passing_name, passing_name),
+                $sformatf("answered %0d cycles after acceptance, expected at most %0d ", measured, lone + 1),
+                $sformatf("(%0d alone; the %s in set 31 was answered %0d cycles after that acceptance)", lone,
+                          passing_name, results[behind_id].first_beat_cycle - results[passing_id].accept_cycle)});
       end
 
       fabric_fast();
@@ -1121,6 +1165,22 @@ package l2c_test_pkg;
       reg_expect(bank_reg(ERROR_BANK, REG_ERR_LOG_INFO), 32'h0000_3811, MASK_ERR_LOG_INFO);
       load_line(2, line, 4'b0100);
 
+      // A flush that writes back an uncorrectable word, then a flush of a clean line
+      line = line_address(ERROR_BANK, 18, 'h5a);
+      other = line_address(ERROR_BANK, 19, 'h5a);
+      load_line(3, line);
+      load_line(4, other);
+      reg_set(bank_reg(ERROR_BANK, REG_INJECT), 32'h8000_0111);
+      store_half(5, line + 40'h50, random_data(), 16'hffff);
+      poison_word(line[39:7], 11);
+      run_request(6, OP_FLUSH, line, result);
+      if (!result.err)
+        fail($sformatf("flush of line %h, which holds an uncorrectable word, acknowledged without err", line));
+      run_request(7, OP_FLUSH, other, result);
+      if (result.err)
+        fail($sformatf("flush of clean line %h after a flush with err acknowledged with err", other));
+      wait_idle();
+
       // Tag parity flipped by the store that sets dirty, then a load
       line = line_address(ERROR_BANK, 15, 'h55);
       load_line(3, line);
@@ -1411,6 +1471,7 @@ package l2c_test_pkg;
       longint flushes [$];
       result_t result;
       bit [39:0] victims [$];
+      longint misses [$];
       int owner;
 
       for (int bank = 0; bank < BANKS; bank++)
@@ -1498,6 +1559,53 @@ package l2c_test_pkg;
         wait_idle();
         fabric_fast();
       end
+
+      // With the buffer full, each bank's second miss register holds a miss whose write request waits for a line.
+      // The first register then takes a miss whose dirty victim waits for the writeback engine while a flush of
+      // another set passes lookup, and both victims must be written back to their own lines.
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int set = 52; set < 56; set++)
+          void'(send(set - 52, OP_STORE, line_address(bank, set, 'h130) + 40'h30, random_data(), 16'hffff));
+        void'(send(4, OP_LOAD, line_address(bank, 56, 'h132)));
+      end
+      wait_idle();
+      wb_hold = 1'b1;
+      misses.delete();
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int set = 52; set < 54; set++)
+          misses.push_back(send(2 * bank + set - 52, OP_LOAD, line_address(bank, set, 'h131)));
+      foreach (misses[index])
+        wait_result(misses[index]);
+
+      refill_delay_min = 100;
+      refill_delay_max = 100;
+      misses.delete();
+      for (int bank = 0; bank < BANKS; bank++)
+        misses.push_back(send(bank, OP_LOAD, line_address(bank, 58, 'h131)));
+      for (int bank = 0; bank < BANKS; bank++)
+        while (reads_of(line_address(bank, 58, 'h131)) == 0)
+          wait_cycles(1);
+      refill_delay_min = 2;
+      refill_delay_max = 8;
+      for (int bank = 0; bank < BANKS; bank++)
+        void'(send(bank + 4, OP_LOAD, line_address(bank, 54, 'h131)));
+      foreach (misses[index])
+        wait_result(misses[index]);
+      for (int bank = 0; bank < BANKS; bank++)
+        void'(send(bank, OP_LOAD, line_address(bank, 55, 'h131)));
+      wait_cycles(20);
+      for (int bank = 0; bank < BANKS; bank++)
+        void'(send(bank + 4, OP_FLUSH, line_address(bank, 56, 'h132)));
+      wait_cycles(20);
+      wb_hold = 1'b0;
+      wait_idle();
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int set = 54; set < 56; set++) begin
+          line = line_address(bank, set, 'h130);
+          if (!writeback_cycle.exists(line[39:7]))
+            fail($sformatf("bank %0d: dirty line %h, evicted while the writeback buffer was full, was not written back",
+                           bank, line));
+        end
 
       for (int bank = 0; bank < BANKS; bank++)
         disable_ways(bank, 4'b0000);

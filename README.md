@@ -98,9 +98,11 @@ Closed:
   of 1, 2, 3, 6 and 90 cycles; 100% of lines and branches at both levels;
   mutants 27 of 30 and 18 of 20 at the top, 29 of 30 and 17 of 20 in the
   bank (`signoff run --only design,bench,coverage,mutants`, c98b27b).
-  Survivors 25 at the top (the queue's lookup hold stuck at 0) and 109 in
-  the bank (a flush's error flag not cleared at a new flush) are new and
-  have no test that catches them yet (open, below).
+  New cases in `test=issue_order`, `test=errors` and `test=writeback`
+  catch survivors 25 (top) and 106 (bank): 28 of 30 and 18 of 20 at the
+  top, 29 of 30 and 18 of 20 in the bank (`runs/function.rst`). Bank
+  survivor 109 stays: the flush's error flag is rewritten before the
+  acknowledgement reads it, so no output changes.
 - The flow from RTL to GDS for both levels, driven by make with content
   stamps, and `make handoff` for the integrator's views.
 - Own checks: scan shift simulation (B17's four chains of 999 flops pass;
@@ -176,7 +178,6 @@ Open (each with a row in `signoff/pending`; causes and figures in
   in detailed routing. No sign-off, flat timing or SLVT figure of the
   current RTL exists, and `doc/pin_order.csv` still comes from T21, since
   no top of the current RTL is routed (`runs/closure.rst`).
-- Mutant survivors 25 (top) and 109 (bank) of c98b27b's draw need tests.
 - Bank setup: -38.2 ps at SS on 290 endpoints (B29; B26 -44.4, B24
   -67.6). Most misses were captured by registers whose clock came early.
   The repair stage now delays such captures (`ECO_SETUP_SKEW`, 3b736c7):
