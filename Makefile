@@ -118,6 +118,9 @@ $(BANK)/%: export CLOCK_STRUCTURE_TCL :=
 $(BANK)/%: export PORT_CONES_TO_STRIPS :=
 $(BANK)/%: export PLACE_PADDING_SITES :=
 $(BANK)/%: export PORT_CLOCK_TUNING :=
+$(BANK)/%: export ECO_CLOCK_BALANCE :=
+$(BANK)/%: export ECO_REWIRE_NEIGHBOURS :=
+$(BANK)/%: export ECO_PORT_SKEW_PS :=
 # Sink clusters: B19's leaf nets spanned up to 72 um of the band, and 17
 # register clock pins were over 60 ps at TT (78.8 ps worst). A cluster
 # diameter of 30 um (CTS_CLUSTER_DIAMETER_UM) made it worse at the tree
@@ -330,6 +333,9 @@ $(TOP)/grt.md5: $(TOP)/balance.odb flow/grt.tcl $(OPENROAD_COMMON) $(TOP_SDC) FO
 
 # Detailed route, on its own thread count: the router's result depends on it.
 ROUTE_THREADS := 8
+# The bank keeps its own count when it is built as the top's prerequisite,
+# which would otherwise inherit the top's and route again.
+$(BANK)/%: ROUTE_THREADS := 8
 # The top routes on 10 threads, which leaves five cores for a bank run beside it.
 $(TOP)/%: ROUTE_THREADS := 10
 # B15's router, left to its 64 passes, still had 1,371 violations after 18
