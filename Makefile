@@ -42,11 +42,6 @@ export ECO_SKEW_MARGIN_PS := 10
 # The capture clock delay's bound for port registers: their distance from
 # the registers' mean arrival, the port skew limit of 5% of the period.
 export ECO_PORT_SKEW_PS :=
-# Clock leaf split on the routed database (flow/eco_repair.tcl): clock nets
-# with a sink over ECO_CLOCK_SPLIT_PS at SS get copies of their driver, in the
-# repair stage's rounds from ECO_CLOCK_SPLIT_ROUND on. Empty: no split.
-export ECO_CLOCK_SPLIT_PS :=
-export ECO_CLOCK_SPLIT_ROUND := 0
 ROUTE_CORNERS := SS FF
 PYTHON := $(or $(PYTHON_EXE),python3)
 
@@ -172,12 +167,6 @@ $(BANK)/%: export CLOCK_BALANCE_MACRO_LATE := fakeram_256x128 100 fakeram7_256x3
 # 20 to 30 ps before the gated registers that launch into them, and those
 # leaves had 137 ps of setup on their own launches and 32 ps of hold at FF.
 $(BANK)/%: export ECO_SETUP_SKEW := 1
-# B35's second round left 21 register clock pins over 60 ps at TT (93.3 ps
-# worst), on leaves whose sinks stood up to 85 um from their driver, which
-# the balance stage's single split had left. The third round (eco_round2)
-# splits such leaves on the routed wires, at 60 ps at SS (about 54 ps at TT).
-$(BANK)/%: export ECO_CLOCK_SPLIT_PS := 60
-$(BANK)/%: export ECO_CLOCK_SPLIT_ROUND := 2
 
 # Top level, with the placed bank as a hardened block
 TOP_RTL ?= $(call design_files,designs/l2c.json)
@@ -382,9 +371,9 @@ $(TOP)/eco.md5: $(TOP)/route.odb flow/extract.tcl flow/eco.tcl $(OPENROAD_COMMON
 # Slew, capacitance, setup and hold repair on the routed database, with the
 # touched nets routed again. It reads the SPEF that the ECO's recipe extracts.
 $(BANK)/eco_repair.md5: $(BANK)/eco.odb flow/eco_repair.tcl flow/eco_route.tcl flow/clock_units.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
-	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS) $(ECO_SETUP_SKEW) $(ECO_SKEW_MARGIN_PS) $(ECO_PORT_SKEW_PS) $(ECO_CLOCK_SPLIT_PS) $(ECO_CLOCK_SPLIT_ROUND))
+	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS) $(ECO_SETUP_SKEW) $(ECO_SKEW_MARGIN_PS) $(ECO_PORT_SKEW_PS))
 $(TOP)/eco_repair.md5: $(TOP)/eco.odb flow/eco_repair.tcl flow/eco_route.tcl flow/clock_units.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(TOP_SDC) FORCE
-	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS) $(ECO_SETUP_SKEW) $(ECO_SKEW_MARGIN_PS) $(ECO_PORT_SKEW_PS) $(ECO_CLOCK_SPLIT_PS) $(ECO_CLOCK_SPLIT_ROUND))
+	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS) $(ECO_SETUP_SKEW) $(ECO_SKEW_MARGIN_PS) $(ECO_PORT_SKEW_PS))
 
 # The repair may leave no more router violations than the routed database
 # had. A database that leaves more is kept aside for a look, since make keeps
@@ -398,9 +387,9 @@ $(TOP)/eco_repair.md5: $(TOP)/eco.odb flow/eco_repair.tcl flow/eco_route.tcl flo
 # and extracted database: sizing on the routed wires of the nets that the
 # first round resized, and the first round's router leftovers routed again.
 $(BANK)/eco_round.md5: $(BANK)/eco_repair.odb flow/eco_repair.tcl flow/eco_route.tcl flow/clock_units.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
-	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS) $(ECO_SETUP_SKEW) $(ECO_SKEW_MARGIN_PS) $(ECO_PORT_SKEW_PS) $(ECO_CLOCK_SPLIT_PS) $(ECO_CLOCK_SPLIT_ROUND))
+	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS) $(ECO_SETUP_SKEW) $(ECO_SKEW_MARGIN_PS) $(ECO_PORT_SKEW_PS))
 $(TOP)/eco_round.md5: $(TOP)/eco_repair.odb flow/eco_repair.tcl flow/eco_route.tcl flow/clock_units.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(TOP_SDC) FORCE
-	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS) $(ECO_SETUP_SKEW) $(ECO_SKEW_MARGIN_PS) $(ECO_PORT_SKEW_PS) $(ECO_CLOCK_SPLIT_PS) $(ECO_CLOCK_SPLIT_ROUND))
+	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS) $(ECO_SETUP_SKEW) $(ECO_SKEW_MARGIN_PS) $(ECO_PORT_SKEW_PS))
 
 %/eco_round.odb: %/eco_round.md5
 	ECO_ROUND=1 CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/eco_repair.tcl -log $*/eco_round_repair.log
@@ -410,7 +399,7 @@ $(TOP)/eco_round.md5: $(TOP)/eco_repair.odb flow/eco_repair.tcl flow/eco_route.t
 # A third round (ECO_ROUND = 2) on the second round's database, for a
 # bank whose second round left router leftovers or misses of its own.
 $(BANK)/eco_round2.md5: $(BANK)/eco_round.odb flow/eco_repair.tcl flow/eco_route.tcl flow/clock_units.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
-	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS) $(ECO_SETUP_SKEW) $(ECO_SKEW_MARGIN_PS) $(ECO_PORT_SKEW_PS) $(ECO_CLOCK_SPLIT_PS) $(ECO_CLOCK_SPLIT_ROUND))
+	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS) $(ECO_SETUP_SKEW) $(ECO_SKEW_MARGIN_PS) $(ECO_PORT_SKEW_PS))
 
 %/eco_round2.odb: %/eco_round2.md5
 	ECO_ROUND=2 CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/eco_repair.tcl -log $*/eco_round2_repair.log
@@ -441,9 +430,7 @@ $(TOP)/refresh.log: FORCE
 # The top takes the repair stage since T33, which left no slew miss and
 # took setup at SS from -62.7 to -31.6 ps and hold from -11.9 to -4.7 ps
 # (runs/closure.rst).
-# The bank takes the third round (eco_round2) since B35, whose second round
-# left 21 clock pins over the clock slew limit and 3 router leftovers.
-BANK_FINAL_SOURCE ?= eco_round2
+BANK_FINAL_SOURCE ?= eco_round
 TOP_FINAL_SOURCE ?= eco_repair
 $(BANK)/%: export FINAL_SOURCE := $(BANK_FINAL_SOURCE)
 $(TOP)/%: export FINAL_SOURCE := $(TOP_FINAL_SOURCE)

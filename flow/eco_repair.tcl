@@ -163,128 +163,11 @@ if {$::env(ECO_CLOCK_BALANCE) eq "1"} {
   cb_summary "after the routed balance ($clock_buffers buffers, wires of the nets above the units not yet routed)"
 }
 
-# Clock leaf split on the routed parasitics (ECO_CLOCK_SPLIT_PS, from round
-# ECO_CLOCK_SPLIT_ROUND on)
-# B35's second round left 21 register clock pins over the clock slew limit
-# of 60 ps at TT, worst 93.3 ps at u_pipeline.beat_line[3], whose leaf
-# driver stood 85 um from its four sinks. The balance stage splits a leaf
-# once, at the centre of its far half, which leaves a leaf whose sinks lie
-# in two groups far apart, or all far from their driver, over the limit.
-# Here each clock net driven by a buffer, with a register or clock gate
-# clock pin (CLK) over ECO_CLOCK_SPLIT_PS at any corner, has its sinks cut at the widest gap along the longer side
-# of their box until each group spans at most 24 um (width plus height).
-# The nearest group stays on the driver if each of its sinks lies within
-# 24 um of it; every other group gets a copy of the driver at its centre,
-# fed from the driver's input net, so that its sinks keep the same number
-# of cells from the root. With no group that near, the driver itself moves
-# to the nearest group's centre.
-proc clock_split_groups {items span} {
-  set xs [lmap item $items {lindex $item 1}]
-  set ys [lmap item $items {lindex $item 2}]
-  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $items] < 2 || $dx + $dy <= $span} {
-    return [list $items]
-  }
-  set index [expr {$dx >= $dy ? 1 : 2}]
-  set sorted [lsort -integer -index $index $items]
-  set cut 1
-  set widest -1
-  for {set i 1} {$i < [llength $sorted]} {incr i} {
-    set gap [expr {[lindex $sorted $i $index] - [lindex $sorted [expr {$i - 1}] $index]}]
-    if {$gap > $widest} {
-      set widest $gap
-      set cut $i
-    }
-  }
-  return [concat [clock_split_groups [lrange $sorted 0 [expr {$cut - 1}]] $span] \
-    [clock_split_groups [lrange $sorted $cut end] $span]]
-}
-set clock_splits 0
-if {[info exists ::env(ECO_CLOCK_SPLIT_PS)] && $::env(ECO_CLOCK_SPLIT_PS) ne ""
-    && $eco_round_number >= $::env(ECO_CLOCK_SPLIT_ROUND)} {
-  set span [ord::microns_to_dbu 24.0]
-  set split_nets {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} continue
-    set drive [$net getFirstOutput]
-    if {$drive eq "NULL"} continue
-    set driver [$drive getInst]
-    if {![string match BUF* [[$driver getMaster] getName]]} continue
-    set worst 0.0
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      if {$pin eq ""} continue
-      if {[[$iterm getMTerm] getName] eq "CLK"} {
-        set worst [expr {max($worst, [get_property $pin slew_max_rise] * 1.0, [get_property $pin slew_max_fall] * 1.0)}]
-      }
-      lassign [[$iterm getInst] getLocation] x y
-      lappend sinks [list $iterm $x $y]
-    }
-    if {$worst > $::env(ECO_CLOCK_SPLIT_PS) && [llength $sinks]} {
-      lappend split_nets [list $net $driver $sinks $worst]
-    }
-  }
-  foreach item $split_nets {
-    lassign $item net driver sinks worst
-    lassign [$driver getLocation] driver_x driver_y
-    # Groups by the distance of their centre from the driver
-    set groups {}
-    foreach group [clock_split_groups $sinks $span] {
-      set x 0
-      set y 0
-      set far 0
-      foreach sink $group {
-        incr x [lindex $sink 1]
-        incr y [lindex $sink 2]
-        set far [expr {max($far, abs([lindex $sink 1] - $driver_x) + abs([lindex $sink 2] - $driver_y))}]
-      }
-      set x [expr {$x / [llength $group]}]
-      set y [expr {$y / [llength $group]}]
-      lappend groups [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $far $group]
-    }
-    set groups [lsort -integer -index 0 $groups]
-    lassign [lindex $groups 0] -> near_x near_y near_far
-    set copies 0
-    foreach entry [lrange $groups 1 end] {
-      lassign $entry -> x y -> group
-      set master [$driver getMaster]
-      set copy [odb::dbInst_create $block $master ${eco_prefix}_clock_split_$clock_splits]
-      set output [odb::dbNet_create $block ${eco_prefix}_clock_split_net_$clock_splits]
-      $output setSigType CLOCK
-      $copy setLocation $x $y
-      $copy setPlacementStatus PLACED
-      [$copy findITerm A] connect [[$driver findITerm A] getNet]
-      [$copy findITerm Y] connect $output
-      foreach sink $group {
-        set iterm [lindex $sink 0]
-        $iterm disconnect
-        $iterm connect $output
-      }
-      incr clock_splits
-      incr copies
-    }
-    set moved ""
-    if {$near_far > $span} {
-      # The driver moves, and is legalized with the new cells.
-      $driver setLocation $near_x $near_y
-      unset footprint([$driver getName])
-      set moved ", driver moved to [format %.1f [ord::dbu_to_microns $near_x]] [format %.1f [ord::dbu_to_microns $near_y]] um"
-      incr clock_splits
-    }
-    puts "eco_repair: clock net [$net getName] ([llength $sinks] sinks, [format %.1f $worst] ps):\
-      [llength $groups] groups, $copies driver copies$moved"
-  }
-  puts "eco_repair: [llength $split_nets] clock nets split, $clock_splits copies and driver moves"
-}
-
 # The edits above leave the estimator's state stale, and T28's hold repair
 # then stopped with EST-0104: every net is estimated again from placement,
 # and the extracted parasitics are read over the estimates, so that only the
 # new nets keep an estimate.
-if {$slew_buffers || $clock_buffers || $clock_splits} {
+if {$slew_buffers || $clock_buffers} {
   estimate_parasitics -placement
   foreach corner $corners {
     set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
@@ -295,7 +178,7 @@ if {$slew_buffers || $clock_buffers || $clock_splits} {
 # so the constraints are read again. On T28's ECO database, this took the
 # reference from fill_n1_dest[0] to u_refill.err_flag_q[50] and the hold
 # misses from 1,435 to 1,133 endpoints.
-if {$clock_buffers || $clock_splits} {
+if {$clock_buffers} {
   array unset ::clock_arrival::chosen
   read_flow_sdc_again
   puts "eco_repair: port budgets now count from [lsort [array names ::clock_arrival::chosen]]"

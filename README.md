@@ -10,10 +10,12 @@ fabric with its writeback and refill buffers, and the register port.
 
 ![Routed top level with its four banks, from the GDS (run T32 with bank B24, no router violation)](runs/l2c_T32_routed.png)
 
-The design is not signed off. The bank of record, B29, ends SIGNOFF FAIL
-with 25 checks passed: its routing, drc and LVS are clean, routing fails
-only because its pending row now passes (the row is removed), and setup at
-SS (-38.2 ps) is a pending row. The top of record, T32 (built on B24's
+The design is not signed off. The bank of record, B35 (the current RTL),
+ends SIGNOFF FAIL with 23 checks passed: LVS and the 320 ps slew limit
+pass; 21 register clock pins are over the 60 ps clock slew limit at TT
+(93.3 ps), 3 router leftovers fail routing and drc, and setup at SS
+(-15.4 ps on 18 endpoints) is open. Each of these is now a pending row.
+The top of record, T32 (built on B24's
 routed views, with a rule of double spacing on the clock structure's
 nets), ends SIGNOFF FAIL with 24 checks passed: its routing, drc, LVS,
 port skew and clock-pin slew are clean, and its clocks check fails only on
@@ -22,10 +24,10 @@ the die-area goal) are pending rows with its figures. Every miss is a row of
 `signoff/pending`, and `runs/closure.rst` gives each class's cause, fix
 and result.
 
-B29 and T32 are on the RTL before c98b27b, which lets a bank's other
-commands go past a held queue head. The bank on that RTL (B35) and the top
-on its views (T35) were still being built when the figures below were
-taken, so no layout or sign-off figure is yet of the current RTL.
+T32 is on the RTL before c98b27b, which lets a bank's other commands go
+past a held queue head, and on the views of that RTL's bank (B24). The top
+on B35's views (T36) was in detailed routing when the figures below were
+taken, so no top layout or sign-off figure is yet of the current RTL.
 
 ## Targets
 
@@ -44,27 +46,29 @@ Each figure names the run that made it; *Status* gives the commits.
 | SRAMs | 68 | 68 (64 in banks, 4 at the top) | synthesis |
 | Channel between partitions | at most 12 um | 11.52 um | floorplan |
 | Outline | about twice as wide as tall; die at most 164,500 um2 (locked goal) | 583.5 x 311.0 um (1.88:1), 181,469 um2: the goal fails (pending) | T30, B24 |
-| Bank utilization | 54% | 49.2% (3,853 um2 of cells and 12,991 um2 of SRAMs in 34,269 um2); three floorplans at 107.73 um (54%) left 1,020 to 1,404 of global overflow (pending) | B29 sign-off; B17u1 to B17u3 |
-| SLVT share | at most 35% of cells | bank 12.6% at placement (`make vt-share` on a final database not yet run); earlier bank 13.7%, top 6.9% (routed) | B35 placement; B16b, T21 |
-| Routed setup, bank, sign-off (SS, TT, FF) | no negative slack | func -38.2 (290 endpoints), +131.9, +182.7 ps; shift +4,809, +5,199, +5,401 ps | B29 sign-off |
-| Routed hold, bank, sign-off (SS, TT, FF) | no negative slack | +29.0, +17.2, +6.3 ps (both modes) | B29 sign-off |
-| Bank clock, routed | clock-pin slew at most 60 ps at TT; port registers within 5% of the period | registers 394 to 466 ps at SS (2% to 98% skew 41.7 ps); clock-pin slew 54.6 ps at TT; port skew 39.7, 31.7, 26.5 ps at SS, TT, FF | B29 final and sign-off |
-| Static IR drop, bank | 1% (estimate) | VDD 0.73%, VSS 0.76% | B29 sign-off |
-| Bank routing, LVS and drc | no violation | none: no router violation, LVS and drc pass (B24: 3 router shorts at data SRAM 3's pin edge) | B29 sign-off |
+| Bank utilization | 54% | 49.2% (3,828 um2 of cells and 12,991 um2 of SRAMs in 34,269 um2); three floorplans at 107.73 um (54%) left 1,020 to 1,404 of global overflow (pending) | B35 sign-off; B17u1 to B17u3 |
+| SLVT share | at most 35% of cells | bank 13.1% (3,189 of 24,360 cells) on the final database; top 3.4% at placement (T36), no final database of the current RTL yet (T21, routed: 6.9%) | `scripts/vt_share.tcl` on B35's final database; T36 placement |
+| Bank slew, both modes | at most 320 ps at every pin, SRAM inputs included | worst 317.3 ps at SS; none over | B35 sign-off |
+| Routed setup, bank, sign-off (SS, TT, FF) | no negative slack | func -15.4 (18 endpoints), +128.5, +187.0 ps; shift +4,136, +4,649, +4,921 ps | B35 sign-off |
+| Routed hold, bank, sign-off (SS, TT, FF) | no negative slack | +34.1, +19.7, +8.4 ps (both modes) | B35 sign-off |
+| Bank clock, routed | clock-pin slew at most 60 ps at TT; port registers within 5% of the period | registers 362.0 to 443.7 ps at SS (2% to 98% skew 54.9 ps); clock-pin slew 93.3 ps at TT, 21 of 4,066 pins over (pending); port skew 46.6, 33.7, 29.5 ps at SS, TT, FF | B35 final and sign-off |
+| Static IR drop, bank | 1% (estimate) | VDD 0.73%, VSS 0.76% | B35 sign-off |
+| Bank routing, LVS and drc | no violation | 3 router leftovers (spacing on M4 and M5), 2 drc markers of one of them (pending); LVS passes | B35 sign-off |
 | Routed setup, top, sign-off (SS, TT, FF) | no negative slack | func -62.7 (322 endpoints), +63.0, +118.4 ps; shift +1,950, +3,189, +3,799 ps | T32 sign-off |
 | Routed hold, top, sign-off (SS, TT, FF) | no negative slack | func and shift -11.7 (11 endpoints), -10.5 (6), -11.9 ps (15) | T32 sign-off |
 | Top clock, routed | port registers within 50 ps of the mean; clock-pin slew at most 60 ps at TT | registers 674 to 789 ps at SS, 2% to 98% skew 97.8 ps; port registers within 47.5, 33.0, 24.9 ps of the mean at SS, TT, FF; clock-pin slew 42.8 ps at TT | T32 final and sign-off |
 | Static IR drop, top | 2% (estimate) | VDD 1.62%, VSS 1.72%, with four M9 straps under each bump pad and M8 every 5.4 um (T27's grid: 2.54% and 2.81%) | T32 and T30 sign-off (T29: 1.63%, 1.73%) |
 | Flat timing, both levels (SS, FF) | no negative slack | func setup -67.6, +124.3 ps; func hold -41.4, -30.3 ps; shift setup +2,051.4 ps | `runs/flat_sta_T29_B24.txt` |
-| Sign-off | SIGNOFF PASS at every level | bank: FAIL, 25 checks passed, failing on the routing row that it closes, open on setup (pending) (B29); top: FAIL, 24 checks passed, failing only on the two rows that it closes (T32) | B29 and T32 sign-off, `runs/signoff.csv` |
+| Sign-off | SIGNOFF PASS at every level | bank: FAIL, 23 checks passed, failing on clock slew, routing and drc, open on setup (B35; all four now pending rows); top: FAIL, 24 checks passed, failing only on the two rows that it closes (T32) | B29 and T32 sign-off, `runs/signoff.csv` |
 
 ## Status
 
-The bank's figures come from run B29: RTL 651134f's bank (unchanged
-since), B24's route (flow of 5a94c2a, from B22's global route) through the
-repair stage with setup sizing (B26, flow of 318907a) and then the repair
-stage's second round of commit 16b6e4e (`ECO_ROUND = 1`); its sign-off
-record is `runs/signoff_B29.txt`. B24's record is `runs/signoff_B24.txt`.
+The bank's figures come from run B35: the RTL of c98b27b and the flow of
+b6350dc through the repair stage's second round (`ECO_ROUND = 1`, the
+final source); its sign-off record is `runs/signoff_B35.txt`. B29 (RTL
+651134f, record `runs/signoff_B29.txt`) was the bank of record before the
+queue changed, and its views (B24's) are still those under the top of
+record.
 The top's figures come from run T29: RTL
 e846a0a, the flow of commit 42e27c9 from its floorplan, on B24's routed
 views; its record is `runs/signoff_T29.txt`, landed in 17daff8. T30 is
@@ -111,13 +115,18 @@ Closed:
   its failure case, the router-violation check of the repair stage with its
   failure cases, and the top's supply feed points.
 - CI passed in clean clones of 84dcc14, ba31ad6, aa0d5b7, c49d171, eb025f8,
-  081aa09, 85e74c4, dde35b4, 3b736c7, a952a9f and b6350dc (`make ci`,
+  081aa09, 85e74c4, dde35b4, 3b736c7, a952a9f, b6350dc and c6611f2 (`make ci`,
   about 13 minutes with this round's flow).
 - Bank SDCs: a 320 ps maximum transition on the design in both modes, as
-  the top's, which covers the SRAMs' input pins (their views give none).
+  the top's, which covers the SRAMs' input pins (their views give none);
+  B35 meets it at every pin (worst 317.3 ps at SS).
 - SLVT share: `make vt-share` reports the share on each level's final
   database and fails above 35% (part of `make signoff`); `make
   vt-share-fails`, in CI, passes on a 30% netlist and fails on a 40% one.
+  B35's final database: 13.1%.
+- A bank stage that make visits as a prerequisite of a top target keeps
+  the bank's own route thread count and ECO settings (c6611f2); before,
+  it inherited the top's and the bank was routed again.
 - Pending rows name only the items they waive (the top's slack and slew
   rows, one per failing item of T32).
 
@@ -170,23 +179,28 @@ Closed in T29 (sign-off record `runs/signoff_T29.txt`):
 
 Open (each with a row in `signoff/pending`; causes and figures in
 `runs/closure.rst`):
-- Bank and top on the current RTL: B35 (b6350dc) routed with 42 router
-  violations and read setup -24.0 ps at SS and hold +12.1 ps after the
-  threshold-voltage ECO; its repair stage, its sign-off and its slew
-  figures under the new limit were not reached. T35, on B35's tree-stage
-  views, had a clean global route (setup -12.1 ps, hold -18.8 ps) and was
-  in detailed routing. No sign-off, flat timing or SLVT figure of the
-  current RTL exists, and `doc/pin_order.csv` still comes from T21, since
-  no top of the current RTL is routed (`runs/closure.rst`).
-- Bank setup: -38.2 ps at SS on 290 endpoints (B29; B26 -44.4, B24
-  -67.6). Most misses were captured by registers whose clock came early.
-  The repair stage now delays such captures (`ECO_SETUP_SKEW`, 3b736c7):
-  in B32 setup at SS came to -25.3 ps on 16 endpoints (`sweep_set` to
-  data SRAM 3's address, a capture at an SRAM pin), but its route left 4
-  violations at data SRAM 3's corner and two scan-hold misses of -1.7 ps
-  at FF, so B29 stays the bank of record. The sizer times on placement
-  estimates (+10.2 ps against -21.7 ps on the extracted wires), so the
-  stage now reads the extracted wires again after it.
+- Top on the current RTL: T36 is placed, clocked and globally routed on
+  B35's routed views after the threshold-voltage ECO (insertion 424.1 ps
+  at SS against 424.7 ps in the final views, same abstract), with no
+  overflow and setup -31.3 ps and hold -27.7 ps after global routing; it
+  was in detailed routing at this landing. Its repair stage, sign-off,
+  flat timing with B35, the top's SLVT share on a final database and
+  `doc/pin_order.csv` from it are not done: the file still comes from
+  T21 (`runs/closure.rst`).
+- Bank clock slew: 21 register clock pins over 60 ps at TT (93.3 ps, B35),
+  on leaves below clock gates whose sinks stand up to 85 um from their
+  driver; the balance stage splits a leaf only once. A split on the routed
+  wires (B35r2, commit 2363b55, taken back in the next commit) lost
+  86.5 ps of hold at FF, since the new buffers' wires came out far slower
+  routed than estimated. Next: split in the balance stage, before
+  detailed routing, until no far sink is over the limit.
+- Bank routing and drc: 3 router leftovers of B35's second round (two at
+  x 151.6 um on the south edge beside the rails, one at data SRAM 4's pin
+  edge), 2 drc markers of one of them; the third round (B35r2) left 1.
+- Bank setup: -15.4 ps at SS on 18 endpoints (B35;
+  `u_pipeline.g_decode[1].u_decode.data[61]` to `event_info[6]`). On the
+  RTL before c98b27b: -38.2 ps on 290 endpoints (B29), -25.3 ps on 16
+  with the repair stage's capture clock delay (B32).
 - Bank rebuilt from an empty build folder (B34, `runs/signoff_B34.txt`):
   `make bank` ran through on the committed flow once the repair stage's
   second round named its cells after the round (64d5a57). It ends
