@@ -18,6 +18,10 @@ export CLOCK_BALANCE :=
 export CLOCK_BALANCE_PERCENTILE := 75
 export CLOCK_BALANCE_TOLERANCE_PS := 10
 export CLOCK_LEAF_SLEW_PS := 60
+# Leaf split by distance in the balance stage (flow/clock_balance.tcl):
+# registers further than this from their leaf driver get a buffer of their
+# own. Empty: the far half of a failing leaf, once.
+export CLOCK_LEAF_SPLIT_UM :=
 export CLOCK_BALANCE_MACRO_LATE :=
 # The repair stage's slew figure: the kit's 320 ps less 5. The flow's
 # extraction gave sign-off's figure to the picosecond on B22 (361.71 ps at
@@ -163,6 +167,10 @@ $(BANK)/%: export CLOCK_BALANCE := 1
 # sweep set's registers to the data SRAMs' address failed by 55.4 ps at SS,
 # while their read data kept 525 ps of slack (ECC SRAMs: -24.4 and 493 ps).
 $(BANK)/%: export CLOCK_BALANCE_MACRO_LATE := fakeram_256x128 100 fakeram7_256x32 100
+# B35's single split left 21 register clock pins over 60 ps at TT after
+# routing (93.3 ps at u_pipeline.beat_line[3], 85 um from its leaf driver);
+# a split on the routed wires instead lost 86.5 ps of hold (B35r2).
+$(BANK)/%: export CLOCK_LEAF_SPLIT_UM := 20
 # B29's setup misses at SS were captured by PLRU state registers on leaves
 # 20 to 30 ps before the gated registers that launch into them, and those
 # leaves had 137 ps of setup on their own launches and 32 ps of hold at FF.
@@ -315,9 +323,9 @@ $(TOP)/groute.md5: $(TOP)/cts.odb flow/groute.tcl $(OPENROAD_COMMON) $(TOP_SDC) 
 
 # Clock tree balance on global-route parasitics (CLOCK_BALANCE = 1)
 $(BANK)/balance.md5: $(BANK)/global_route.odb flow/clock_balance.tcl flow/clock_units.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
-	$(call stamp,$(ROUTE_CORNERS) $(ROUTE_LAYER_ADJUST) $(CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(CLOCK_LEAF_SLEW_PS) $(CLOCK_BALANCE_MACRO_LATE))
+	$(call stamp,$(ROUTE_CORNERS) $(ROUTE_LAYER_ADJUST) $(CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(CLOCK_LEAF_SLEW_PS) $(CLOCK_BALANCE_MACRO_LATE) $(CLOCK_LEAF_SPLIT_UM))
 $(TOP)/balance.md5: $(TOP)/global_route.odb flow/clock_balance.tcl flow/clock_units.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(TOP_SDC) FORCE
-	$(call stamp,$(ROUTE_CORNERS) $(ROUTE_LAYER_ADJUST) $(CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(CLOCK_LEAF_SLEW_PS) $(CLOCK_BALANCE_MACRO_LATE))
+	$(call stamp,$(ROUTE_CORNERS) $(ROUTE_LAYER_ADJUST) $(CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(CLOCK_LEAF_SLEW_PS) $(CLOCK_BALANCE_MACRO_LATE) $(CLOCK_LEAF_SPLIT_UM))
 
 %/balance.odb: %/balance.md5
 	CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/clock_balance.tcl -log $*/balance.log

@@ -59,40 +59,42 @@ sta::worst_slack_cmd max
 cb_summary "before"
 
 # 1. Leaf split
-global_route -start_incremental
-set root [cb_walk]
-set splits 0
-dict for {name registers} $::cb_registers {
-  if {[llength $registers] < 2} continue
-  set net [$cb_block findNet $name]
-  set driver [[$net getFirstOutput] getInst]
-  set master [$driver getMaster]
-  if {![string match BUF* [$master getName]]} continue
-  set worst 0.0
-  foreach iterm $registers {
-    set worst [expr {max($worst, [get_property [cb_sta_pin $iterm] slew_max_rise] * 1.0)}]
+# Without CLOCK_LEAF_SPLIT_UM, each failing leaf is split once, at the centre
+# of the half of its registers furthest from the driver. With it (the
+# bank), the registers further than CLOCK_LEAF_SPLIT_UM from the driver are
+# cut at the widest gap along the longer side of their box into groups of
+# at most twice that span (width plus height), and each group gets a
+# second buffer at its centre; when no register and no other sink stays
+# near the driver, the driver itself moves to the largest group's centre.
+# That is repeated, up to three rounds, while a leaf stays over the limit.
+# B35's balance stage, with the single split, left 104.3 ps at SS on a leaf
+# whose four registers stood 85 um from their driver, and 21 register pins
+# over 60 ps at TT after routing.
+proc cb_split_groups {items span} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] < 2 || $dx + $dy <= $span} {
+    return [list $items]
   }
-  if {$worst <= $::env(CLOCK_LEAF_SLEW_PS)} continue
-  lassign [$driver getLocation] driver_x driver_y
-  set ordered {}
-  foreach iterm $registers {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend ordered [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+  set index [expr {$dx >= $dy ? 1 : 2}]
+  set sorted [lsort -integer -index $index $items]
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex $sorted $i $index] - [lindex $sorted [expr {$i - 1}] $index]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
   }
-  set ordered [lsort -integer -index 0 $ordered]
-  set far [lrange $ordered [expr {[llength $ordered] / 2}] end]
-  set x 0
-  set y 0
-  set loads {}
-  foreach item $far {
-    lappend loads [lindex $item 1]
-    incr x [lindex $item 2]
-    incr y [lindex $item 3]
-  }
-  set x [expr {$x / [llength $far]}]
-  set y [expr {$y / [llength $far]}]
-  set buffer [odb::dbInst_create $cb_block $master clkbuf_split_$splits]
-  set output [odb::dbNet_create $cb_block clknet_split_$splits]
+  return [concat [cb_split_groups [lrange $sorted 0 [expr {$cut - 1}]] $span] \
+    [cb_split_groups [lrange $sorted $cut end] $span]]
+}
+proc cb_new_leaf {driver loads x y} {
+  set buffer [odb::dbInst_create $::cb_block [$driver getMaster] clkbuf_split_$::splits]
+  set output [odb::dbNet_create $::cb_block clknet_split_$::splits]
   $output setSigType CLOCK
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
@@ -102,11 +104,109 @@ dict for {name registers} $::cb_registers {
     $load disconnect
     $load connect $output
   }
-  puts "clock balance: leaf $name ([llength $registers] sinks, [format %.1f $worst] ps) split at\
-    [format %.1f [ord::dbu_to_microns $x]] [format %.1f [ord::dbu_to_microns $y]] um"
-  incr splits
+  incr ::splits
 }
-cb_legalize_and_route
+set split_um $::env(CLOCK_LEAF_SPLIT_UM)
+set split_rounds [expr {$split_um eq "" ? 1 : 3}]
+set ::splits 0
+set moves 0
+for {set split_round 0} {$split_round < $split_rounds} {incr split_round} {
+  global_route -start_incremental
+  set root [cb_walk]
+  set round_splits 0
+  dict for {name registers} $::cb_registers {
+    if {[llength $registers] < ($split_um eq "" ? 2 : 1)} continue
+    set net [$cb_block findNet $name]
+    set driver [[$net getFirstOutput] getInst]
+    set master [$driver getMaster]
+    if {![string match BUF* [$master getName]]} continue
+    set worst 0.0
+    foreach iterm $registers {
+      set worst [expr {max($worst, [get_property [cb_sta_pin $iterm] slew_max_rise] * 1.0)}]
+    }
+    if {$worst <= $::env(CLOCK_LEAF_SLEW_PS)} continue
+    lassign [$driver getLocation] driver_x driver_y
+    set ordered {}
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend ordered [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+    }
+    set ordered [lsort -integer -index 0 $ordered]
+    set far_items {}
+    if {$split_um ne ""} {
+      set reach [ord::microns_to_dbu $split_um]
+      set near 0
+      foreach item $ordered {
+        if {[lindex $item 0] > $reach} {
+          lappend far_items [lrange $item 1 3]
+        } else {
+          incr near
+        }
+      }
+      # Sinks other than registers (buffers, clock gates, SRAMs) stay near
+      # the driver.
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [lsearch -exact $registers $iterm] < 0} {
+          incr near
+        }
+      }
+    }
+    if {![llength $far_items]} {
+      if {[llength $registers] < 2} continue
+      # The registers lie near the driver: the far half gets the buffer.
+      set far [lrange $ordered [expr {[llength $ordered] / 2}] end]
+      set x 0
+      set y 0
+      set loads {}
+      foreach item $far {
+        lappend loads [lindex $item 1]
+        incr x [lindex $item 2]
+        incr y [lindex $item 3]
+      }
+      set x [expr {$x / [llength $far]}]
+      set y [expr {$y / [llength $far]}]
+      cb_new_leaf $driver $loads $x $y
+      puts "clock balance: leaf $name ([llength $registers] sinks, [format %.1f $worst] ps) split at\
+        [format %.1f [ord::dbu_to_microns $x]] [format %.1f [ord::dbu_to_microns $y]] um"
+      incr round_splits
+      continue
+    }
+    set groups {}
+    foreach group [cb_split_groups $far_items [expr {2 * $reach}]] {
+      set x 0
+      set y 0
+      foreach item $group {
+        incr x [lindex $item 1]
+        incr y [lindex $item 2]
+      }
+      lappend groups [list [llength $group] [expr {$x / [llength $group]}] [expr {$y / [llength $group]}] \
+        [lmap item $group {lindex $item 0}]]
+    }
+    set groups [lsort -integer -decreasing -index 0 $groups]
+    set moved ""
+    if {!$near} {
+      lassign [lindex $groups 0] -> x y
+      $driver setLocation $x $y
+      set groups [lrange $groups 1 end]
+      set moved ", driver moved to [format %.1f [ord::dbu_to_microns $x]] [format %.1f [ord::dbu_to_microns $y]] um"
+      incr moves
+    }
+    foreach group $groups {
+      lassign $group -> x y loads
+      cb_new_leaf $driver $loads $x $y
+    }
+    puts "clock balance: leaf $name ([llength $registers] sinks, [format %.1f $worst] ps, [llength $far_items]\
+      over $split_um um from the driver): [llength $groups] new leaves$moved"
+    incr round_splits
+  }
+  cb_legalize_and_route
+  puts "clock balance: split round $split_round, $round_splits leaf nets split"
+  if {!$round_splits} break
+  if {$split_rounds > 1} {
+    cb_summary "after split round $split_round"
+  }
+}
+set splits $::splits
 puts "clock balance: $splits leaf nets split"
 set values [cb_summary "after the leaf split"]
 if {$::env(CLOCK_BALANCE) eq "split"} {
