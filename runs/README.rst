@@ -143,6 +143,7 @@ T35   l2c        global    c98b27b -12.1     —           -18.8  0         — 
 B35   l2c_bank   final     c98b27b -15.4     —           8.4    0         3      34,269       repair stage, second round (eco_round)
 B35   l2c_bank   sign-off  c98b27b -15.4     —           8.4    0         3      34,269       FAIL, 23 passed; clock slew 93.3 ps at TT
 B35r2 l2c_bank   final     c98b27b -93.1     —           -86.5  0         1      34,269       third round with clock leaf split; taken back
+B36   l2c_bank   global    c98b27b -18.0     —           25.0   0         —      34,269       leaf split by distance; clock slew 57.9 ps
 T36   l2c        placed    c98b27b -15.0     —           19.3   —         —      181,167      on B35's routed views (eco), 80.4% util.
 T36   l2c        global    c98b27b -31.3     —           -27.7  0         —      181,167      registers 687.7 to 744.2 ps at SS
 ===== ========== ========= ======= ========= =========== ====== ========= ====== ============ ======================================

@@ -192,8 +192,11 @@ Open (each with a row in `signoff/pending`; causes and figures in
   driver; the balance stage splits a leaf only once. A split on the routed
   wires (B35r2, commit 2363b55, taken back in the next commit) lost
   86.5 ps of hold at FF, since the new buffers' wires came out far slower
-  routed than estimated. Next: split in the balance stage, before
-  detailed routing, until no far sink is over the limit.
+  routed than estimated. The balance stage now splits the bank's leaves
+  by distance before detailed routing (9c7d95c): on B35's global route
+  (B36) the worst register clock pin slew at SS fell from 104.3 to
+  57.9 ps, with setup -18.0 ps and hold +25.0 ps after the repair on
+  global-route parasitics. B36 was in detailed routing at this landing.
 - Bank routing and drc: 3 router leftovers of B35's second round (two at
   x 151.6 um on the south edge beside the rails, one at data SRAM 4's pin
   edge), 2 drc markers of one of them; the third round (B35r2) left 1.
