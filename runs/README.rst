@@ -146,6 +146,8 @@ B35r2 l2c_bank   final     c98b27b -93.1     —           -86.5  0         1   
 B36   l2c_bank   global    c98b27b -18.0     —           25.0   0         —      34,269       leaf split by distance; clock slew 57.9 ps
 T36   l2c        placed    c98b27b -15.0     —           19.3   —         —      181,167      on B35's routed views (eco), 80.4% util.
 T36   l2c        global    c98b27b -31.3     —           -27.7  0         —      181,167      registers 687.7 to 744.2 ps at SS
+T36   l2c        detailed  c98b27b —         —           —      0         0      181,167      12 passes in 5 h 16 min, no violation
+T36   l2c        eco       c98b27b -23.7     —           0.7    0         0      181,167      on B35's final views; routed -73.5
 ===== ========== ========= ======= ========= =========== ====== ========= ====== ============ ======================================
 
 Area is the core area of the level; the bank's cells, taps and macros fill

@@ -115,7 +115,7 @@ Closed:
   its failure case, the router-violation check of the repair stage with its
   failure cases, and the top's supply feed points.
 - CI passed in clean clones of 84dcc14, ba31ad6, aa0d5b7, c49d171, eb025f8,
-  081aa09, 85e74c4, dde35b4, 3b736c7, a952a9f, b6350dc and c6611f2 (`make ci`,
+  081aa09, 85e74c4, dde35b4, 3b736c7, a952a9f, b6350dc, c6611f2, 96955b5 and a39f784 (`make ci`,
   about 13 minutes with this round's flow).
 - Bank SDCs: a 320 ps maximum transition on the design in both modes, as
   the top's, which covers the SRAMs' input pins (their views give none);
@@ -182,8 +182,11 @@ Open (each with a row in `signoff/pending`; causes and figures in
 - Top on the current RTL: T36 is placed, clocked and globally routed on
   B35's routed views after the threshold-voltage ECO (insertion 424.1 ps
   at SS against 424.7 ps in the final views, same abstract), with no
-  overflow and setup -31.3 ps and hold -27.7 ps after global routing; it
-  was in detailed routing at this landing. Its repair stage, sign-off,
+  overflow and setup -31.3 ps and hold -27.7 ps after global routing. Its
+  detailed route left no violation after 12 passes, and its
+  threshold-voltage ECO on B35's final views read setup -23.7 ps and hold
+  +0.7 ps at SS (T32: -62.7 and -11.9 ps); its repair stage was running
+  at this landing. Its repair stage, sign-off,
   flat timing with B35, the top's SLVT share on a final database and
   `doc/pin_order.csv` from it are not done: the file still comes from
   T21 (`runs/closure.rst`).
