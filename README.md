@@ -185,8 +185,9 @@ Open (each with a row in `signoff/pending`; causes and figures in
   overflow and setup -31.3 ps and hold -27.7 ps after global routing. Its
   detailed route left no violation after 12 passes, and its
   threshold-voltage ECO on B35's final views read setup -23.7 ps and hold
-  +0.7 ps at SS (T32: -62.7 and -11.9 ps); its repair stage was running
-  at this landing. Its repair stage, sign-off,
+  +0.7 ps at SS (T32: -62.7 and -11.9 ps). Its repair stage read setup
+  -8.5 ps at SS on the extracted wires and hold +0.2 ps at FF in its
+  session; its route was running at this landing. Its repair stage, sign-off,
   flat timing with B35, the top's SLVT share on a final database and
   `doc/pin_order.csv` from it are not done: the file still comes from
   T21 (`runs/closure.rst`).
