@@ -120,14 +120,16 @@ set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
 set slew_buffers 0
 foreach item $slew_nets {
   lassign $item net far worst
+  # Driver and loads count at their pins, since a bank's or an SRAM's
+  # origin lies up to its width away from the pin.
   set x 0
   set y 0
   foreach iterm $far {
-    lassign [[$iterm getInst] getLocation] load_x load_y
+    lassign [$iterm getAvgXY] found load_x load_y
     incr x $load_x
     incr y $load_y
   }
-  lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
   set x [expr {($x / [llength $far] + $driver_x) / 2}]
   set y [expr {($y / [llength $far] + $driver_y) / 2}]
   set buffer [odb::dbInst_create $block $buffer_master ${eco_prefix}_slew_$slew_buffers]
@@ -526,7 +528,7 @@ if {$hold_failing} {
     # The database's names escape the brackets, so the pin is mapped, not
     # looked up by name.
     set iterm [sta::sta_to_db_pin $pin]
-    lassign [[$iterm getInst] getLocation] x y
+    lassign [$iterm getAvgXY] found x y
     insert_buffer -buffer_cell [lindex $ladder 0] -load_pins $name \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name ${eco_prefix}_hold_$delay_cells -net_name ${eco_prefix}_hold_net_$delay_cells
