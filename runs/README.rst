@@ -148,6 +148,12 @@ T36   l2c        placed    c98b27b -15.0     —           19.3   —         �
 T36   l2c        global    c98b27b -31.3     —           -27.7  0         —      181,167      registers 687.7 to 744.2 ps at SS
 T36   l2c        detailed  c98b27b —         —           —      0         0      181,167      12 passes in 5 h 16 min, no violation
 T36   l2c        eco       c98b27b -23.7     —           0.7    0         0      181,167      on B35's final views; routed -73.5
+T36   l2c        final     c98b27b -27.2     —           -1.2   0         0      181,167      repair stage routed, 7 passes
+T36   l2c        sign-off  c98b27b -27.2     —           0.2    0         0      181,167      FAIL, 24 passed; hold, clocks pass
+T36e  l2c        final     c98b27b -5.7      —           -3.3   0         0      181,167      T36's Vt ECO as the final source
+T36e  l2c        sign-off  c98b27b -5.7      —           -1.9   0         0      181,167      FAIL, 24 passed; 84 slew pins, drc 6
+B36   l2c_bank   detailed  c98b27b —         —           —      0         115    34,269       20 passes (B35: 42)
+T37   l2c        repair    c98b27b -8.5      —           0.2    —         —      181,167      T36's eco, 59af668's repair; routing
 ===== ========== ========= ======= ========= =========== ====== ========= ====== ============ ======================================
 
 Area is the core area of the level; the bank's cells, taps and macros fill

@@ -8,26 +8,21 @@ round-robin arbiters and a 16:1 crossbar. Each bank is a hardened partition
 the top level (`l2c`), which also holds the memory port to the coherent
 fabric with its writeback and refill buffers, and the register port.
 
-![Routed top level with its four banks, from the GDS (run T32 with bank B24, no router violation)](runs/l2c_T32_routed.png)
+![Routed top level with its four banks, from the GDS (run T36 with bank B35, no router violation)](runs/l2c_T36_routed.png)
 
 The design is not signed off. The bank of record, B35 (the current RTL),
 ends SIGNOFF FAIL with 23 checks passed: LVS and the 320 ps slew limit
 pass; 21 register clock pins are over the 60 ps clock slew limit at TT
 (93.3 ps), 3 router leftovers fail routing and drc, and setup at SS
-(-15.4 ps on 18 endpoints) is open. Each of these is now a pending row.
-The top of record, T32 (built on B24's
-routed views, with a rule of double spacing on the clock structure's
-nets), ends SIGNOFF FAIL with 24 checks passed: its routing, drc, LVS,
-port skew and clock-pin slew are clean, and its clocks check fails only on
-the two pending rows that it closes; its misses (slack, slew, levels and
-the die-area goal) are pending rows with its figures. Every miss is a row of
-`signoff/pending`, and `runs/closure.rst` gives each class's cause, fix
-and result.
-
-T32 is on the RTL before c98b27b, which lets a bank's other commands go
-past a held queue head, and on the views of that RTL's bank (B24). The top
-on B35's views (T36) was in detailed routing when the figures below were
-taken, so no top layout or sign-off figure is yet of the current RTL.
+(-15.4 ps on 18 endpoints) is open. The top of record, T36 (the current
+RTL, on B35's routed views), ends SIGNOFF FAIL with 24 checks
+passed: hold, port skew, clock-pin slew, routing and LVS pass; setup at SS
+(-27.2 ps on 3 endpoints) and slew (3 pins at SS) fail at the east banks'
+`csr_write` pins, whose slew buffer the repair stage placed from the
+banks' origins instead of their pins (the stage now takes the pins, not
+yet run at the top); drc fails on 6 markers that are B35's own M4
+leftover in the bank copies. Every miss is a row of `signoff/pending`, and
+`runs/closure.rst` gives each class's cause, fix and result.
 
 ## Targets
 
@@ -42,24 +37,25 @@ Each figure names the run that made it; *Status* gives the commits.
 | Coverage, lines and branches | at least 90% | top 1,163 of 1,163 lines and 508 of 508 branches; bank 797 and 346 (100%, one exclusion) | `signoff run --only coverage` (c98b27b) |
 | Mutants caught | at least 85% | top draw 27 of 30 (90%), control 18 of 20; bank draw 29 of 30 (97%), control 17 of 20 | `signoff run --only mutants` (c98b27b) |
 | Bank cells | about 17,000 at synthesis (specification, sizing with queue depth 8) | 16,118 at synthesis (B29, before c98b27b: 16,867) | B35 synthesis |
-| Top's own cells | about 35,500 at synthesis | 35,347 at synthesis (e846a0a) | T30 sign-off |
+| Top's own cells | about 35,500 at synthesis | 35,347 at synthesis (c98b27b) | T36 sign-off |
 | SRAMs | 68 | 68 (64 in banks, 4 at the top) | synthesis |
 | Channel between partitions | at most 12 um | 11.52 um | floorplan |
-| Outline | about twice as wide as tall; die at most 164,500 um2 (locked goal) | 583.5 x 311.0 um (1.88:1), 181,469 um2: the goal fails (pending) | T30, B24 |
+| Outline | about twice as wide as tall; die at most 164,500 um2 (locked goal) | 583.5 x 311.0 um (1.88:1), 181,488 um2: the goal fails (pending) | T36, B35 |
 | Bank utilization | 54% | 49.2% (3,828 um2 of cells and 12,991 um2 of SRAMs in 34,269 um2); three floorplans at 107.73 um (54%) left 1,020 to 1,404 of global overflow (pending) | B35 sign-off; B17u1 to B17u3 |
-| SLVT share | at most 35% of cells | bank 13.1% (3,189 of 24,360 cells) on the final database; top 3.4% at placement (T36), no final database of the current RTL yet (T21, routed: 6.9%) | `scripts/vt_share.tcl` on B35's final database; T36 placement |
+| SLVT share | at most 35% of cells | bank 13.1% (3,189 of 24,360 cells), top 7.3% (3,896 of 53,475), each on its final database | `scripts/vt_share.tcl` on B35's and T36's final databases |
 | Bank slew, both modes | at most 320 ps at every pin, SRAM inputs included | worst 317.3 ps at SS; none over | B35 sign-off |
 | Routed setup, bank, sign-off (SS, TT, FF) | no negative slack | func -15.4 (18 endpoints), +128.5, +187.0 ps; shift +4,136, +4,649, +4,921 ps | B35 sign-off |
 | Routed hold, bank, sign-off (SS, TT, FF) | no negative slack | +34.1, +19.7, +8.4 ps (both modes) | B35 sign-off |
 | Bank clock, routed | clock-pin slew at most 60 ps at TT; port registers within 5% of the period | registers 362.0 to 443.7 ps at SS (2% to 98% skew 54.9 ps); clock-pin slew 93.3 ps at TT, 21 of 4,066 pins over (pending); port skew 46.6, 33.7, 29.5 ps at SS, TT, FF | B35 final and sign-off |
 | Static IR drop, bank | 1% (estimate) | VDD 0.73%, VSS 0.76% | B35 sign-off |
 | Bank routing, LVS and drc | no violation | 3 router leftovers (spacing on M4 and M5), 2 drc markers of one of them (pending); LVS passes | B35 sign-off |
-| Routed setup, top, sign-off (SS, TT, FF) | no negative slack | func -62.7 (322 endpoints), +63.0, +118.4 ps; shift +1,950, +3,189, +3,799 ps | T32 sign-off |
-| Routed hold, top, sign-off (SS, TT, FF) | no negative slack | func and shift -11.7 (11 endpoints), -10.5 (6), -11.9 ps (15) | T32 sign-off |
-| Top clock, routed | port registers within 50 ps of the mean; clock-pin slew at most 60 ps at TT | registers 674 to 789 ps at SS, 2% to 98% skew 97.8 ps; port registers within 47.5, 33.0, 24.9 ps of the mean at SS, TT, FF; clock-pin slew 42.8 ps at TT | T32 final and sign-off |
-| Static IR drop, top | 2% (estimate) | VDD 1.62%, VSS 1.72%, with four M9 straps under each bump pad and M8 every 5.4 um (T27's grid: 2.54% and 2.81%) | T32 and T30 sign-off (T29: 1.63%, 1.73%) |
-| Flat timing, both levels (SS, FF) | no negative slack | func setup -67.6, +124.3 ps; func hold -41.4, -30.3 ps; shift setup +2,051.4 ps | `runs/flat_sta_T29_B24.txt` |
-| Sign-off | SIGNOFF PASS at every level | bank: FAIL, 23 checks passed, failing on clock slew, routing and drc, open on setup (B35; all four now pending rows); top: FAIL, 24 checks passed, failing only on the two rows that it closes (T32) | B29 and T32 sign-off, `runs/signoff.csv` |
+| Top slew, both modes | at most 320 ps at every pin | 3 pins over at SS (worst 435.2 ps at `u_bank1/csr_write`), 2 at TT and FF (pending) | T36 sign-off |
+| Routed setup, top, sign-off (SS, TT, FF) | no negative slack | func -27.2 (3 endpoints), +85.5, +122.5 ps; shift +1,973, +3,156, +3,766 ps | T36 sign-off |
+| Routed hold, top, sign-off (SS, TT, FF) | no negative slack | func and shift +4.4, +2.6, +0.2 ps | T36 sign-off |
+| Top clock, routed | port registers within 50 ps of the mean; clock-pin slew at most 60 ps at TT | registers 636.0 to 737.5 ps at SS, 2% to 98% skew 89.9 ps; port registers within 43.8, 30.4, 22.5 ps of the mean at SS, TT, FF; clock-pin slew 55.3 ps at TT | T36 final and sign-off |
+| Static IR drop, top | 2% (estimate) | VDD 1.63%, VSS 1.72%, with four M9 straps under each bump pad and M8 every 5.4 um | T36 sign-off |
+| Flat timing, both levels (SS, FF) | no negative slack | func setup -14.6, +111.0 ps; func hold -3.5, -11.2 ps; shift setup +1,584.0 ps | `runs/flat_sta_T36_B35.txt` |
+| Sign-off | SIGNOFF PASS at every level | bank: FAIL, 23 checks passed, failing on clock slew, routing and drc, open on setup (B35; all four pending rows); top: FAIL, 24 checks passed: setup at SS, slew (the csr_write buffer) and drc (B35's own leftover in the bank copies) miss, levels and the die-area goal are open, and its slack check also failed on the six hold rows under which nothing failed, now removed (T36) | B35 and T36 sign-off, `runs/signoff.csv` |
 
 ## Status
 
@@ -67,18 +63,19 @@ The bank's figures come from run B35: the RTL of c98b27b and the flow of
 b6350dc through the repair stage's second round (`ECO_ROUND = 1`, the
 final source); its sign-off record is `runs/signoff_B35.txt`. B29 (RTL
 651134f, record `runs/signoff_B29.txt`) was the bank of record before the
-queue changed, and its views (B24's) are still those under the top of
-record.
-The top's figures come from run T29: RTL
-e846a0a, the flow of commit 42e27c9 from its floorplan, on B24's routed
-views; its record is `runs/signoff_T29.txt`, landed in 17daff8. T30 is
-T29's netlist and views placed again with the pin placer of 17daff8 (the
-flow of 4801349 otherwise); its record is `runs/signoff_T30.txt`. T32 is
-T30's placement from the tree stage on, with the leaf split of 16b6e4e and
-the structure's rule of double spacing (the flow of the commit that
-landed `runs/signoff_T32.txt`), and is the top of record. The static drop
-comes from T32's sign-off. Flat timing of T29 with B24 is in
-`runs/flat_sta_T29_B24.txt`.
+queue changed; the top of record before T36, T32, stood on B24's views.
+The top's figures come from run T36: the RTL of c98b27b and the flow of
+c6611f2, placed, clocked and routed on B35's routed views after its
+threshold-voltage ECO (`BANK_VIEW_SOURCE=eco`, the same abstract as its
+final views), and timed on B35's final views from its threshold-voltage ECO
+on; its final source is the repair stage (`eco_repair`) and its
+sign-off record is `runs/signoff_T36.txt`. T36e is T36's
+threshold-voltage ECO taken as the final database (`make
+TOP_FINAL_SOURCE=eco`), signed off for comparison
+(`runs/signoff_T36e.txt`). Flat timing of T36 with B35 is in
+`runs/flat_sta_T36_B35.txt`. The repair stage's placement from pins
+(59af668) came after T36; T37 is T36's databases through that repair
+stage, whose route was running at this landing.
 
 RTL freeze: declared at commit f986b8f. After freeze an RTL change needs a
 reason from a report, a review or a failing test. Since then the reset
@@ -123,12 +120,24 @@ Closed:
 - SLVT share: `make vt-share` reports the share on each level's final
   database and fails above 35% (part of `make signoff`); `make
   vt-share-fails`, in CI, passes on a 30% netlist and fails on a 40% one.
-  B35's final database: 13.1%.
+  B35's final database: 13.1%; T36's: 7.3% (3,896 of 53,475 cells).
 - A bank stage that make visits as a prerequisite of a top target keeps
   the bank's own route thread count and ECO settings (c6611f2); before,
   it inherited the top's and the bank was routed again.
 - Pending rows name only the items they waive (the top's slack and slew
-  rows, one per failing item of T32).
+  rows, one per failing item of T36).
+- Pin order: `doc/pin_order.csv` comes from T36's final database (`make
+  pin-order RUN=T36`); it places `reg_addr[3]`, `reg_req` and
+  `reg_addr[7]` at 140.9, 141.9 and 142.2 um on the west edge.
+
+Closed in T36 (sign-off record `runs/signoff_T36.txt`), the top on the
+current RTL and B35's views:
+- Top hold: no miss at any corner in either mode (T32: -11.9 ps at FF on
+  15 endpoints); the repair stage's delay cells and capture clock delay,
+  with port registers held within 50 ps of the mean.
+- Top port skew and clock-pin slew pass again, now with the repair stage
+  (port registers within 43.8, 30.4 and 22.5 ps of the mean at SS, TT
+  and FF; clock-pin slew 55.3 ps at TT); routing and LVS are clean.
 
 Closed in B29 (sign-off record `runs/signoff_B29.txt`):
 - Bank routing: no router violation, and drc and LVS clean. The repair
@@ -164,13 +173,15 @@ Closed in T30 (sign-off record `runs/signoff_T30.txt`):
   straps within 0.17 um of the edge) and 23 at core 5's pins on the south
   edge, with 10 LVS shorts among them. The pin placer now keeps every strap
   that reaches an edge free of pins (`flow/pins_top.tcl`, 17daff8).
+  T36's drc markers are the bank's own (Open, below).
 
 Closed in T29 (sign-off record `runs/signoff_T29.txt`):
 - Top static drop: 1.63% on VDD and 1.73% on VSS against 2% (T30: 1.62%
   and 1.72%), with four M9
   straps under each bump pad and M8 every 5.4 um (`flow/pdn_top.tcl`;
   T21 6.57% and 7.20%, T27 2.54% and 2.81%).
-- The top stands on the routed bank's abstract, Liberty and GDS (B24).
+- The top stands on the routed bank's abstract, Liberty and GDS (B24;
+  T36 on B35's).
 - The top's full sign-off run finished in 68 minutes at 6 jobs beside two
   routing runs, with the machine's memory at most 46.5 GB used and 3.9 GB
   of swap at one point for all jobs together (T21: about 94 GB in its lvs
@@ -179,18 +190,24 @@ Closed in T29 (sign-off record `runs/signoff_T29.txt`):
 
 Open (each with a row in `signoff/pending`; causes and figures in
 `runs/closure.rst`):
-- Top on the current RTL: T36 is placed, clocked and globally routed on
-  B35's routed views after the threshold-voltage ECO (insertion 424.1 ps
-  at SS against 424.7 ps in the final views, same abstract), with no
-  overflow and setup -31.3 ps and hold -27.7 ps after global routing. Its
-  detailed route left no violation after 12 passes, and its
-  threshold-voltage ECO on B35's final views read setup -23.7 ps and hold
-  +0.7 ps at SS (T32: -62.7 and -11.9 ps). Its repair stage read setup
-  -8.5 ps at SS on the extracted wires and hold +0.2 ps at FF in its
-  session; its route was running at this landing. Its repair stage, sign-off,
-  flat timing with B35, the top's SLVT share on a final database and
-  `doc/pin_order.csv` from it are not done: the file still comes from
-  T21 (`runs/closure.rst`).
+- Top on the current RTL (T36, `runs/signoff_T36.txt`): setup -27.2 ps
+  at SS on 3 endpoints and 3 pins over the slew limit at SS (2 at TT and
+  FF). Two of each are the east banks' `csr_write` pins: the repair
+  stage placed that net's slew buffer midway between its driver's origin
+  and the centre of the loads' cell origins, and a bank's origin is its
+  corner, so the buffer stood 47 um behind its driver and its wire to
+  the pins read 435.2 ps. The stage now takes pin positions for its slew
+  buffers and delay cells (59af668); its session on T36's databases (T37)
+  puts that buffer at 267.4 148.2 um, midway to the pins, but its route
+  and sign-off have not run. The third setup miss is `drop_id[2]` to
+  `u_regs.drop_count_q[4]` (-9.5 ps), whose capture clock arrives 67 ps
+  before its launch; the third slew pin (`place18707/A`, 359.7 ps at SS)
+  ends a 153 um wire from a BUFx2 that the stage's session saw under its
+  target.
+- Top drc: 6 M4.S.1 markers (T36 and T36e), at 151.69 1.10 um in
+  banks 0, 2 and 3 in their own coordinates: B35's M4 router leftover
+  beside the VDD rail on the bank's south edge (the bank's drc row), in
+  each bank copy that the deck's windows reach.
 - Bank clock slew: 21 register clock pins over 60 ps at TT (93.3 ps, B35),
   on leaves below clock gates whose sinks stand up to 85 um from their
   driver; the balance stage splits a leaf only once. A split on the routed
@@ -200,7 +217,7 @@ Open (each with a row in `signoff/pending`; causes and figures in
   by distance before detailed routing (9c7d95c): on B35's global route
   (B36) the worst register clock pin slew at SS fell from 104.3 to
   57.9 ps, with setup -18.0 ps and hold +25.0 ps after the repair on
-  global-route parasitics. B36 was in detailed routing at this landing.
+  global-route parasitics (B36's route: below).
 - Bank routing and drc: 3 router leftovers of B35's second round (two at
   x 151.6 um on the south edge beside the rails, one at data SRAM 4's pin
   edge), 2 drc markers of one of them; the third round (B35r2) left 1.
@@ -215,38 +232,23 @@ Open (each with a row in `signoff/pending`; causes and figures in
   endpoints (B29's path, alloc_line through a hold cell to the PLRU
   state), 2 pins at 320.5 ps of slew, and 2 router leftovers with one LVS
   short at data SRAM 3's corner. B29 stays the bank of record.
-- Top rebuilt on B34 (T34): placed, tree and route on B34's views, no
-  router violation. Its repair stage (the final source, with the capture
-  clock delay bounded to 50 ps from the mean for port registers, a952a9f)
-  routed clean, with flow figures of setup -70.3 ps at SS, hold -8.6 ps
-  and 2 slew pins. It has no sign-off run, and T32 stays the top of record.
 - Bank utilization and the die-area goal: three floorplans at 54% left
   global overflow (`runs/outline.rst`).
-- Top timing: setup -62.7 ps at SS on a path inside the top (drop_id to
-  the register block's drop counter), hold -11.9 ps on 15 endpoints, and
-  97.8 ps of register spread after routing (T32, threshold-voltage ECO;
-  T30 -49.6 and -32.8 ps, 131.1 ps). With double spacing on the
-  structure, the spine's taps come 10.6 ps and the strips' 56 ps before
-  their estimate (T30: 51 ps late and 15 to 21 ps early), so the rows
-  still differ by about 45 ps. Next: an estimate of the spaced wires'
-  capacitance per row in the structure's balance. The repair stage on
-  T32 (T33: slew buffers, capture clock delay, hold cells, no routed
-  balance) routed clean and reached setup -31.6 ps, hold -4.7 ps and no
-  slew miss, but its capture clock delay moved 9 port registers to
-  57.0 ps from the mean; it needs a bound for port registers before the
-  top takes it. Earlier, the repair
-  stage now balances the routed clock, sizes for setup, reads the port
-  budgets again and adds setup-guarded delay cells; on T29's ECO database
-  it reached setup -19.7 ps, hold -15.4 ps at FF and 57.4 ps of spread in
-  the session (T29r), but routed it fell to -3,432 ps: the congested
-  global route of the port strips detoured the nets of its 891 delay cells
-  (142 fF on one 7 um connection; the detailed router's detours, not the
-  global route's). The top's final database stays on the
-  threshold-voltage ECO.
-- Top slew: 57 pins over 320 ps at SS (T32, without the repair stage; T30 77); the repair stage cleared them in T33 (above).
+- Top clock: registers at 636.0 to 737.5 ps at SS after routing, 2% to
+  98% skew 89.9 ps (T36 final; T32 97.8 ps); port skew and clock-pin
+  slew pass (port registers within 43.8, 30.4 and 22.5 ps of the mean at SS, TT and FF; clock-pin slew 55.3 ps at TT).
 - Levels: no bank run has passed, so the top's levels check stays open.
-- Flat timing (T29 with B24): setup -67.6 ps at SS is B24's own worst
-  path inside a bank, and hold -41.4 ps is T29's miss at a scan input of the writeback entries.
+- Flat timing (T36 with B35, `runs/flat_sta_T36_B35.txt`): setup
+  -14.6 ps at SS is B35's own path inside bank 2, and hold -3.5 ps at SS
+  and -11.2 ps at FF are at core inputs into their ingress registers
+  (`core7_req_data[97]`, `core2_req_op[0]`), from the flow's final views
+  with one SPEF for every corner, where the top's sign-off, one corner at
+  a time, finds no hold miss. Flat, the `csr_write` paths go on into the
+  banks' registers, and none is worse than the bank's -14.6 ps.
+- B36, the bank with the balance stage's split by distance: its detailed
+  route left 115 violations after 20 passes (B35: 42), and its repair
+  stage's route was still in its passes at this landing (86 after the
+  seventh); its clock slew after routing is not yet known.
 
 ## Build and test
 
