@@ -217,7 +217,8 @@ Open (each with a row in `signoff/pending`; causes and figures in
   by distance before detailed routing (9c7d95c): on B35's global route
   (B36) the worst register clock pin slew at SS fell from 104.3 to
   57.9 ps, with setup -18.0 ps and hold +25.0 ps after the repair on
-  global-route parasitics (B36's route: below).
+  global-route parasitics; routed and signed off, B36 left 5 pins over
+  (below).
 - Bank routing and drc: 3 router leftovers of B35's second round (two at
   x 151.6 um on the south edge beside the rails, one at data SRAM 4's pin
   edge), 2 drc markers of one of them; the third round (B35r2) left 1.
@@ -245,10 +246,13 @@ Open (each with a row in `signoff/pending`; causes and figures in
   with one SPEF for every corner, where the top's sign-off, one corner at
   a time, finds no hold miss. Flat, the `csr_write` paths go on into the
   banks' registers, and none is worse than the bank's -14.6 ps.
-- B36, the bank with the balance stage's split by distance: its detailed
-  route left 115 violations after 20 passes (B35: 42), and its repair
-  stage's route was still in its passes at this landing (86 after the
-  seventh); its clock slew after routing is not yet known.
+- B36, the bank with the balance stage's split by distance
+  (`runs/signoff_B36.txt`): SIGNOFF FAIL with 22 checks passed. Its clock
+  slew falls to 64.6 ps at TT on 5 pins (B35: 93.3 ps on 21), but port
+  skew is 0.4 ps over at one register (50.4 ps at SS), setup -27.0 ps at
+  SS on 19 endpoints, and routing leaves 8 violations, one of them a
+  short that LVS reports, mostly at data SRAM 1's pin edge; drc passes.
+  B35 stays the bank of record.
 
 ## Build and test
 
