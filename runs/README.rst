@@ -156,7 +156,7 @@ B36   l2c_bank   detailed  c98b27b —         —           —      0         
 B36   l2c_bank   repair    c98b27b -42.3     —           8.2    0         30     34,269       first round routed
 B36   l2c_bank   final     c98b27b -27.0     —           6.6    0         8      34,269       second round (eco_round)
 B36   l2c_bank   sign-off  c98b27b -27.0     —           6.6    0         8      34,269       FAIL, 22; clock slew 64.6 ps, 1 short
-T37   l2c        repair    c98b27b -8.5      —           0.2    —         —      181,167      T36's eco, 59af668's repair; routing
+T37   l2c        repair    c98b27b -8.5      —           0.2    —         —      181,167      T36's eco, 59af668's repair; session
 ===== ========== ========= ======= ========= =========== ====== ========= ====== ============ ======================================
 
 Area is the core area of the level; the bank's cells, taps and macros fill

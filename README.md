@@ -75,7 +75,8 @@ TOP_FINAL_SOURCE=eco`), signed off for comparison
 (`runs/signoff_T36e.txt`). Flat timing of T36 with B35 is in
 `runs/flat_sta_T36_B35.txt`. The repair stage's placement from pins
 (59af668) came after T36; T37 is T36's databases through that repair
-stage, whose route was running at this landing.
+stage, whose route was stopped in its first pass, so it has no routed
+figures.
 
 RTL freeze: declared at commit f986b8f. After freeze an RTL change needs a
 reason from a report, a review or a failing test. Since then the reset
