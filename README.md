@@ -113,7 +113,8 @@ Closed:
   its failure case, the router-violation check of the repair stage with its
   failure cases, and the top's supply feed points.
 - CI passed in clean clones of 84dcc14, ba31ad6, aa0d5b7, c49d171, eb025f8,
-  081aa09, 85e74c4, dde35b4, 3b736c7, a952a9f, b6350dc, c6611f2, 96955b5 and a39f784 (`make ci`,
+  081aa09, 85e74c4, dde35b4, 3b736c7, a952a9f, b6350dc, c6611f2, 96955b5, a39f784,
+  59af668, 69b40b3 and 4a7f782 (`make ci`,
   about 13 minutes with this round's flow).
 - Bank SDCs: a 320 ps maximum transition on the design in both modes, as
   the top's, which covers the SRAMs' input pins (their views give none);
