@@ -46,6 +46,11 @@ export ECO_SKEW_MARGIN_PS := 10
 # The capture clock delay's bound for port registers: their distance from
 # the registers' mean arrival, the port skew limit of 5% of the period.
 export ECO_PORT_SKEW_PS :=
+# While the latest port register's late arrival at SS lies more than this
+# after the mean that the port budgets count from, the repair stage steps
+# the balance cell above it down the delay ladder (flow/eco_repair.tcl).
+# Empty: no step.
+export ECO_PORT_LATE_PS :=
 ROUTE_CORNERS := SS FF
 PYTHON := $(or $(PYTHON_EXE),python3)
 
@@ -125,6 +130,10 @@ $(BANK)/%: export PORT_CLOCK_TUNING :=
 $(BANK)/%: export ECO_CLOCK_BALANCE :=
 $(BANK)/%: export ECO_REWIRE_NEIGHBOURS :=
 $(BANK)/%: export ECO_PORT_SKEW_PS :=
+# Sign-off's limit is 50 ps; B37's sweep_phase[0] read 50.7 ps there and
+# 59.9 ps in the repair stage's measure on the routed database. B38 tries
+# 40, not yet judged (runs/closure.rst).
+$(BANK)/%: export ECO_PORT_LATE_PS :=
 # Sink clusters: B19's leaf nets spanned up to 72 um of the band, and 17
 # register clock pins were over 60 ps at TT (78.8 ps worst). A cluster
 # diameter of 30 um (CTS_CLUSTER_DIAMETER_UM) made it worse at the tree
@@ -378,10 +387,10 @@ $(TOP)/eco.md5: $(TOP)/route.odb flow/extract.tcl flow/eco.tcl $(OPENROAD_COMMON
 
 # Slew, capacitance, setup and hold repair on the routed database, with the
 # touched nets routed again. It reads the SPEF that the ECO's recipe extracts.
-$(BANK)/eco_repair.md5: $(BANK)/eco.odb flow/eco_repair.tcl flow/eco_route.tcl flow/clock_units.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
-	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS) $(ECO_SETUP_SKEW) $(ECO_SKEW_MARGIN_PS) $(ECO_PORT_SKEW_PS))
-$(TOP)/eco_repair.md5: $(TOP)/eco.odb flow/eco_repair.tcl flow/eco_route.tcl flow/clock_units.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(TOP_SDC) FORCE
-	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS) $(ECO_SETUP_SKEW) $(ECO_SKEW_MARGIN_PS) $(ECO_PORT_SKEW_PS))
+$(BANK)/eco_repair.md5: $(BANK)/eco.odb flow/eco_repair.tcl flow/eco_route.tcl flow/route_leftovers.tcl flow/clock_units.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
+	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS) $(ECO_SETUP_SKEW) $(ECO_SKEW_MARGIN_PS) $(ECO_PORT_SKEW_PS) $(ECO_PORT_LATE_PS))
+$(TOP)/eco_repair.md5: $(TOP)/eco.odb flow/eco_repair.tcl flow/eco_route.tcl flow/route_leftovers.tcl flow/clock_units.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(TOP_SDC) FORCE
+	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS) $(ECO_SETUP_SKEW) $(ECO_SKEW_MARGIN_PS) $(ECO_PORT_SKEW_PS) $(ECO_PORT_LATE_PS))
 
 # The repair may leave no more router violations than the routed database
 # had. A database that leaves more is kept aside for a look, since make keeps
@@ -394,10 +403,10 @@ $(TOP)/eco_repair.md5: $(TOP)/eco.odb flow/eco_repair.tcl flow/eco_route.tcl flo
 # The repair stage's second round (ECO_ROUND = 1) on the first round's routed
 # and extracted database: sizing on the routed wires of the nets that the
 # first round resized, and the first round's router leftovers routed again.
-$(BANK)/eco_round.md5: $(BANK)/eco_repair.odb flow/eco_repair.tcl flow/eco_route.tcl flow/clock_units.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
-	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS) $(ECO_SETUP_SKEW) $(ECO_SKEW_MARGIN_PS) $(ECO_PORT_SKEW_PS))
-$(TOP)/eco_round.md5: $(TOP)/eco_repair.odb flow/eco_repair.tcl flow/eco_route.tcl flow/clock_units.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(TOP_SDC) FORCE
-	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS) $(ECO_SETUP_SKEW) $(ECO_SKEW_MARGIN_PS) $(ECO_PORT_SKEW_PS))
+$(BANK)/eco_round.md5: $(BANK)/eco_repair.odb flow/eco_repair.tcl flow/eco_route.tcl flow/route_leftovers.tcl flow/clock_units.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
+	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS) $(ECO_SETUP_SKEW) $(ECO_SKEW_MARGIN_PS) $(ECO_PORT_SKEW_PS) $(ECO_PORT_LATE_PS))
+$(TOP)/eco_round.md5: $(TOP)/eco_repair.odb flow/eco_repair.tcl flow/eco_route.tcl flow/route_leftovers.tcl flow/clock_units.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(TOP_SDC) FORCE
+	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS) $(ECO_SETUP_SKEW) $(ECO_SKEW_MARGIN_PS) $(ECO_PORT_SKEW_PS) $(ECO_PORT_LATE_PS))
 
 %/eco_round.odb: %/eco_round.md5
 	ECO_ROUND=1 CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/eco_repair.tcl -log $*/eco_round_repair.log
@@ -406,13 +415,25 @@ $(TOP)/eco_round.md5: $(TOP)/eco_repair.odb flow/eco_repair.tcl flow/eco_route.t
 
 # A third round (ECO_ROUND = 2) on the second round's database, for a
 # bank whose second round left router leftovers or misses of its own.
-$(BANK)/eco_round2.md5: $(BANK)/eco_round.odb flow/eco_repair.tcl flow/eco_route.tcl flow/clock_units.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
-	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS) $(ECO_SETUP_SKEW) $(ECO_SKEW_MARGIN_PS) $(ECO_PORT_SKEW_PS))
+$(BANK)/eco_round2.md5: $(BANK)/eco_round.odb flow/eco_repair.tcl flow/eco_route.tcl flow/route_leftovers.tcl flow/clock_units.tcl scripts/clock_report.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
+	$(call stamp,$(ECO_SLEW_TARGET_PS) $(ECO_CLOCK_BALANCE) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE_PS) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_LAYER_ADJUST) $(ROUTE_END_ITER) $(HOLD_DELAY_CELLS) $(ECO_SETUP_SIZING) $(ECO_HOLD_SETUP_GUARD_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_REWIRE_NEIGHBOURS) $(ECO_SETUP_SKEW) $(ECO_SKEW_MARGIN_PS) $(ECO_PORT_SKEW_PS) $(ECO_PORT_LATE_PS))
 
 %/eco_round2.odb: %/eco_round2.md5
 	ECO_ROUND=2 CORNERS="$(ROUTE_CORNERS)" $(OPENROAD) flow/eco_repair.tcl -log $*/eco_round2_repair.log
 	ECO_ROUND=2 CORNERS="$(ROUTE_CORNERS)" THREADS=$(ROUTE_THREADS) ECO_ROUTE_LOG=$*/eco_round2_route.log openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco_route.tcl -log $*/eco_round2_route.log
 	scripts/route_violations.sh $*/eco_round_drc.rpt $*/eco_round2_drc.rpt || { mv $@ $*/eco_round2_failed.odb; exit 1; }
+
+# The router leftovers of the bank's last repair round, routed again with
+# the nets beside them (flow/route_cleanup.tcl), as a stage of their own on
+# that round's routed database; it may leave no more than that round did.
+BANK_CLEANUP_SOURCE := eco_round
+$(BANK)/eco_clean.md5: $(BANK)/$(BANK_CLEANUP_SOURCE).odb flow/route_cleanup.tcl flow/route_leftovers.tcl $(OPENROAD_COMMON) $(BANK_SDC) FORCE
+	$(call stamp,$(BANK_CLEANUP_SOURCE) $(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_END_ITER))
+
+$(BANK)/eco_clean.odb: $(BANK)/eco_clean.md5
+	CLEANUP_SOURCE=$(BANK_CLEANUP_SOURCE) CLEANUP_LOG=$(BANK)/eco_clean.log CORNERS="$(ROUTE_CORNERS)" THREADS=$(ROUTE_THREADS) \
+	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route_cleanup.tcl -log $(BANK)/eco_clean.log
+	scripts/route_violations.sh $(BANK)/$(BANK_CLEANUP_SOURCE)_drc.rpt $(BANK)/eco_clean_drc.rpt || { mv $@ $(BANK)/eco_clean_failed.odb; exit 1; }
 
 # Rebuilds the top's routed database against the bank's current abstract,
 # for a top routed on an earlier one (flow/refresh_abstract.tcl). Run by hand,
@@ -434,7 +455,9 @@ $(TOP)/refresh.log: FORCE
 # +1.2 to -523.1 ps (runs/closure.rst).
 # The bank takes the repair stage's second round (eco_round): on B26's
 # databases it took setup at SS from -44.4 to -38.2 ps and the first
-# round's 5 router leftovers to none (B29, runs/closure.rst).
+# round's 5 router leftovers to none (B29, runs/closure.rst). The cleanup
+# stage (eco_clean) routes that round's leftovers again; B38 tries it as the
+# bank's final source, not yet judged (runs/closure.rst).
 # The top takes the repair stage since T33, which left no slew miss and
 # took setup at SS from -62.7 to -31.6 ps and hold from -11.9 to -4.7 ps
 # (runs/closure.rst).

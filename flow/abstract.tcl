@@ -13,7 +13,7 @@ set ::timing_view 1
 # can start its tree on the routed bank while the bank's repair stage runs.
 # The threshold-voltage ECO keeps the routed wires.
 set ::clock_tree_built [expr {$::env(VIEW_SOURCE) ne "place"}]
-set view_spef [dict create final final eco route eco_repair eco_repair eco_round eco_round]
+set view_spef [dict create final final eco route eco_repair eco_repair eco_round eco_round eco_clean eco_clean]
 set routed [dict exists $view_spef $::env(VIEW_SOURCE)]
 if {$routed} {
   read_spef $out/[dict get $view_spef $::env(VIEW_SOURCE)].spef

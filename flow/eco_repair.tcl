@@ -7,6 +7,7 @@
 # resized, which it had estimated from placement, and the first round's
 # router leftovers lose their wires, with the nets of the cells beside them.
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/route_leftovers.tcl
 # Round N (ECO_ROUND = 2 and on) starts from round N-1's database
 # (eco_round, then eco_roundN) in the same way.
 set eco_round_number [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) ne "" ? $::env(ECO_ROUND) : 0}]
@@ -186,6 +187,33 @@ if {$clock_buffers} {
   puts "eco_repair: port budgets now count from [lsort [array names ::clock_arrival::chosen]]"
 }
 
+# Registers on port paths, as the tree stage finds them (flow/cts_ports.tcl):
+# those that the data inputs reach and those that reach the data outputs,
+# scan ports left out. A dict of their instance names.
+proc port_registers {} {
+  set data_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend data_inputs $port
+    }
+  }
+  set data_outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend data_outputs $port
+    }
+  }
+  set registers [dict create]
+  foreach cell [concat [get_fanout -from $data_inputs -flat -only_cells -endpoints_only] \
+    [get_fanin -to $data_outputs -flat -only_cells -startpoints_only]] {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]] || [$inst findITerm CLK] eq "NULL"} continue
+    dict set registers [$inst getName] 1
+  }
+  return $registers
+}
+
 # Capture clock delay for setup (ECO_SETUP_SKEW = 1)
 # B29's misses at SS (-38.2 ps, 290 endpoints) were captured by registers
 # whose clock came early: the PLRU state on the ungated tree at 404 to 416 ps
@@ -204,6 +232,133 @@ proc routed_parasitics {} {
   foreach corner $::corners {
     set scope [expr {[llength $::corners] > 1 ? [list -corner $corner] : {}}]
     read_spef {*}$scope $::out/$::eco_spef.spef
+  }
+}
+
+# Late port registers (ECO_PORT_LATE_PS)
+# The balance stage puts delay cells (clkbuf_balance_*) in front of units
+# that arrive early; B37's stage put an HB2xp67 (60 ps at SS on the global
+# route's parasitics) in front of the ungated registers' unit
+# (delaynet_12_clk, 497 registers), and its port registers then came latest
+# of all: on B37's routed database fill_valid's late arrival at SS stood
+# 63.9 ps and u_pipeline.sweep_phase[0]'s 59.9 ps after mean_clock_arrival
+# (the mean that the port budgets count from, midway between the early and
+# late arrivals of every register), where the gated csr_rdata[21] stood 48.1
+# ps after it; sign-off read 50.7 ps at sweep_phase[0] against its limit of
+# 50. While the latest port register stands more than ECO_PORT_LATE_PS after
+# that mean at the slow corner, the balance cell above it steps down the
+# delay ladder (HB4xp67 to HB1xp67, or out), and the step stays only if the
+# latest port register of all then comes earlier: the mean moves with the
+# unit, so the other port registers count later.
+set late_cells 0
+if {$::env(ECO_PORT_LATE_PS) ne ""} {
+  if {![llength [info procs clock_pin_arrival]]} {
+    source scripts/clock_report.tcl
+  }
+  set late_corner [lindex $corners 0]
+  set late_registers [dict keys [port_registers]]
+  # The latest port register and its lateness against the mean
+  proc latest_port_register {registers corner} {
+    set mean [mean_clock_arrival clk $corner]
+    set worst ""
+    set worst_name ""
+    foreach name $registers {
+      set lateness [expr {[clock_pin_arrival [get_pins $name/CLK] $corner] * 1e12 - $mean}]
+      if {$worst eq "" || $lateness > $worst} {
+        set worst $lateness
+        set worst_name $name
+      }
+    }
+    return [list $worst $worst_name $mean]
+  }
+  # The first balance cell on the clock path above a register
+  proc balance_cell_above {name} {
+    set net [[[ord::get_db_block] findInst $name] findITerm CLK]
+    set net [$net getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {[string match clkbuf_balance_* [$inst getName]]} {
+        return $inst
+      }
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} {
+        set input [$inst findITerm CLK]
+      }
+      if {$input eq "NULL"} break
+      set net [$input getNet]
+    }
+    return ""
+  }
+  set late_ladder {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+  set db [ord::get_db]
+  lassign [latest_port_register $late_registers $late_corner] worst worst_name mean
+  puts [format "eco_repair: %d port registers; latest %s, %.1f ps after the mean of %.1f ps at %s" \
+    [llength $late_registers] $worst_name $worst $mean $late_corner]
+  while {$worst > $::env(ECO_PORT_LATE_PS)} {
+    set cell [balance_cell_above $worst_name]
+    if {$cell eq ""} {
+      puts "eco_repair: no balance cell above $worst_name"
+      break
+    }
+    set master [[$cell getMaster] getName]
+    set step [lsearch -exact $late_ladder $master]
+    if {$step < 0} {
+      puts "eco_repair: balance cell [$cell getName] is a $master, not on the delay ladder"
+      break
+    }
+    if {$step == 0} {
+      # The last step takes the cell out.
+      set input [[$cell findITerm A] getNet]
+      set output [[$cell findITerm Y] getNet]
+      set loads [lmap iterm [$output getITerms] {expr {[$iterm getInst] eq $cell ? [continue] : $iterm}}]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+      }
+      set undo [list remove $cell $input $output $loads]
+    } else {
+      $cell swapMaster [$db findMaster [lindex $late_ladder [expr {$step - 1}]]]
+      set undo [list swap $cell [$db findMaster $master]]
+    }
+    lassign [latest_port_register $late_registers $late_corner] after after_name mean
+    if {$after >= $worst} {
+      if {[lindex $undo 0] eq "swap"} {
+        [lindex $undo 1] swapMaster [lindex $undo 2]
+      } else {
+        lassign $undo -> cell input output loads
+        foreach iterm $loads {
+          $iterm disconnect
+          $iterm connect $output
+        }
+      }
+      puts [format "eco_repair: %s a step down from %s: latest port register %s at %.1f ps, no earlier; taken back" \
+        [$cell getName] $master $after_name $after]
+      break
+    }
+    if {[lindex $undo 0] eq "remove"} {
+      lassign $undo -> cell input output
+      set cell_name [$cell getName]
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $output
+      puts [format "eco_repair: %s (%s) taken out: latest port register %s at %.1f ps (mean %.1f ps)" \
+        $cell_name $master $after_name $after $mean]
+    } else {
+      puts [format "eco_repair: %s from %s to %s: latest port register %s at %.1f ps (mean %.1f ps)" \
+        [$cell getName] $master [[$cell getMaster] getName] $after_name $after $mean]
+    }
+    incr late_cells
+    set worst $after
+    set worst_name $after_name
+  }
+  if {$late_cells} {
+    routed_parasitics
+    foreach corner $corners {
+      set setup [get_property [lindex [find_timing_paths -path_delay max -corner $corner -group_path_count 1] 0] slack]
+      set hold [get_property [lindex [find_timing_paths -path_delay min -corner $corner -group_path_count 1] 0] slack]
+      puts "eco_repair: after the late port registers, $corner setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
+    }
   }
 }
 
@@ -231,25 +386,7 @@ if {[get_property $path slack] < 0 && $::env(ECO_SETUP_SKEW) eq "1"} {
     if {![llength [info procs register_mean_arrival]]} {
       source scripts/clock_report.tcl
     }
-    set data_inputs {}
-    foreach port [all_inputs -no_clocks] {
-      if {![string match scan_* [get_full_name $port]]} {
-        lappend data_inputs $port
-      }
-    }
-    set data_outputs {}
-    foreach port [all_outputs] {
-      if {![string match scan_* [get_full_name $port]]} {
-        lappend data_outputs $port
-      }
-    }
-    foreach cell [concat [get_fanout -from $data_inputs -flat -only_cells -endpoints_only] \
-      [get_fanin -to $data_outputs -flat -only_cells -startpoints_only]] {
-      set inst [sta::sta_to_db_inst $cell]
-      set master [$inst getMaster]
-      if {[$master isBlock] || [string match ICG* [$master getName]] || [$inst findITerm CLK] eq "NULL"} continue
-      dict set ::skew_port_registers [$inst getName] 1
-    }
+    set ::skew_port_registers [port_registers]
     set ::skew_port_mean [dict create]
     foreach corner $corners {
       dict set ::skew_port_mean $corner [register_mean_arrival $corner]
@@ -676,27 +813,14 @@ puts "eco_repair: $rewired nets to route again, $neighbours of them on cells bes
 # lose the wires of their nets and of every net of a cell within 1 um of
 # one, so that the router takes them again from their guides.
 if {$eco_round} {
-  set report [open $out/${eco_input}_drc.rpt]
-  set leftovers [read $report]
-  close $report
   set boxes {}
   set named 0
-  # Each leftover is three lines: its type, its sources and its box.
-  set entries [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n[^\n]*} $leftovers]
-  if {[llength $entries] != [regexp -all {violation type:} $leftovers]} {
-    error "eco_repair: ${eco_input}_drc.rpt has entries of another form"
-  }
-  foreach entry $entries {
-    if {![regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $entry -> x0 y0 x1 y1]} {
-      error "eco_repair: unparsed leftover in ${eco_input}_drc.rpt: $entry"
-    }
+  foreach leftover [read_route_leftovers $out/${eco_input}_drc.rpt] {
+    lassign $leftover box nets
+    lassign $box x0 y0 x1 y1
     lappend boxes [lmap value [list [expr {$x0 - 1.0}] [expr {$y0 - 1.0}] [expr {$x1 + 1.0}] [expr {$y1 + 1.0}]] {ord::microns_to_dbu $value}]
-    foreach name [regexp -all -inline {net:\S+} $entry] {
-      # The report's names keep the database's escaped brackets.
-      set net [$block findNet [string range $name 4 end]]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr named
+    foreach name $nets {
+      incr named [drop_wires [$block findNet $name]]
     }
   }
   set beside 0

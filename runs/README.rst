@@ -157,6 +157,11 @@ B36   l2c_bank   repair    c98b27b -42.3     —           8.2    0         30  
 B36   l2c_bank   final     c98b27b -27.0     —           6.6    0         8      34,269       second round (eco_round)
 B36   l2c_bank   sign-off  c98b27b -27.0     —           6.6    0         8      34,269       FAIL, 22; clock slew 64.6 ps, 1 short
 T37   l2c        repair    c98b27b -8.5      —           0.2    —         —      181,167      T36's eco, 59af668's repair; session
+B37   l2c_bank   detailed  c98b27b —         —           —      0         115    34,269       make bank of 3b2d0bc; 82 on the south edge
+B37   l2c_bank   repair    c98b27b -57.3     —           8.1    0         20     34,269       first round routed
+B37   l2c_bank   final     c98b27b -38.3     —           7.4    0         5      34,269       second round; 4 at data SRAM 1's pin edge
+B37   l2c_bank   sign-off  c98b27b -38.3     —           7.4    0         5      34,269       FAIL, 22; port skew 50.7 ps, 1 short
+B38   l2c_bank   repair    c98b27b -1.9      —           8.1    —         —      34,269       B37's eco, late port step; session
 ===== ========== ========= ======= ========= =========== ====== ========= ====== ============ ======================================
 
 Area is the core area of the level; the bank's cells, taps and macros fill

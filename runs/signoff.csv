@@ -41,6 +41,10 @@ l2c_bank,bench_hit_latency_bank1,9
 l2c_bank,bench_hit_latency_bank2,9
 l2c_bank,bench_hit_latency_bank3,9
 l2c_bank,bench_hit_lines_per_cycle,0.96
+l2c_bank,bench_issue_order_behind_store_flush_bank0,14
+l2c_bank,bench_issue_order_behind_store_flush_bank2,14
+l2c_bank,bench_issue_order_behind_store_reserved_bank1,10
+l2c_bank,bench_issue_order_behind_store_reserved_bank3,10
 l2c_bank,bench_issue_order_flush_bank0,14
 l2c_bank,bench_issue_order_flush_bank2,14
 l2c_bank,bench_issue_order_hit_bank0,10
@@ -53,15 +57,15 @@ l2c_bank,bench_lone_flush_bank0,13
 l2c_bank,bench_lone_flush_bank2,13
 l2c_bank,bench_lone_reserved_bank1,9
 l2c_bank,bench_lone_reserved_bank3,9
-l2c_bank,cell_area_um2,3827.63
+l2c_bank,cell_area_um2,3828.62
 l2c_bank,core_area_um2,34268.8
 l2c_bank,die_area_um2,34420.5
 l2c_bank,excepted_endpoints,0
 l2c_bank,exceptions,1
-l2c_bank,hold_slack_ns,0.008398
+l2c_bank,hold_slack_ns,0.007442
 l2c_bank,period_ns,1
-l2c_bank,power_mw,91.4848
-l2c_bank,setup_slack_ns,-0.015365
+l2c_bank,power_mw,91.4928
+l2c_bank,setup_slack_ns,-0.038259
 l2c_bank,synth_cells,16102
 l2c_bank,timed_endpoints,23948
-l2c_bank,wire_length_um,408577
+l2c_bank,wire_length_um,408302

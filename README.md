@@ -10,18 +10,22 @@ fabric with its writeback and refill buffers, and the register port.
 
 ![Routed top level with its four banks, from the GDS (run T36 with bank B35, no router violation)](runs/l2c_T36_routed.png)
 
-The design is not signed off. The bank of record, B35 (the current RTL),
-ends SIGNOFF FAIL with 23 checks passed: LVS and the 320 ps slew limit
-pass; 21 register clock pins are over the 60 ps clock slew limit at TT
-(93.3 ps), 3 router leftovers fail routing and drc, and setup at SS
-(-15.4 ps on 18 endpoints) is open. The top of record, T36 (the current
-RTL, on B35's routed views), ends SIGNOFF FAIL with 24 checks
+The design is not signed off. The bank of record, B37 (the current RTL
+and the committed flow, built from an empty `build/`), ends SIGNOFF FAIL
+with @@B37PASS checks passed: the 320 ps slew limit passes; 6 register
+clock pins are over the 60 ps clock slew limit at TT (69.5 ps), one port
+register is 0.7 ps over the port skew limit (50.7 ps at SS), 5 router
+leftovers fail routing and one of them, a short at data SRAM 1's pin
+edge, LVS, and setup at SS (-38.3 ps on 10 endpoints) is open. The top of
+record, T36 (the current RTL, on the routed views of B35, which the
+committed flow no longer builds), ends SIGNOFF FAIL with 24 checks
 passed: hold, port skew, clock-pin slew, routing and LVS pass; setup at SS
 (-27.2 ps on 3 endpoints) and slew (3 pins at SS) fail at the east banks'
 `csr_write` pins, whose slew buffer the repair stage placed from the
 banks' origins instead of their pins (the stage now takes the pins, not
 yet run at the top); drc fails on 6 markers that are B35's own M4
-leftover in the bank copies. Every miss is a row of `signoff/pending`, and
+leftover in the bank copies. No top has been built on B37. Every miss is a
+row of `signoff/pending`, and
 `runs/closure.rst` gives each class's cause, fix and result.
 
 ## Targets
@@ -36,34 +40,37 @@ Each figure names the run that made it; *Status* gives the commits.
 | Other commands past a held queue head | the oldest command that no hazard holds issues | hit behind a held load: first beat 10 cycles after acceptance (at most 12); flush behind a load held for a miss register: 14 (13 alone); reserved op: 10 (9 alone) | bench `test=issue_order` (c98b27b) |
 | Coverage, lines and branches | at least 90% | top 1,163 of 1,163 lines and 508 of 508 branches; bank 797 and 346 (100%, one exclusion) | `signoff run --only coverage` (c98b27b) |
 | Mutants caught | at least 85% | top draw 27 of 30 (90%), control 18 of 20; bank draw 29 of 30 (97%), control 17 of 20 | `signoff run --only mutants` (c98b27b) |
-| Bank cells | about 17,000 at synthesis (specification, sizing with queue depth 8) | 16,118 at synthesis (B29, before c98b27b: 16,867) | B35 synthesis |
+| Bank cells | about 17,000 at synthesis (specification, sizing with queue depth 8) | 16,118 at synthesis (B29, before c98b27b: 16,867) | B35 synthesis (B37: 16,102 in sign-off's count) |
 | Top's own cells | about 35,500 at synthesis | 35,347 at synthesis (c98b27b) | T36 sign-off |
 | SRAMs | 68 | 68 (64 in banks, 4 at the top) | synthesis |
 | Channel between partitions | at most 12 um | 11.52 um | floorplan |
-| Outline | about twice as wide as tall; die at most 164,500 um2 (locked goal) | 583.5 x 311.0 um (1.88:1), 181,488 um2: the goal fails (pending) | T36, B35 |
-| Bank utilization | 54% | 49.2% (3,828 um2 of cells and 12,991 um2 of SRAMs in 34,269 um2); three floorplans at 107.73 um (54%) left 1,020 to 1,404 of global overflow (pending) | B35 sign-off; B17u1 to B17u3 |
-| SLVT share | at most 35% of cells | bank 13.1% (3,189 of 24,360 cells), top 7.3% (3,896 of 53,475), each on its final database | `scripts/vt_share.tcl` on B35's and T36's final databases |
-| Bank slew, both modes | at most 320 ps at every pin, SRAM inputs included | worst 317.3 ps at SS; none over | B35 sign-off |
-| Routed setup, bank, sign-off (SS, TT, FF) | no negative slack | func -15.4 (18 endpoints), +128.5, +187.0 ps; shift +4,136, +4,649, +4,921 ps | B35 sign-off |
-| Routed hold, bank, sign-off (SS, TT, FF) | no negative slack | +34.1, +19.7, +8.4 ps (both modes) | B35 sign-off |
-| Bank clock, routed | clock-pin slew at most 60 ps at TT; port registers within 5% of the period | registers 362.0 to 443.7 ps at SS (2% to 98% skew 54.9 ps); clock-pin slew 93.3 ps at TT, 21 of 4,066 pins over (pending); port skew 46.6, 33.7, 29.5 ps at SS, TT, FF | B35 final and sign-off |
-| Static IR drop, bank | 1% (estimate) | VDD 0.73%, VSS 0.76% | B35 sign-off |
-| Bank routing, LVS and drc | no violation | 3 router leftovers (spacing on M4 and M5), 2 drc markers of one of them (pending); LVS passes | B35 sign-off |
+| Outline | about twice as wide as tall; die at most 164,500 um2 (locked goal) | 583.5 x 311.0 um (1.88:1), 181,488 um2: the goal fails (pending) | T36, B35 (B37's outline is B35's) |
+| Bank utilization | 54% | 49.2% (3,829 um2 of cells and 12,991 um2 of SRAMs in 34,269 um2); three floorplans at 107.73 um (54%) left 1,020 to 1,404 of global overflow (pending) | B37 sign-off; B17u1 to B17u3 |
+| SLVT share | at most 35% of cells | bank 12.8% (3,126 of 24,361 cells), top 7.3% (3,896 of 53,475), each on its final database | `scripts/vt_share.tcl` on B37's and T36's final databases |
+| Bank slew, both modes | at most 320 ps at every pin, SRAM inputs included | worst 312.1 ps at SS; none over | B37 sign-off |
+| Routed setup, bank, sign-off (SS, TT, FF) | no negative slack | func -38.3 (10 endpoints), +144.2, +197.9 ps; shift +4,121, +4,634, +4,905 ps | B37 sign-off |
+| Routed hold, bank, sign-off (SS, TT, FF) | no negative slack | +21.4, +17.9, +7.4 ps (both modes) | B37 sign-off |
+| Bank clock, routed | clock-pin slew at most 60 ps at TT; port registers within 5% of the period | registers 360.1 to 445.0 ps at SS (2% to 98% skew 61.5 ps); clock-pin slew 69.5 ps at TT, 6 of 4,066 pins over (pending); port skew 50.7 (pending), 36.1, 26.8 ps at SS, TT, FF | B37 final and sign-off |
+| Static IR drop, bank | 1% (estimate) | 0.76% (5.3 mV) | B37 sign-off |
+| Bank routing, LVS and drc | no violation | 5 router leftovers (spacing on M2 and M4, a short on M4 at data SRAM 1's pin edge), and LVS reports that short (pending); drc passes | B37 sign-off |
 | Top slew, both modes | at most 320 ps at every pin | 3 pins over at SS (worst 435.2 ps at `u_bank1/csr_write`), 2 at TT and FF (pending) | T36 sign-off |
 | Routed setup, top, sign-off (SS, TT, FF) | no negative slack | func -27.2 (3 endpoints), +85.5, +122.5 ps; shift +1,973, +3,156, +3,766 ps | T36 sign-off |
 | Routed hold, top, sign-off (SS, TT, FF) | no negative slack | func and shift +4.4, +2.6, +0.2 ps | T36 sign-off |
 | Top clock, routed | port registers within 50 ps of the mean; clock-pin slew at most 60 ps at TT | registers 636.0 to 737.5 ps at SS, 2% to 98% skew 89.9 ps; port registers within 43.8, 30.4, 22.5 ps of the mean at SS, TT, FF; clock-pin slew 55.3 ps at TT | T36 final and sign-off |
 | Static IR drop, top | 2% (estimate) | VDD 1.63%, VSS 1.72%, with four M9 straps under each bump pad and M8 every 5.4 um | T36 sign-off |
 | Flat timing, both levels (SS, FF) | no negative slack | func setup -14.6, +111.0 ps; func hold -3.5, -11.2 ps; shift setup +1,584.0 ps | `runs/flat_sta_T36_B35.txt` |
-| Sign-off | SIGNOFF PASS at every level | bank: FAIL, 23 checks passed, failing on clock slew, routing and drc, open on setup (B35; all four pending rows); top: FAIL, 24 checks passed: setup at SS, slew (the csr_write buffer) and drc (B35's own leftover in the bank copies) miss, levels and the die-area goal are open, and its slack check also failed on the six hold rows under which nothing failed, now removed (T36) | B35 and T36 sign-off, `runs/signoff.csv` |
+| Sign-off | SIGNOFF PASS at every level | bank: FAIL, 22 checks passed, failing on clock slew and port skew, routing and LVS, open on setup (B37, pending rows), and drc failing only on B35's M4.S.1 row, under which nothing fails now (removed); top: FAIL, 24 checks passed: setup at SS, slew (the csr_write buffer) and drc (B35's own leftover in the bank copies) miss, levels and the die-area goal are open, and its slack check also failed on the six hold rows under which nothing failed, now removed (T36) | B37 and T36 sign-off, `runs/signoff.csv` |
 
 ## Status
 
-The bank's figures come from run B35: the RTL of c98b27b and the flow of
-b6350dc through the repair stage's second round (`ECO_ROUND = 1`, the
-final source); its sign-off record is `runs/signoff_B35.txt`. B29 (RTL
-651134f, record `runs/signoff_B29.txt`) was the bank of record before the
-queue changed; the top of record before T36, T32, stood on B24's views.
+The bank's figures come from run B37: `make bank` of 3b2d0bc (the RTL of
+c98b27b) from an empty `build/`, through the repair stage's second round
+(`ECO_ROUND = 1`, the final source); its sign-off record is
+`runs/signoff_B37.txt`. B35 (the flow of b6350dc, before the balance
+stage's split by distance) was the bank of record before it, and the
+committed flow no longer builds it; B29 (RTL 651134f, record
+`runs/signoff_B29.txt`) was the bank of record before the queue changed;
+the top of record before T36, T32, stood on B24's views.
 The top's figures come from run T36: the RTL of c98b27b and the flow of
 c6611f2, placed, clocked and routed on B35's routed views after its
 threshold-voltage ECO (`BANK_VIEW_SOURCE=eco`, the same abstract as its
@@ -76,7 +83,8 @@ TOP_FINAL_SOURCE=eco`), signed off for comparison
 `runs/flat_sta_T36_B35.txt`. The repair stage's placement from pins
 (59af668) came after T36; T37 is T36's databases through that repair
 stage, whose route was stopped in its first pass, so it has no routed
-figures.
+figures. No top has been built on B37's views, so the top's figures and
+pending rows are T36's on B35's.
 
 RTL freeze: declared at commit f986b8f. After freeze an RTL change needs a
 reason from a report, a review or a failing test. Since then the reset
@@ -118,11 +126,11 @@ Closed:
   about 13 minutes with this round's flow).
 - Bank SDCs: a 320 ps maximum transition on the design in both modes, as
   the top's, which covers the SRAMs' input pins (their views give none);
-  B35 meets it at every pin (worst 317.3 ps at SS).
+  B37 meets it at every pin (worst 312.1 ps at SS).
 - SLVT share: `make vt-share` reports the share on each level's final
   database and fails above 35% (part of `make signoff`); `make
   vt-share-fails`, in CI, passes on a 30% netlist and fails on a 40% one.
-  B35's final database: 13.1%; T36's: 7.3% (3,896 of 53,475 cells).
+  B37's final database: 12.8%; T36's: 7.3% (3,896 of 53,475 cells).
 - A bank stage that make visits as a prerequisite of a top target keeps
   the bank's own route thread count and ECO settings (c6611f2); before,
   it inherited the top's and the bank was routed again.
@@ -208,26 +216,35 @@ Open (each with a row in `signoff/pending`; causes and figures in
   target.
 - Top drc: 6 M4.S.1 markers (T36 and T36e), at 151.69 1.10 um in
   banks 0, 2 and 3 in their own coordinates: B35's M4 router leftover
-  beside the VDD rail on the bank's south edge (the bank's drc row), in
-  each bank copy that the deck's windows reach.
-- Bank clock slew: 21 register clock pins over 60 ps at TT (93.3 ps, B35),
-  on leaves below clock gates whose sinks stand up to 85 um from their
-  driver; the balance stage splits a leaf only once. A split on the routed
-  wires (B35r2, commit 2363b55, taken back in the next commit) lost
-  86.5 ps of hold at FF, since the new buffers' wires came out far slower
-  routed than estimated. The balance stage now splits the bank's leaves
-  by distance before detailed routing (9c7d95c): on B35's global route
-  (B36) the worst register clock pin slew at SS fell from 104.3 to
-  57.9 ps, with setup -18.0 ps and hold +25.0 ps after the repair on
-  global-route parasitics; routed and signed off, B36 left 5 pins over
-  (below).
-- Bank routing and drc: 3 router leftovers of B35's second round (two at
-  x 151.6 um on the south edge beside the rails, one at data SRAM 4's pin
-  edge), 2 drc markers of one of them; the third round (B35r2) left 1.
-- Bank setup: -15.4 ps at SS on 18 endpoints (B35;
-  `u_pipeline.g_decode[1].u_decode.data[61]` to `event_info[6]`). On the
-  RTL before c98b27b: -38.2 ps on 290 endpoints (B29), -25.3 ps on 16
-  with the repair stage's capture clock delay (B32).
+  beside the VDD rail on the bank's south edge, in each bank copy that the
+  deck's windows reach; B37's own drc passes.
+- Bank clock slew: 6 register clock pins over 60 ps at TT (69.5 ps at
+  `u_queue.entry[44]`, B37; B35 93.3 ps on 21), on leaves below clock
+  gates whose sinks stood far from their driver. The balance stage splits
+  the bank's leaves by distance on the global route (9c7d95c); a split on
+  the routed wires (B35r2, commit 2363b55, taken back in the next commit)
+  lost 86.5 ps of hold at FF.
+- Bank port skew: 50.7 ps at SS against 50 at one port register (B37,
+  `u_pipeline.sweep_phase[0]`), on the ungated registers' unit, which the
+  balance stage delays by an HB2xp67 toward the 75th percentile of the
+  registers' arrivals. A bound on that cell, tried on B37's global route,
+  lowered the mean that every port register counts from, which the gated
+  port registers (`csr_rdata`) are already far from; the repair stage's
+  late port step (`ECO_PORT_LATE_PS`, B38) is an option not yet judged.
+- Bank routing and LVS: 5 router leftovers of B37's second round, 4 of
+  them at data SRAM 1's pin edge on that SRAM's write-data nets, one an M4
+  short to its VSS bar and read-data bit 104 that LVS reports, and one on
+  data SRAM 4's west edge. The detailed route left 115, 82 of them on the
+  south edge at x 150 to 160 um, where bank pins stand under the ends of
+  the M5 supply straps (38 of the 720 pins, and 14 more within M5's
+  spacing of one); moving them changes the bank's abstract and has not
+  been done. The cleanup stage (`flow/route_cleanup.tcl`, `make
+  BANK_FINAL_SOURCE=eco_clean`), which routes the last round's leftovers
+  again with the nets of the cells and SRAM pins beside them, is an option
+  not yet judged (B38).
+- Bank setup: -38.3 ps at SS on 10 endpoints (B37; `u_queue.offered[1]`
+  to the address of way 1's ECC SRAM); B35 read -15.4 ps on 18 on the
+  flow before 9c7d95c.
 - Bank rebuilt from an empty build folder (B34, `runs/signoff_B34.txt`):
   `make bank` ran through on the committed flow once the repair stage's
   second round named its cells after the round (64d5a57). It ends
@@ -254,7 +271,8 @@ Open (each with a row in `signoff/pending`; causes and figures in
   skew is 0.4 ps over at one register (50.4 ps at SS), setup -27.0 ps at
   SS on 19 endpoints, and routing leaves 8 violations, one of them a
   short that LVS reports, mostly at data SRAM 1's pin edge; drc passes.
-  B35 stays the bank of record.
+  B37, the same flow with the repair stage of 59af668, is now the bank of
+  record.
 
 ## Build and test
 
