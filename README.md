@@ -66,7 +66,10 @@ Each figure names the run that made it; *Status* gives the commits.
 The bank's figures come from run B37: `make bank` of 3b2d0bc (the RTL of
 c98b27b) from an empty `build/`, through the repair stage's second round
 (`ECO_ROUND = 1`, the final source); its sign-off record is
-`runs/signoff_B37.txt`. B35 (the flow of b6350dc, before the balance
+`runs/signoff_B37.txt`. With the pending list of 59043e4, `signoff run
+--only clocks,routing,lvs,drc,slack` on B37 finds every failing item
+under a row and no row without one (routing, LVS, slack and clocks open,
+drc passes). B35 (the flow of b6350dc, before the balance
 stage's split by distance) was the bank of record before it, and the
 committed flow no longer builds it; B29 (RTL 651134f, record
 `runs/signoff_B29.txt`) was the bank of record before the queue changed;
@@ -122,7 +125,7 @@ Closed:
   failure cases, and the top's supply feed points.
 - CI passed in clean clones of 84dcc14, ba31ad6, aa0d5b7, c49d171, eb025f8,
   081aa09, 85e74c4, dde35b4, 3b736c7, a952a9f, b6350dc, c6611f2, 96955b5, a39f784,
-  59af668, 69b40b3 and 4a7f782 (`make ci`,
+  59af668, 69b40b3, 4a7f782 and 59043e4 (`make ci`,
   about 13 minutes with this round's flow).
 - Bank SDCs: a 320 ps maximum transition on the design in both modes, as
   the top's, which covers the SRAMs' input pins (their views give none);
