@@ -12,7 +12,7 @@ fabric with its writeback and refill buffers, and the register port.
 
 The design is not signed off. The bank of record, B37 (the current RTL
 and the committed flow, built from an empty `build/`), ends SIGNOFF FAIL
-with @@B37PASS checks passed: the 320 ps slew limit passes; 6 register
+with 22 checks passed: the 320 ps slew limit passes; 6 register
 clock pins are over the 60 ps clock slew limit at TT (69.5 ps), one port
 register is 0.7 ps over the port skew limit (50.7 ps at SS), 5 router
 leftovers fail routing and one of them, a short at data SRAM 1's pin
